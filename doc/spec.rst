@@ -1,0 +1,521 @@
+Corvina-MCEQ specification
+==========================
+
+Corvina-MCEQ equalizes four adjacent 2 GBd digital subcarriers of a 200G
+coherent DSP. Each carrier runs through its own copy of the hardened partition
+``mceq_carrier``. The top level ``mceq_top`` feeds the four copies, exchanges
+their tentative decisions, monitors their error power and holds the control
+ring. The block runs at 1.0 GHz in ASAP7 and carries 64 Gb/s of DP-16QAM, two
+symbols per cycle and polarization on each carrier.
+
+This document is the block's specification. Ports, registers and the ring
+protocol are in the interface specification (*Corvina-MCEQ interface*), and the
+review findings with the tests that cover them are in *Corvina-MCEQ design
+review*. The figures that rest on the SRAM's typical-only view are estimates.
+
+Levels and sizes
+----------------
+
+=================  ===========================  ======================  ==============================================
+level              instances                    cells (planned)         macros
+=================  ===========================  ======================  ==============================================
+``mceq_carrier``   ``u_carrier0`` .. ``3``      30,000 each             ``u_sample_ram``, ``u_decision_ram``
+                                                                        (``fakeram_256x64``)
+``mceq_top``       one                          12,000 of its own       the four partitions
+=================  ===========================  ======================  ==============================================
+
+The parameter ``CANCEL_TAPS`` (K, canceller taps per neighbor and polarization)
+sets the partition's size. The architecture accepts 2 to 5. Its default is
+the value whose first synthesis came nearest 30,000 cells, because the top
+instantiates the partition without overrides. The count for each value tried
+is in the runs table.
+
+Data format
+-----------
+
+A carrier word is 64 bits wide and holds four lanes of 16 bits,
+``{Y1, Y0, X1, X0}`` from the most significant end. Each lane is
+``{Q[7:0], I[7:0]}`` in two's complement, and symbol 0 is earlier in time
+than symbol 1. Carrier c occupies bits ``64c+63 : 64c`` of the top's sample and
+soft-symbol buses.
+
+The 16QAM grid lies at -96, -32, +32 and +96 on each axis. A decision holds a
+level index per axis (0 to 3 for -96, -32, +32, +96), which stands for the
+decision value ``v = 2*index - 3`` (-3, -1, +1, +3) and the grid point
+``32*v``. A symbol's decision is 4 bits, ``{Q[1:0], I[1:0]}``, and a carrier's
+decision word is 16 bits in the lane order of the carrier word. A decision
+word always travels with its valid bit.
+
+An absent decision contributes nothing to any sum and gives no tap update.
+Decisions are absent for an invalid block, for a carrier that is off, for an
+unused adjacent link, and in the registers just after a reset.
+
+Slicer
+~~~~~~
+
+The slicer maps a value ``a`` in sample units to
+``index = (a >= -64) + (a >= 0) + (a >= 64)``. Inside the partition values
+carry two fractional bits (quarter-sample units, written ``q``), and the
+thresholds are then -256, 0 and +256.
+
+Equalizer function
+------------------
+
+Time is counted in symbols. Own symbol ``t = 2n + s`` is symbol s of block n.
+All arithmetic is exact two's-complement arithmetic on the widths below, and
+``>>>`` is an arithmetic shift (rounding towards minus infinity).
+
+Butterfly
+~~~~~~~~~
+
+The four butterfly taps ``hXX``, ``hXY``, ``hYX`` and ``hYY`` are complex, with
+12-bit signed parts and 10 fractional bits (1.0 is 1024). For each symbol,
+
+* ``yX = (hXX*xX + hXY*xY) >>> 8``
+* ``yY = (hYX*xX + hYY*xY) >>> 8``
+
+with the complex products ``Re(h*x) = hI*xI - hQ*xQ`` and
+``Im(h*x) = hI*xQ + hQ*xI``, summed in full precision before the shift. The
+results are in quarter-sample units and fit 14 bits. The tentative decision of
+each symbol is the slicer applied to ``yX`` and ``yY``.
+
+Intercarrier canceller
+~~~~~~~~~~~~~~~~~~~~~~
+
+Carrier c's low neighbor is carrier c-1 and its high neighbor carrier c+1.
+Carrier 0's low neighbor is the west adjacent instance (``adjw_*``) and
+carrier 3's high neighbor the east one (``adje_*``). The canceller subtracts
+the neighbors' tentative decisions, both sides and both polarizations, at K
+symbol offsets ``o_k = k - floor((K-1)/2)``, ``k = 0 .. K-1``:
+
+``u_p(t) = y_p(t) - sum over side, q, k of c[p][side][q][k] * d_side,q(t + o_k)``
+
+Here ``d`` is the neighbor's tentative decision value (complex, parts of +-1 or
++-3) and ``c`` a complex canceller tap with 10-bit signed parts in
+quarter-sample units per decision unit. With K from 2 to 5 the look-ahead is at
+most two symbols, one block.
+
+Decision feedback
+~~~~~~~~~~~~~~~~~
+
+Each polarization has four complex post-cursor taps ``b[p][1..4]`` with 10-bit
+signed parts in the same units as the canceller taps. They act on the own
+final decisions ``f`` of the same polarization:
+
+``z_p(t) = u_p(t) - sum over k = 1..4 of b[p][k] * f_p(t - k)``
+
+The final decision ``f_p(t)`` is the slicer applied to ``z_p(t)``. Symbol 1's
+first post-cursor is symbol 0 of the same block, so this loop closes within
+one cycle across both symbols of the block.
+
+The soft symbol is ``z >>> 2`` saturated to 8 bits (-128 to +127) for each
+part, and leaves in the carrier-word format. Slicing the soft symbol gives the
+same decision as slicing ``z``.
+
+Error signs
+~~~~~~~~~~~
+
+The error of a symbol is ``z - 128*v`` per part, with ``v`` the final decision
+value. Its sign bit is 1 where the error is negative. An error pair
+``{eQ, eI}`` per symbol gives ``error[7:0]`` in lane order, X0 in bits
+``[1:0]`` with eI in bit 0. For the update below, a sign bit of 0 counts +1 and
+a sign bit of 1 counts -1.
+
+Pipeline
+--------
+
+Stages count core cycles from the top's input port. A block presented on
+``smp_*`` in cycle t is held in the stage-k register in cycle t+k, and leaves
+on ``soft_*`` in cycle t+13. The latency of 13 cycles meets the bound of 17,
+which the upstream carrier-phase loop sets.
+
+=====  ===========================================  ==============
+stage  register                                     unit
+=====  ===========================================  ==============
+1      input station                                top, north
+2      partition input                              carrier
+3      butterfly products                           carrier
+4      butterfly sums ``y``                         carrier
+5      tentative decision, ``dec_*`` port flops     carrier
+6      neighbor decisions, ``nlo_*``/``nhi_*`` flops  neighbor
+7      one block of look-ahead                      carrier
+8      canceller sums                               carrier
+9      canceller subtracted ``u``                   carrier
+10     feedback precompute                          carrier
+11     final decision, the feedback loop register   carrier
+12     partition output ``soft_*``                  carrier
+13     output station                               top, south
+=====  ===========================================  ==============
+
+Every carrier processes the same block in the same cycle. The exchange at stage
+6 is one flop-to-flop cycle from a carrier's ``dec_*`` flops to its neighbors'
+``nlo_*``/``nhi_*`` flops, with only the valid qualification of the top in
+between. Carrier 3's ``dec_*`` leaves directly on ``adje_dec_out_*`` and carrier
+0's on ``adjw_dec_out_*``; ``adjw_dec_in_*`` and ``adje_dec_in_*`` enter
+carrier 0's ``nlo_*`` and carrier 3's ``nhi_*`` flops directly. Two linked
+instances therefore exchange decisions at stage 6 like carriers of one instance.
+
+When own block n is in the stage-7 register, the neighbor registers hold
+blocks n+1 (stage 6), n and n-1, which covers every offset.
+
+Tap reads
+~~~~~~~~~
+
+The datapath reads the live taps. The value that a block sees is the tap's
+value in the cycle in which the block is in the register named here, as it
+computes the next stage:
+
+=========================================================  =================
+taps                                                       block in stage
+=========================================================  =================
+``h`` (butterfly)                                          2
+``c`` (canceller)                                          7
+``b[1]`` for symbol 1's candidates, ``b[3]``, ``b[4]``     9
+``b[1]``, ``b[2]`` for symbol 0 and ``b[2]``, ``b[3]``     10
+for symbol 1
+=========================================================  =================
+
+Feedback split
+~~~~~~~~~~~~~~
+
+While block n computes stage 10 the loop register holds block n-2's final
+decisions, and while it computes stage 11 it holds block n-1's. Stage 10
+therefore forms ``u(2n) - b3*f(2n-3) - b4*f(2n-4)``,
+``u(2n+1) - b4*f(2n-3)`` and the 16 offsets ``b1*w`` for every decision value
+``w`` that symbol 0 can take. Stage 11 subtracts ``b1*f(2n-1) + b2*f(2n-2)``
+from symbol 0 and ``b2*f(2n-1) + b3*f(2n-2)`` from symbol 1's candidates,
+slices symbol 0 and the 16 candidates of symbol 1 in parallel, and selects the
+candidate of symbol 0's decision. An absent decision in the loop register
+contributes nothing.
+
+LMS adaptation
+--------------
+
+The LMS engine adapts ``12 + 8K`` complex taps (36 at K = 3) by the sign-error
+rule, one tap a cycle in round robin. It alternates a capture phase, which
+records blocks into the two SRAMs, and an adapt phase, which reads them back.
+
+Tap storage
+~~~~~~~~~~~
+
+Each tap is an accumulator of its live bits and 12 guard bits below them:
+24 bits a part for ``h``, 22 bits a part for ``c`` and ``b``. The datapath and
+register reads see the live bits. A configuration write sets the live bits and
+clears the guard bits. An update adds ``g << s`` to the accumulator, where g is
+the gradient below in units of the accumulator's least significant bit and s
+the group's step (``STEP``), and saturates to the accumulator's range.
+
+Tap index i orders the round robin and the register map:
+
+=====================  ===========================================  ===================
+index                  tap                                          regressor
+=====================  ===========================================  ===================
+0 .. 3                 ``hXX``, ``hXY``, ``hYX``, ``hYY``           own samples
+4 + ((p*2+side)*2+q)*K + k   ``c[p][side][q][k]``; p, q: X = 0, Y = 1;   neighbor decisions
+                       side: low = 0, high = 1
+4 + 8K + 4p + (k-1)    ``b[p][k]``, k = 1..4                        own final decisions
+=====================  ===========================================  ===================
+
+Memory rows
+~~~~~~~~~~~
+
+Row j of ``u_sample_ram`` holds the 64-bit input word of the block captured as
+row j. Row j of ``u_decision_ram`` holds
+``{5'b0, hi_valid, lo_valid, own_valid, error[7:0], hi_dec[15:0], lo_dec[15:0], own_dec[15:0]}``,
+where ``own_dec`` and ``error`` are the block's final decisions and error
+signs, and ``lo_dec``/``hi_dec`` the neighbors' tentative decisions of the same
+block n, with their valids. A row with ``own_valid`` 0 stands for a cycle
+without a valid block.
+
+Capture
+~~~~~~~
+
+A capture records 256 consecutive core cycles, starting with the first cycle in
+which the engine waits to capture and a valid block is in the stage-2
+register. That block is row 0, and the content of stage 2 in each of the next
+255 cycles is rows 1 to 255. A sample row is written in the cycle in which its
+block is in stage 2, and only for a valid block. Every decision row is written,
+valid or not, in the cycle in which its block is in stage 12, ten cycles
+later. Gaps in the valid stream are therefore kept as rows, so the rows'
+neighbourhood is the datapath's.
+
+Adapt
+~~~~~
+
+The adapt pass starts in cycle A, the cycle after the last decision row is
+written. It performs updates u = 0 .. 255 on 256 consecutive cycles; update u
+is written at the end of cycle ``A + 3 + u`` and the datapath sees it from the
+next cycle. Update u applies to tap ``ptr``, which then advances by one modulo
+``12 + 8K``. The pointer keeps its value across passes and is cleared only by
+the partition's reset. The engine waits to capture again from cycle
+``A + 259``, and the pass count in ``STATUS`` rises at the end of cycle
+``A + 258``. The datapath runs on throughout with the live taps; captured
+blocks see no update, because updates end before a capture starts.
+
+Update u uses row j = u for the error and the rows around it for the
+regressors. With ``e_s`` the error-sign pair of own polarization p and symbol
+s of row j (``eI + j*eQ``, each +-1), and ``r_s`` the regressor of that
+symbol, each of the two symbols gives a term when it is present:
+
+* butterfly ``h_pq``: ``r_s`` is lane ``q``, symbol s of sample row j, and the
+  term is ``-conj(r_s)*e_s``.
+* canceller ``c[p][side][q][k]``: ``r_s`` is the decision value of the side's
+  polarization q at neighbor symbol ``2j + s + o_k``, found in decision row
+  ``floor((2j+s+o_k)/2)``, and the term is ``+conj(r_s)*e_s``.
+* feedback ``b[p][k]``: ``r_s`` is the own final decision value of
+  polarization p at symbol ``2j + s - k``, and the term is
+  ``+conj(r_s)*e_s``.
+
+Here ``conj(r)*e = (rI*eI + rQ*eQ) + j*(rI*eQ - rQ*eI)``. A term is present
+when row j's ``own_valid`` is 1 and its regressor's row lies in 0 .. 255 with
+its valid set. The gradient g is the sum of the present terms, per part, and
+is 0 when none is present; such an update still advances the pointer.
+
+Phases and control
+~~~~~~~~~~~~~~~~~~
+
+``CTRL.adapt_en`` starts the engine. Once set, the engine waits to capture;
+once cleared, the engine is idle from the cycle after the write, no update is
+written after that write's cycle, and the next start captures afresh from row
+0. The memories are enabled only on access: never while idle, on sample writes
+of valid blocks, on every decision-row write and on the adapt reads.
+
+A configuration write to a tap and an LMS update of the same tap can meet in
+one cycle. The configuration write wins, and that update is lost. A write one
+cycle earlier is kept, and the update adds to it.
+
+Top level
+---------
+
+Input and output stations
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The input station registers each carrier word at the port (stage 1). Its valid
+is the port's valid while the carrier's input is open, and 0 otherwise. Its
+data register loads only with a valid block and otherwise holds. The output
+station registers the partition's output (stage 13). While the carrier's
+output is open, valid follows the partition and the data register loads with
+each valid block and otherwise holds; while it is closed, valid and data are
+0.
+
+Decision exchange
+~~~~~~~~~~~~~~~~~
+
+The exchange is wiring, with the valid of each crossing qualified by the
+sending carrier's exchange enable, and the adjacent crossings also by the
+west or east link enable (``LINK_EN``). Decision data is not qualified.
+
+Error-power monitor
+~~~~~~~~~~~~~~~~~~~
+
+For each carrier the monitor slices every part of the soft symbols at the
+output port again, forms the error ``a - 32*v`` (v the decision value), and
+adds ``eI^2 + eQ^2`` of the four symbols of each valid block. A window is
+``2^W`` core cycles (``MON_CTRL.window``, W from 4 to 20; a smaller value acts
+as 4, a larger one as 20). A 20-bit cycle counter starts at 0 in the first
+cycle after the core reset ends, and a window ends with each cycle in which its
+low W bits are all ones. The sum over the blocks that the port shows in a
+window's cycles is then snapshot into ``MON_POWER``, saturated to 31 bits, with
+bit 31 set where it saturated, and the sum restarts at 0. A snapshot can be
+read from the fourth cycle after its window ends.
+
+Carrier controller
+~~~~~~~~~~~~~~~~~~
+
+Each carrier has a state (``CARRIER_STATE``) that ``CARRIER_EN`` drives:
+
+=========  ======  ===========  ==============  =================  ======================================
+state      clock   partition    input station   output station,    leaves
+                   reset                        exchange valids
+=========  ======  ===========  ==============  =================  ======================================
+OFF        off     -            closed          closed             to RESET when its enable bit is 1
+RESET      on      held         closed          closed             to RUN after exactly 32 cycles
+RUN        on      released     open            open               to DRAIN when its enable bit is 0
+DRAIN      on      released     closed          open               to OFF after exactly 24 cycles
+=========  ======  ===========  ==============  =================  ======================================
+
+In OFF and RUN the state follows in the cycle after the enable bit changes, so
+a write to ``CARRIER_EN`` that takes effect at the end of cycle w gives the new
+state from cycle w + 2. RESET and DRAIN last exactly their cycles, and the bit
+is looked at again only once they end. The partition's ``rst`` is released
+early enough that its internal reset has ended by the first cycle of RUN. The 24 cycles of DRAIN cover the 13-stage pipeline, so
+every block that the input station took leaves before the output closes.
+
+A configuration request for a carrier is served in RUN, waits in RESET until
+RUN, and is answered with the error status at once, without a ``cfg_req``, in
+OFF and DRAIN.
+
+Control ring and bridge
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring node forwards every byte with a fixed latency of 16 ring cycles and
+rewrites packets for this node in place, as the interface specification
+describes. The bridge is the one crossing between the ring and core domains.
+Its ring half holds a request's address, data and direction and flips a
+request toggle; the core half sees the toggle through a two-flop synchronizer,
+performs the access and flips an acknowledge toggle, which the ring half sees
+through a two-flop synchronizer. The held fields are stable while a toggle
+pair disagrees. All configuration state is in the core domain.
+
+Clocks and modes
+----------------
+
+=============  =================  ========  ========  ===============================================
+clock          source             func      shift     notes
+=============  =================  ========  ========  ===============================================
+``core_clk``   port, north spine  1.0 ns    10.0 ns   divided from the ADC clock outside the block
+``ring_clk``   port, north        10.0 ns   10.0 ns   asynchronous to ``core_clk``
+=============  =================  ========  ========  ===============================================
+
+Every instance and the upstream equalizer receive the same core clock from the
+DSP's clock generator, so ports on ``core_clk`` share one phase across
+instances. In mode ``func``, ``scan_en`` and ``test_mode`` are 0; in mode
+``shift`` both are 1. The uncertainty is 30 ps for setup and 10 ps for hold in
+both modes.
+
+Every clock gate is an integrated gate behind ``mceq_clock_gate``, and its test
+enable is ``scan_en``, so that every chain shifts with every carrier off. The
+four carrier root gates sit at the north end of the spine. Register banks that
+load only with a valid block, the tap accumulators and the monitor's
+accumulators are gated by their enables, and the SRAMs are enabled only on
+access.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous to both
+clocks, which keep running through a reset. Each is at least 100 ns long,
+which covers the synchronizers of both domains, the clearing of both bridge
+halves and the 16 ring cycles of the ring node's line.
+
+For each reset a synchronizer (``mceq_reset_sync``) in its own domain has two
+flops with asynchronous clear, which assert at once and release on the
+second edge. This signal only masks the domain's output valids at the ports, so
+they fall as soon as the reset does. A second two-flop stage without a reset
+then takes it into the domain's clock, so assertion and release are both
+synchronous, and it alone drives the synchronous resets of the domain's logic.
+The core reset is held 16 cycles beyond its release. The core logic's
+registers take their reset values at the fourth core edge after ``core_rst_n``
+falls, and the synchronous reset is deasserted in the cycle that begins at the
+21st core edge after ``core_rst_n`` rises. For the ring logic the figures are
+the fourth ring edge after ``ring_rst_n`` falls and the fifth after it
+rises. The synchronizer flops are
+kept off the scan chains, and ``test_mode`` replaces every synchronized reset by
+its port.
+
+The bridge half of the other domain is reset from a synchronized copy of each
+reset. A ring reset alone thus puts the core half into reset within three core
+cycles, well before the ring half clears, and the core half leaves reset while
+the ring half is still held, so the toggles are equal when both run again. A
+core reset alone likewise clears the ring half within three ring cycles. While
+the core is in reset, the ring node answers requests for this node with the
+error status.
+
+============================  ============================================================
+reset alone                   effect
+============================  ============================================================
+``core_rst_n``                every core register and the four partitions reset, every carrier OFF,
+                              the bridge's ring half cleared; the ring forwards on and answers
+                              this node's requests with the error status; a request in service
+                              ends with the timeout status
+``ring_rst_n``                the ring node's line cleared and ring outputs invalid; the bridge's
+                              core half cleared, with an access it had sent completing or not at
+                              all; the datapath, carriers and registers run on unchanged
+============================  ============================================================
+
+Core register values reset to their defaults, carrier taps to the identity
+butterfly (``hXX = hYY = 1.0``) and zero elsewhere. An access in the first
+cycle after a reset ends is served normally.
+
+Scan
+----
+
+The partition has four chains and the top two core chains and one ring chain,
+19 in all at the top's ports, none mixing clocks. Chain ``4c + i`` of the top
+is chain i of carrier c; chains 16 and 17 are the top's core chains and 18
+its ring chain. Scan ports are declared in the RTL with outputs tied low and
+stitched in the flow by placement. The reset synchronizers and the bridge's
+toggle synchronizers are not on any chain.
+
+Floorplan
+---------
+
+The die is a rectangle with the four partitions around a vertical spine:
+carrier 0 north-west (R0), 1 south-west (MX), 2 south-east (R180) and 3
+north-east (MY). A partition's pins lie on its spine-facing edge at its inner
+end, clock, exchange and reset closest to the corner, then samples, soft
+symbols, configuration and scan. The two SRAMs stand flush against the
+partition's outer edge, stacked, pins facing inwards, with the LMS engine
+beside them and the datapath between them and the pin edge.
+
+=======================================  ========  =============================================
+region                                   width     contents
+=======================================  ========  =============================================
+spine                                    <= 12 um  clock trunks, sample and soft buses, exchange
+channel between north and south rows     <= 12 um  adjacent-instance exchange to the center
+north band                               <= 12 um  clock root, carrier gates, input stations,
+                                                   ring node, bridge, top pins
+south band                               <= 12 um  output stations, monitor, soft-symbol pins
+=======================================  ========  =============================================
+
+Samples enter north, soft symbols leave south, adjacent-instance decisions
+cross west (carrier 0) and east (carrier 3), and the ring enters and leaves
+north. Partitions route on M1 to M6 with power pins on M6 straps. The top
+routes signals on M1 to M7 and power on M7 straps joining the partitions' M6,
+with M8 and M9 above.
+
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+With about 6,500 um2 of cells and SRAM in a partition, 54% utilization gives a
+core of about 100 x 120 um. Four such partitions with a 12 um spine, a 12 um
+channel and two 12 um bands give a die of about 212 x 276 um. The outline is
+fixed at RTL freeze from the placed netlists.
+
+The static IR-drop limit of 2.5% per rail is shared as 1.5% inside a partition
+and 1.0% at the top, and each SRAM counts 3 mW (an estimate).
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+Each carrier gate drives its own buffered trunk down the spine to its
+partition's clock pin. The south partitions' pins lie one channel width further
+from the root, so the trunks are balanced by the tree builder. An ungated trunk
+serves the top's own flops, and its arrivals are balanced to the partitions'
+internal insertion, which the partition's timing view states. Inside a
+partition the tree starts at the inner corner and reaches the SRAMs' clock pins
+at the outer edge. The plan is about 350 ps of insertion, 150 ps to the
+partition pin and 200 ps inside, against the limits of 100 ps of skew over
+every core flop and SRAM clock pin of both levels and 600 ps of insertion
+from the ``core_clk`` port.
+
+Mirrored partitions see the root from opposite sides, so the skew between a
+sending ``dec_*`` flop and a receiving ``nlo_*``/``nhi_*`` flop changes sign
+with the direction. Those port flops carry the exchange's hold fixing.
+
+Budgets
+~~~~~~~
+
+Port budgets count from the mean clock arrival at the registers, and the top's
+tree balances each partition's flops to its own, so the insertion cancels out
+of a budget and skew against the mean counts against it.
+
+==========================================  =========================================================
+item                                        figure
+==========================================  =========================================================
+top samples in                              400 ps input delay
+top soft symbols out                        450 ps output delay
+top adjacent decisions in and out           550 ps
+top ring ports                              4 ns of 10 ns
+partition inputs from the stations          500 ps input delay (about 200 um of top wire)
+partition exchange in and out               700 ps, leaving 300 ps between pin and port flop; the
+                                            top's 110 um to the west or east port with the valid gate
+                                            takes 80 to 130 ps of the remaining 150 ps
+partition soft outputs, configuration,      500 ps
+reset
+==========================================  =========================================================
+
+Timing is signed off at SS, 0.63 V, 100 C with 5% OCV for setup, and at SS and
+FF for hold. The SRAM's late derate at SS is the cells' delay ratio from TT to
+SS (about 1.45) and its early derate at FF the ratio from TT to FF, never less
+than 10% either way.
