@@ -129,23 +129,23 @@ Stages count core cycles from the top's input port. A block presented on
 on ``soft_*`` in cycle t+13. The latency of 13 cycles meets the bound of 17,
 which the upstream carrier-phase loop sets.
 
-=====  ===========================================  ==============
-stage  register                                     unit
-=====  ===========================================  ==============
-1      input station                                top, north
-2      partition input                              carrier
-3      butterfly products                           carrier
-4      butterfly sums ``y``                         carrier
-5      tentative decision, ``dec_*`` port flops     carrier
-6      neighbor decisions, ``nlo_*``/``nhi_*`` flops  neighbor
-7      one block of look-ahead                      carrier
-8      canceller sums                               carrier
-9      canceller subtracted ``u``                   carrier
-10     feedback precompute                          carrier
-11     final decision, the feedback loop register   carrier
-12     partition output ``soft_*``                  carrier
-13     output station                               top, south
-=====  ===========================================  ==============
+=====  ================================================  ============
+stage  register                                          unit
+=====  ================================================  ============
+1      input station                                     top, north
+2      partition input                                   carrier
+3      butterfly products                                carrier
+4      butterfly sums ``y``                              carrier
+5      tentative decision, ``dec_*`` port flops          carrier
+6      neighbor decisions, ``nlo_*``/``nhi_*`` flops     neighbor
+7      one block of look-ahead                           carrier
+8      canceller sums                                    carrier
+9      canceller subtracted ``u``                        carrier
+10     feedback precompute                               carrier
+11     final decision, the feedback loop register        carrier
+12     partition output ``soft_*``                       carrier
+13     output station                                    top, south
+=====  ================================================  ============
 
 Every carrier processes the same block in the same cycle. The exchange at stage
 6 is one flop-to-flop cycle from a carrier's ``dec_*`` flops to its neighbors'
@@ -207,14 +207,15 @@ the group's step (``STEP``), and saturates to the accumulator's range.
 
 Tap index i orders the round robin and the register map:
 
-=====================  ===========================================  ===================
-index                  tap                                          regressor
-=====================  ===========================================  ===================
-0 .. 3                 ``hXX``, ``hXY``, ``hYX``, ``hYY``           own samples
-4 + ((p*2+side)*2+q)*K + k   ``c[p][side][q][k]``; p, q: X = 0, Y = 1;   neighbor decisions
-                       side: low = 0, high = 1
-4 + 8K + 4p + (k-1)    ``b[p][k]``, k = 1..4                        own final decisions
-=====================  ===========================================  ===================
+==============================  ==================================  ===================
+index                           tap                                 regressor
+==============================  ==================================  ===================
+0 .. 3                          ``hXX``, ``hXY``, ``hYX``, ``hYY``  own samples
+4 + ((2p + side)*2 + q)*K + k   ``c[p][side][q][k]``                neighbor decisions
+4 + 8K + 4p + (k - 1)           ``b[p][k]``, k = 1 .. 4             own final decisions
+==============================  ==================================  ===================
+
+Polarizations count X = 0 and Y = 1, and sides low = 0 and high = 1.
 
 Memory rows
 ~~~~~~~~~~~
