@@ -109,17 +109,16 @@ change nothing.
 Top registers
 ~~~~~~~~~~~~~
 
-===============  =========  ======  ============  ===============================================================
-address          name       access  reset         fields
-===============  =========  ======  ============  ===============================================================
-``0x0000``       ID         R       0x4D434551    identifies the block
-``0x0001``       CARRIER_EN RW      0             bits 3:0, carrier c enabled by bit c; 100G mode is 0x3
-``0x0002``       CARRIER_STATE R    0             2 bits per carrier, carrier c in bits 2c+1:2c: 0 OFF,
-                                                  1 RESET, 2 RUN, 3 DRAIN
-``0x0003``       LINK_EN    RW      0             bit 0 the west link, bit 1 the east link
-``0x0004``       MON_CTRL   RW      10            bits 4:0, the window W
-``0x0010 + c``   MON_POWER  R       0             carrier c: bits 30:0 the last window's sum, bit 31 saturated
-===============  =========  ======  ============  ===============================================================
+================  ===============  ========  ============  ==============================================================
+address           name             access    reset         fields
+================  ===============  ========  ============  ==============================================================
+``0x0000``        ID               R         0x4D434551    identifies the block
+``0x0001``        CARRIER_EN       RW        0             bits 3:0, carrier c enabled by bit c (the 100G mode is 0x3)
+``0x0002``        CARRIER_STATE    R         0             carrier c in bits 2c+1:2c, 0 OFF, 1 RESET, 2 RUN, 3 DRAIN
+``0x0003``        LINK_EN          RW        0             bit 0 the west link, bit 1 the east link
+``0x0004``        MON_CTRL         RW        10            bits 4:0, the window W
+``0x0010 + c``    MON_POWER        R         0             carrier c, bits 30:0 the last window's sum, bit 31 saturated
+================  ===============  ========  ============  ==============================================================
 
 Unused bits of a read are 0, and unused bits of a write are ignored.
 

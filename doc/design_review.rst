@@ -1,0 +1,99 @@
+Corvina-MCEQ design review
+==========================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who reported faults that they could show with
+a failing case. A second reading of the plan added D1 to D3. The table keeps
+each finding in the project's terms, the fix that went into the
+specification, and the bench run or flow result that covers it. Bench runs are
+named as in the testbench's run list (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Summing feedback taps 2 and 3 at stage 10 uses block n-2's decisions, which are two symbols late for those taps.
+     - serious
+     - Stage 10 takes only block n-2's terms and the 16 offsets ``b1*w``. Stage 11 adds block n-1's terms, slices symbol 0 and the 16 candidates in parallel, and selects.
+     - bench ``lms_dfe`` (nonzero taps 1 to 4, every cycle against the model), placed timing of the loop at SS
+   * - R2
+     - An adapt window of rows r and r-1 gives feedback tap 4 and the canceller look-ahead no regressor, so tap 4 never adapts.
+     - serious
+     - Read row r, keep decision rows r-1 to r-3 and sample row r-1, update with row r-1's error, and skip absent regressors.
+     - bench ``lms_dfe`` on a channel with a strong fourth post-cursor
+   * - R3
+     - Instances that divide their own ADC clock can run half a cycle apart and miss the adjacent budget by about 500 ps.
+     - serious
+     - ``core_clk`` is a port shared by every instance, and insertion is measured from it.
+     - linked-instance bench ``mceq_linked_tb``, flat timing of the adjacent ports
+   * - R4
+     - Budgets written as wire delay alone did not add up across the exchange and the adjacent ports.
+     - serious
+     - Budgets count from the mean clock arrival at the registers, and the top's tree balances partition flops to its own registers.
+     - sign-off timing of the top's adjacent ports, flat timing across both levels
+   * - R5
+     - A ring node that held its own packet while others passed let a following packet collide with it.
+     - serious
+     - Every byte passes with a fixed latency of 16 ring cycles, and this node's packets are rewritten in place.
+     - bench ``ring_burst``
+   * - R6
+     - A core clock stopped in reset froze the output valids at 1, so neighbours cancelled against a stale word.
+     - serious
+     - Clocks run through a reset, and the output valids fall with the reset through an asynchronous mask.
+     - bench ``reset_core`` and the bench's own assertion in every run
+   * - R7
+     - An access to a carrier that is off got no acknowledge and stopped the ring, and a tap write right after an enable was lost in the enable reset.
+     - serious
+     - The top answers the error status at once for a carrier that is off. Enable is a clock-and-reset step followed by a data step, and requests wait for the reset to end.
+     - bench ``carrier_ctrl``
+   * - R8
+     - Without an absent code an unused adjacent link fed level 0 into every row, and the low-neighbour taps drifted to saturation.
+     - serious
+     - Decisions travel with valids into the memory rows, absent regressors give no update, and the accumulators saturate.
+     - bench ``edge_link``
+   * - R9
+     - Without a start marker a node reset in mid-packet could decode a data byte as a header and never re-frame.
+     - serious
+     - ``sop`` marks a packet's first byte, a node leaving reset waits for it, and a packet cut short is not served.
+     - bench ``reset_ring``
+   * - R10
+     - An outline of 100 x 130 um gave 50%, not 54%, and the die width did not add up.
+     - minor
+     - About 100 x 120 um per partition and 212 x 276 um for the die, fixed at RTL freeze from the placed netlists.
+     - floorplan check in CI, utilization of the placed partition
+   * - R11
+     - The four clock trunks differ in length by a channel width.
+     - minor
+     - The tree builder balances the trunks.
+     - skew and insertion script on the flat routed design (not yet run)
+   * - R12
+     - A 10% derate on the typical-only SRAM view is milder than the cells' slowdown of about 1.45 from TT to SS.
+     - minor
+     - Late derate at SS by the cells' TT-to-SS ratio and early at FF by the TT-to-FF ratio, at least 10% each way.
+     - sign-off checks ``sdc`` and ``slack``
+   * - R13
+     - Rows at a capture's edges lack part of their regressors.
+     - minor
+     - The specification states the skip rule, and the model shares it.
+     - bench ``lms_dfe`` and ``valid_gaps``
+   * - D1
+     - A reset synchronizer that asserts asynchronously drives synchronous-reset flops. A ring reset edge inside a flop's setup window can load a request while its address and data clear, which writes 0 to address 0 of a running carrier. The core reset does the same to the clock-gate enables and the adjacent valids.
+     - serious
+     - Each domain's logic takes its synchronous reset from a second, plain two-flop stage, so assertion is synchronous too. Only the output valids use the asynchronous edge, and a bridge half reset from the other domain follows the same rule.
+     - bench ``reset_sweep`` (a ring reset in each core cycle of a write transfer, then read-back of the target and of other registers)
+   * - D2
+     - The top's IR-drop analysis would load the top grid with its own cells alone and leave out the partitions' current and their SRAMs.
+     - serious
+     - The top's power analysis counts each partition's own workload power, SRAMs included, at its supply pins. Sign-off takes it from the partition's own run by default, and the top's configuration names no smaller figure.
+     - sign-off ``ir`` at the top (not yet run)
+   * - D3
+     - A capture of 256 consecutive valid blocks closes the gaps in the valid stream, so a block two cycles back is taken as the previous one and taps 1 and 2 adapt on the wrong decisions.
+     - serious
+     - A capture records 256 consecutive cycles from a valid block, one row a cycle, with ``own_valid`` 0 for a gap, so regressors across a gap are absent.
+     - bench ``valid_gaps``
