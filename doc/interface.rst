@@ -102,7 +102,8 @@ Registers
 
 The ring addresses 16-bit word addresses. Bits 15:12 select the target: 0 the
 top's registers, 1 to 4 carrier 0 to 3, whose register address is bits 7:0.
-Bits 11:8 of a carrier address are ignored. Targets 5 to 15, any unlisted top
+Bits 11:8 of a carrier address are ignored, and a top address is decoded on
+bits 11:0. Targets 5 to 15, any unlisted top
 address, and a write to a read-only top register give the error status and
 change nothing.
 
@@ -188,10 +189,16 @@ RESET, so back-to-back packets for this node all complete in time. A request
 for a carrier in RESET waits for RUN, at most 32 core cycles longer.
 
 While the core is in reset, every request of this node completes in the cycle
-after it is made, with the error status, and a request in service when the core reset arrives is
-given up and ends with the timeout status. A node in ring reset forwards
-nothing (``ring_out_valid`` low), and after the reset it forwards every byte
-but serves no packet until the next ``sop``.
+after it is made, with the error status. A request in service when the core goes
+down is given up in that ring cycle with the timeout status, and the timeout
+wins over an acknowledge that arrives in the same cycle. A read answered with
+the error status carries 0 in bytes 3 to 6. A node in ring reset forwards
+nothing (``ring_out_valid`` low, and the line cleared to zeros), and after the
+reset it forwards every byte but serves no packet until the next ``sop``.
+Bytes with ``valid`` low pass the line unchanged. The node can hold four
+packets for itself in its line at once, which back-to-back traffic never
+exceeds; a fifth passes unchanged with its status byte as sent. A read cut short
+is still sent to the bridge and its answer is dropped.
 
 Bridge timing
 ~~~~~~~~~~~~~

@@ -318,7 +318,10 @@ cycle after the core reset ends, and a window ends with each cycle in which its
 low W bits are all ones. The sum over the blocks that the port shows in a
 window's cycles is then snapshot into ``MON_POWER``, saturated to 31 bits, with
 bit 31 set where it saturated, and the sum restarts at 0. A snapshot can be
-read from the fourth cycle after its window ends.
+read from the fourth cycle after its window ends. The error of a part always
+lies in -32 to +31, so it is the part's low six bits less 32. The window length
+is taken from ``MON_CTRL`` in each cycle as written, limited to 4 .. 20 when
+used.
 
 Carrier controller
 ~~~~~~~~~~~~~~~~~~
@@ -345,6 +348,17 @@ every block that the input station took leaves before the output closes.
 A configuration request for a carrier is served in RUN, waits in RESET until
 RUN, and is answered with the error status at once, without a ``cfg_req``, in
 OFF and DRAIN.
+
+The stations and the exchange act on the state of the current cycle. The input
+station takes the block presented in the first RUN cycle and none in the first
+DRAIN cycle. In the first OFF cycle after DRAIN the output station still shows
+the last word, and from the next cycle it shows 0. The partition's ``rst`` is
+high in OFF and in every RESET cycle but the last, so the partition's own
+registered reset ends exactly at the first RUN cycle. RESET always leads to at
+least one RUN cycle, even where the enable bit was cleared during it. While the
+core itself is in reset, the root clock gates stay open and every ``rst`` is
+high, so the partitions reset too, and the gates close in the cycle after the
+core reset ends.
 
 Control ring and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,8 +400,8 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous to both
 clocks, which keep running through a reset. Each is at least 100 ns long,
-which covers the synchronizers of both domains, the clearing of both bridge
-halves and the 16 ring cycles of the ring node's line.
+which covers the synchronizers of both domains and the clearing of both bridge
+halves. The ring node's line is cleared in one step by the ring reset.
 
 For each reset a synchronizer (``mceq_reset_sync``) in its own domain has two
 flops with asynchronous clear, which assert at once and release on the
@@ -405,7 +419,12 @@ kept off the scan chains, and ``test_mode`` replaces every synchronized reset by
 its port.
 
 The bridge half of the other domain is reset from a synchronized copy of each
-reset. A ring reset alone thus puts the core half into reset within three core
+reset: the other domain's asynchronously clearing first stage, taken through a
+plain two-flop synchronizer in this domain's clock. The ring side treats the
+core as down from the second ring edge after ``core_rst_n`` falls until the
+second ring edge after the core's second edge following the release; a
+request made as the core comes back still reaches the core half after its
+reset has ended. A ring reset alone thus puts the core half into reset within three core
 cycles, well before the ring half clears, and the core half leaves reset while
 the ring half is still held, so the toggles are equal when both run again. A
 core reset alone likewise clears the ring half within three ring cycles. While
