@@ -52,8 +52,10 @@ cycle in which its block would be at stage 5, and a word presented on
 ``smp_*`` in cycle t. Two instances are linked by joining one's ``adje_*``
 outputs to the other's ``adjw_*`` inputs and the reverse.
 
-``soft_data`` of a carrier holds its last valid word while ``soft_valid`` is 0
-and the carrier's output is open, and is 0 while it is closed. Decision data
+``soft_data`` of a carrier holds its last valid word while the output station's
+valid is 0 and the carrier's output is open, and is 0 while it is closed. During
+the few cycles in which a core reset masks ``soft_valid`` before it acts, the
+station may still load a word. Decision data
 on the adjacent outputs is meaningful only with its valid. The output valids
 (``soft_valid``, ``adjw_dec_out_valid``, ``adje_dec_out_valid``) fall as soon as
 ``core_rst_n`` falls, and ``ring_out_valid`` as soon as ``ring_rst_n`` falls.

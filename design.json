@@ -1,0 +1,96 @@
+{
+  "top": "mceq_top",
+  "files": [
+    "rtl/mceq_carrier_pkg.sv",
+    "rtl/mceq_clock_gate.sv",
+    "rtl/mceq_sync.sv",
+    "rtl/mceq_sram.sv",
+    "rtl/mceq_butterfly.sv",
+    "rtl/mceq_canceller.sv",
+    "rtl/mceq_dfe.sv",
+    "rtl/mceq_lms.sv",
+    "rtl/mceq_carrier_regs.sv",
+    "rtl/mceq_carrier.sv",
+    "rtl/mceq_reset_sync.sv",
+    "rtl/mceq_in_station.sv",
+    "rtl/mceq_out_station.sv",
+    "rtl/mceq_exchange.sv",
+    "rtl/mceq_monitor.sv",
+    "rtl/mceq_carrier_ctrl.sv",
+    "rtl/mceq_top_regs.sv",
+    "rtl/mceq_cfg_bridge.sv",
+    "rtl/mceq_ring_node.sv",
+    "rtl/mceq_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mceq_tb",
+    "files": [
+      "tb/fakeram_256x64.sv",
+      "tb/mceq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_sweep",
+      "+test=carrier_ctrl",
+      "+test=edge_link",
+      "+test=lms_dfe",
+      "+test=ring_burst",
+      "+test=valid_gaps",
+      "+test=monitor"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/mceq_model.py",
+  "macros": [
+    "mceq_carrier",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mceq_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_gbps",
+    "claimed": 64.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

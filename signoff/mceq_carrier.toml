@@ -1,0 +1,62 @@
+include = "signoff/mceq_carrier.limits.toml"
+design = "designs/mceq_carrier.json"
+
+[files]
+synth = "build/mceq_carrier/synth/synth.v"
+def = "build/mceq_carrier/final.def"
+gds = "build/mceq_carrier/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mceq_carrier_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mceq_carrier_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# partition budgets from the top
+[[timing.port]]
+name = ["smp_*", "cfg_req", "cfg_write", "cfg_addr*", "cfg_wdata*", "rst"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["nlo_*", "nhi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["dec_*"]
+modes = ["func"]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name = ["soft_*", "cfg_ack", "cfg_rdata*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's test logic needs only scan_en; the port is kept so that every partition and the top share one scan interface"
