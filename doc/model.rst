@@ -1,0 +1,292 @@
+Reference model and bench vectors
+=================================
+
+The reference model is a bit-exact, cycle-accurate Python model of
+``mceq_top`` with its four ``mceq_carrier`` partitions. It was written from
+*Corvina-MCEQ specification* and *Corvina-MCEQ interface* alone. The testbench
+does not call it: we run it once through the generator, which drives it with
+the stimulus of every bench run and writes the inputs and the expected port
+values into ``tests/cases``.
+
+Organisation
+------------
+
+=========================  ==================================================================
+file                       contents
+=========================  ==================================================================
+``model/mceq_model.py``    ``Top`` (both clock domains, stations, carrier controller,
+                           exchange, monitor, registers, bridge, ring node) and ``Carrier``
+                           (datapath, LMS engine, register block of one partition)
+``model/channel.py``       the stimulus channel
+``model/ring_packets.py``  ring packets and their placement on ``ring_in`` lines
+``model/stimulus.py``      run inputs, the driver that steps one or two instances, vector
+                           files and symbol-error counts
+``model/gen_cases.py``     the bench runs, their own checks and the summary lines
+=========================  ==================================================================
+
+The model steps the core clock one cycle at a time. Ring edge m lies a quarter
+period after core edge 10m, so we handle it at the start of core cycle 10m,
+when every core edge before it has been processed. A request made in ring
+cycle X then reaches the core half in cycle ``c0 = 10X + 12`` and an
+acknowledge flipped at core edge e completes in ring cycle
+``(e + 9) // 10 + 1``, which are the interface specification's bridge timing
+at the testbench's phases.
+
+Both resets are read from the run's inputs before the simulation starts, so
+every edge of every reset structure is known in advance:
+
+===================================  ==========================================================
+event                                effect in the model
+===================================  ==========================================================
+``core_rst_n`` falls in cycle k      output valids masked from cycle k, core registers take
+                                     their reset values at edge k + 4, the node sees the core
+                                     down from the ring cycle that begins at the second ring
+                                     edge after the fall
+``core_rst_n`` rises in cycle r      masks released in cycle r + 2, core logic runs from cycle
+                                     r + 21, the node sees the core up from the cycle that
+                                     begins at the second ring edge after core edge r + 2
+``ring_rst_n`` falls in ring cycle   ``ring_out_valid`` masked from ring cycle m, ring registers
+m                                    reset at ring edge m + 4, bridge core half at core edge
+                                     10m + 3
+``ring_rst_n`` rises in ring cycle   ring logic runs from ring cycle m' + 5, core half from core
+m'                                   cycle 10m' + 22
+===================================  ==========================================================
+
+The bridge's ring half is held in reset in every ring cycle in which the node
+sees the core down, and takes its reset values at the end of the first of
+them. For the core reset of ``reset_core`` that falls in core cycle 1233 and
+rises in cycle 1370, for example, these are ring cycles 125 to 138.
+
+Each core cycle of a carrier is a block record that travels the partition's
+stages and collects the results of each stage as the taps stand in the cycle
+the specification names (stage 2 for ``h``, 7 for ``c``, 9 and 10 for
+``b``). The neighbour registers, the loop register and the look-ahead are the
+stage registers of those records, so a reset or an invalid cycle gives an
+absent decision as the specification requires. Tap accumulators hold their
+guard bits, and the LMS engine keeps both memories' rows and its pointer.
+
+The channel draws random DP-16QAM symbols for each carrier and polarization,
+adds the own carrier's post-cursors one to four, mixes the polarizations with a
+2x2 complex matrix, adds the neighbour carriers' symbols at offsets -1 to +1
+and Gaussian noise, and quantizes to the 8-bit sample format. The carriers just
+outside the block stand for the adjacent instances, and their symbols arrive on
+``adjw_dec_in`` and ``adje_dec_in`` as decisions. Everything is drawn from
+the run's seed.
+
+Regenerating the vectors
+------------------------
+
+Run ``python3 model/gen_cases.py`` from the repository's root. It builds every
+run in up to four processes in about ten seconds and prints one line per run.
+Names on the command line build only those runs, ``--out`` writes elsewhere,
+and ``--cancel-taps`` follows a change of the partition's default
+``CANCEL_TAPS`` (2, its default). The output is the same on every run of the
+generator.
+
+The generator stops with an error when one of a run's own checks fails:
+
+* every block that the input station takes reaches ``soft_valid`` 13 cycles
+  later unless a reset flushes it, and no other block does
+* each ring packet for the node has the status, read data and completion
+  cycle that the run was built for
+* the collisions of ``lms_dfe`` happen in the planned cycles
+* the symbol error rate after convergence is below 1e-3 on the carriers that
+  ``workload``, ``lms_dfe`` and ``linked`` measure.
+
+Each kind of check was seen to fail on a copy of the model with a fault put in
+on purpose.
+
+Vector format
+-------------
+
+Each run has a folder ``tests/cases/<run>`` with the files below, one value
+per line in hex with the most significant digit first, line n for cycle n. The
+``linked`` folder holds the same files with the prefixes ``a_`` (west instance
+A) and ``b_`` (east instance B).
+
+=================  ======  =========================================================================
+file               bits    fields, most significant first
+=================  ======  =========================================================================
+``core_in.hex``    296     ``1'b0, core_rst_n, smp_valid[3:0], smp_data[255:0], adjw_dec_in_valid,
+                           adjw_dec_in[15:0], adje_dec_in_valid, adje_dec_in[15:0]``
+``core_out.hex``   304     ``taken[3:0], mask[5:0], soft_valid[3:0], soft_data[255:0],
+                           adjw_dec_out_valid, adjw_dec_out[15:0], adje_dec_out_valid,
+                           adje_dec_out[15:0]``
+``ring_in.hex``    12      ``1'b0, ring_rst_n, ring_in_valid, ring_in_sop, ring_in_data[7:0]``
+``ring_out.hex``   12      ``1'b0, mask, ring_out_valid, ring_out_sop, ring_out_data[7:0]``
+``meta.hex``       32      N, M, ``ring_node_id``, full window start and end, idle window start
+                           and end, half window start and end, ``test_mode``
+=================  ======  =========================================================================
+
+Core cycle k starts at core edge k (time kP). Ring cycle m starts at ring edge
+m, at (10m + 0.25)P. The testbench applies core line k at (k + 0.2)P and ring
+line m at (10m + 0.5)P, and compares core line k at (k + 0.9)P and ring line m
+at (10m + 9.75)P.
+
+``mask[c]`` enables the comparison of carrier c's valid and data, ``mask[4]``
+and ``mask[5]`` those of the west and east decision outputs (data only with
+an expected valid of 1), and the ring mask that of the ring output (sop and
+data only with an expected valid of 1). ``taken[c]`` marks an input cycle
+whose block leaves on ``soft_valid[c]`` 13 cycles later within the run. The
+windows in ``meta.hex`` are core cycle numbers and are 0 where a run has no
+such window.
+
+Every run starts with ``core_rst_n`` low for 150 core cycles (151 in
+``monitor``) and ``ring_rst_n`` low for 15 ring cycles. The masks are 0 only
+in core cycles 0 to 3 and ring cycles 0 to 3, before the first reset has
+acted. Everywhere else, around every later reset included, the model gives
+the exact value, because with the testbench's phases every synchronizer and
+reset edge count is fixed.
+
+Runs
+----
+
+Each run but ``workload`` has 4,000 core cycles (400 ring cycles). Together
+they take 7.9 MB.
+
+================  ======  ======================================================  ======================
+run               cycles  contents                                                covers
+================  ======  ======================================================  ======================
+``workload``      8,000   The ring sets ``CARRIER_EN`` and ``LINK_EN``, presets   sustained throughput,
+                          the butterfly and ``b[p][1]`` taps and the steps, and   power windows,
+                          starts adaptation on every carrier. Full-rate traffic   equalization
+                          then runs on all four (full window), all carriers are
+                          turned off while ring reads go on (idle window), and
+                          carriers 0 and 1 are set up again and run (half
+                          window).
+``reset_core``    4,000   Two core resets in mid-traffic. Around them are a       Resets, R6
+                          request that completes just before the reset arrives,
+                          one sent in the ring cycle before it arrives
+                          (timeout), one made in its last ring cycle (error),
+                          the first request that the node can make after it,
+                          reads of the reset values and packets for other nodes.
+``reset_ring``    4,000   A ring reset that cuts a write to ``MON_CTRL`` while    Resets, R9
+                          traffic and adaptation run, and a packet whose first
+                          byte enters in the first ring cycle after it. A second
+                          reset has a packet one cycle too early (passed on, not
+                          served) and stray bytes before the next ``sop``.
+``reset_sweep``   4,000   Ring resets of the minimum length started in the cycle  Resets
+                          X in which a write is made and in the cycles after it
+                          (X+1 and X+2 for top writes, up to X+3 for carrier tap
+                          writes), then read-backs of every target and of
+                          untouched registers. A core reset alone, with a read
+                          made in the first ring cycle in which the node sees
+                          it (error), and both resets together, at 100 ns.
+``carrier_ctrl``  4,000   Carrier 2 turned off and on beside running neighbours,  Carrier controller, R7
+                          a tap read decided in RESET that waits for RUN and a
+                          tap write right after the enable. The 100G mode with
+                          accesses to carriers that are off, carrier 1 off and
+                          on beside carrier 0, and an enable and a disable back
+                          to back.
+``edge_link``     4,000   Every carrier adapts with only the east link on, and    R8
+                          carrier 0's low-side canceller taps read back as 0
+                          over several passes. The west link is then turned on
+                          and the taps move.
+``lms_dfe``       4,000   A fourth post-cursor of 0.3 with ``b[p][1..4]`` preset  R1, R2, Where requests
+                          on carrier 0 (``b[p][4]`` at three quarters) and taps   meet
+                          read back during adaptation. One write of ``b[X][4]``
+                          meets its update in the same cycle (read back as
+                          written) and one comes a cycle before an update (read
+                          back with the update added).
+``ring_burst``    4,000   Back-to-back packets for this node and others, unknown  R5, R9
+                          operations, a status byte sent nonzero, errors (read-
+                          only and unlisted top addresses, targets 5 and 15, a
+                          carrier that is off), carrier registers and ignored
+                          address bits, packets cut short by a new ``sop`` or a
+                          valid gap before and after they are ready, and stray
+                          bytes.
+``valid_gaps``    4,000   Single-cycle gaps on every carrier and adjacent input,  Capture, Adapt
+                          and gaps placed from the model's own capture timing:
+                          before a capture starts, on rows 1, 253 and 255 and
+                          just after the last row.
+``monitor``       4,000   Windows of W = 10, 4, 2, 7, 5, 25 and 0 read over the   Error-power monitor
+                          ring, one read in the fourth cycle after a 16-cycle
+                          window ends, a noisy carrier and one with gaps.
+``linked``        4,000   Two instances joined through their adjacent ports with  R3
+                          both links on and every carrier adapting.
+================  ======  ======================================================  ======================
+
+Model assumptions
+-----------------
+
+Where the specification leaves a cycle open, the model takes the reading
+below. A testbench mismatch at one of these points should be settled in the
+specification first.
+
+#. ``LINK_EN`` qualifies an exchange valid in the cycle in which the decision
+   word leaves its flop, and an adjacent input in the cycle in which it is
+   presented.
+#. An LMS update uses ``STEP`` as it stands in the cycle at whose end the
+   update is written. The pointer also advances for an update that a
+   configuration write overrides, and after a stop it keeps the value that
+   follows the last update written. Setting ``adapt_en`` while it is set
+   changes nothing (no run does it).
+#. ``STATUS`` shows phase 1 from the cycle after ``adapt_en`` is set until
+   cycle A - 1, the ten cycles of the last decision rows included, and phase 2
+   from A to A + 258.
+#. ``MON_POWER`` shows the snapshot of the window before until the fourth
+   cycle after a window ends.
+#. A write to ``STATUS`` or ``INFO`` is ignored with the OK status, since the
+   partition's configuration port has no error answer.
+#. The core half drops a request when it is in reset at the edge that ends
+   cycle c0, where it would take the request, or at one of the two edges
+   before. A ring reset's first edge at the core half lies a multiple of ten
+   core cycles from the edge that ends a cycle c0, so with the testbench's
+   phases a top access or a carrier access in RUN is dropped at its take or
+   completes before the reset acts. A carrier access that waits for RUN can be
+   dropped while it waits.
+#. ``CANCEL_TAPS`` is 2, the partition's default.
+
+What the ports cannot reach
+---------------------------
+
+Some cases cannot be driven through the ports with the clock ratio and phases
+above. The runs come as close as the ports allow, and these cases remain
+unchecked by the bench:
+
+* A ring access cannot reach the core in the first cycle after a core reset
+  ends. The core runs from cycle r + 21, but the node sees the core down until
+  the second ring edge after core edge r + 2, so the first request reaches the
+  core in cycle r + 24 at the earliest. ``reset_core`` makes the first request
+  that the node can make after its second reset, which reaches the core in
+  cycle r + 27.
+* A write to ``CARRIER_EN`` cannot fall in RESET or DRAIN, and no carrier access
+  can be decided in DRAIN or a tap write in RESET. A write is ready only after
+  its last byte, so two writes are at least 80 core cycles apart, and an access
+  after a disable is decided 28 cycles after DRAIN begins. RESET lasts 32
+  cycles and DRAIN 24. A tap read is decided in RESET (``carrier_ctrl``).
+* A ring reset starts only at the ring input's phase, so it reaches a transfer's
+  core cycles at one phase per ring cycle. ``reset_sweep`` steps through every
+  ring cycle of a transfer instead.
+* The edges at which a ring reset puts the core half into reset (core edge
+  10m + 3) and lets it go (10m' + 22) are seen at the ports only in part. The
+  first edge ends the cycle in which a request is taken or lies a multiple of
+  ten core cycles from it, so ``reset_sweep`` fails a model whose first edge
+  is one cycle later but not one whose first edge is one cycle earlier. The
+  last edge comes long before the node can make a request again, so moving it
+  by a cycle changes no vector.
+* A saturating monitor window needs at least 2^18 valid blocks, and a window of
+  W above 20 ends only after 2^20 cycles. ``monitor`` shows that such a window
+  does not end early.
+
+Equalization
+------------
+
+The generator counts symbol errors of the final decisions, and for comparison
+those of the tentative decisions, against the transmitted symbols once the
+taps have settled: in the second half of the full window of ``workload``, and
+from core cycle 2,500 in ``lms_dfe`` and 1,500 in ``linked``. The counts below
+come from the generator's run that wrote the committed vectors.
+
+===========  =======  ============  ========  =========
+run          carrier  symbols       SER       tentative
+===========  =======  ============  ========  =========
+workload     0 to 3   4,640 each    0         1.0e-2 to 2.7e-2
+lms_dfe      0, 1     5,920 each    0         2.6e-1
+linked       A.3      9,920         3.0e-4    2.5e-2
+linked       B.0      9,920         0         2.8e-2
+===========  =======  ============  ========  =========
+
+In ``lms_dfe`` the preset ``b[X][4]`` of carrier 0 (0x001CFFFD, three quarters
+of the channel's post-cursor) moves to 0x002AFFF9 by the end of the run, close
+to the channel's 0x0026FFFD.
