@@ -40,6 +40,12 @@ modes = ["func"]
 output_ns = [0.0, 0.500]
 
 [[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]

@@ -1,0 +1,178 @@
+# Corvina-MCEQ build. Each level's flow writes into build/LEVEL/, one
+# database and DEF per stage, with logs and reports beside them.
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+
+BUILD := build
+KIT_LIBERTY := $(shell tclsh <<< 'source flow/common/kit.tcl; puts [kit_liberty SS]')
+FLOW_COMMON := flow/common/kit.tcl flow/common/stage.tcl
+
+# Runs one layout step: $(call layout,LEVEL_DIR,FLOW_DIR,SCRIPT,LOG)
+define layout
+LEVEL=$(2) STAGE_DIR=$(1) $(PNR) flow/$(2)/$(3).tcl > $(1)/$(4).log 2>&1 \
+  || { tail -30 $(1)/$(4).log; exit 1; }
+endef
+
+.PHONY: help ci test-linked carrier carrier-synth carrier-floorplan carrier-place carrier-timing-shift carrier-picture \
+  carrier-views carrier-ci carrier-checks carrier-equivalence carrier-check-floorplan carrier-check-selftest \
+  carrier-ci-selftest clean
+
+help:
+	@echo "carrier          mceq_carrier from RTL to detailed placement, with reports and picture"
+	@echo "carrier-synth    synthesis, cell count and threshold mix"
+	@echo "carrier-place    through detailed placement"
+	@echo "carrier-ci       synthesis through scan stitching, CI checks and equivalence"
+	@echo "ci               what CI runs"
+
+ci:
+	scripts/ci.sh
+
+# two instances joined at their adjacent ports, in the four-state simulator
+LINKED := $(BUILD)/linked
+STDCELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+test-linked:
+	mkdir -p $(LINKED)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(LINKED)/files.f
+	printf '%s\n' $(STDCELL_MODEL) tb/fakeram_256x64.sv tb/mceq_tb.sv tb/mceq_linked_tb.sv >> $(LINKED)/files.f
+	$(SIM_LINKED) > $(LINKED)/sim.log 2>&1 || { tail -30 $(LINKED)/sim.log; exit 1; }
+	tail -n 1 $(LINKED)/sim.log | grep -qx 'BENCH PASS' || { tail -30 $(LINKED)/sim.log; exit 1; }
+	tail -n 3 $(LINKED)/sim.log
+
+# mceq_carrier
+
+CARRIER := $(BUILD)/mceq_carrier
+RTL ?= rtl
+CARRIER_RTL := $(addprefix $(RTL)/,mceq_carrier_pkg.sv mceq_clock_gate.sv mceq_sram.sv \
+  mceq_butterfly.sv mceq_canceller.sv mceq_dfe.sv \
+  mceq_carrier_regs.sv mceq_lms.sv mceq_carrier.sv)
+CARRIER_SDC := constraints/mceq_carrier_func.sdc constraints/mceq_carrier_shift.sdc \
+  constraints/mceq_carrier_common.sdc
+CARRIER_FLOW := $(FLOW_COMMON) flow/carrier/settings.tcl $(CARRIER_SDC)
+
+carrier: carrier-place carrier-timing-shift carrier-picture carrier-check-floorplan
+carrier-synth: $(CARRIER)/1_synth.v
+carrier-floorplan: $(CARRIER)/2_4_scan.odb
+carrier-place: $(CARRIER)/3_3_dplace.odb
+carrier-picture: $(CARRIER)/3_3_dplace.png
+carrier-views: $(CARRIER)/views/mceq_carrier.lef $(CARRIER)/views/mceq_carrier_typical.lib \
+  $(CARRIER)/views/mceq_carrier_fast.lib
+carrier-ci: carrier-checks carrier-equivalence carrier-ci-selftest carrier-check-selftest
+	python3 scripts/check_floorplan.py carrier $(CARRIER)/3_2_stitch.def $(CARRIER)/scan_chains.tsv
+
+$(CARRIER)/1_synth.v: $(CARRIER_RTL) $(CARRIER_SDC) tools/synth.tcl flow/common/kit.tcl
+	mkdir -p $(CARRIER)/reports
+	rm -rf $(CARRIER)/1_synth_stages
+	$(SYNTH) mceq_carrier $(CARRIER) constraints/mceq_carrier_func.sdc $(CARRIER_RTL) \
+	  > $(CARRIER)/1_synth.log 2>&1 || { tail -30 $(CARRIER)/1_synth.log; exit 1; }
+	python3 flow/common/cell_mix.py $@ signoff/mceq_carrier.limits.toml \
+	  | tee $(CARRIER)/reports/1_synth_mix.txt
+
+$(CARRIER)/2_1_floorplan.odb: $(CARRIER)/1_synth.v flow/carrier/floorplan.tcl $(CARRIER_FLOW)
+	$(call layout,$(CARRIER),carrier,floorplan,2_1_floorplan)
+
+$(CARRIER)/pin_placement.tcl: $(CARRIER)/2_1_floorplan.odb flow/carrier/pins.py flow/common/layout_files.py
+	python3 flow/carrier/pins.py flow/carrier/settings.tcl $(CARRIER)/1_synth.v \
+	  $(CARRIER)/2_1_floorplan.def > $@
+
+$(CARRIER)/2_2_pins.odb: $(CARRIER)/pin_placement.tcl flow/carrier/pins.tcl
+	$(call layout,$(CARRIER),carrier,pins,2_2_pins)
+
+$(CARRIER)/2_3_pdn.odb: $(CARRIER)/2_2_pins.odb flow/carrier/pdn.tcl
+	$(call layout,$(CARRIER),carrier,pdn,2_3_pdn)
+
+$(CARRIER)/2_4_scan.odb: $(CARRIER)/2_3_pdn.odb flow/carrier/scan_swap.tcl flow/common/scan.tcl
+	$(call layout,$(CARRIER),carrier,scan_swap,2_4_scan)
+
+$(CARRIER)/3_1_gplace.odb: $(CARRIER)/2_4_scan.odb flow/carrier/gplace.tcl
+	$(call layout,$(CARRIER),carrier,gplace,3_1_gplace)
+
+$(CARRIER)/3_2_stitch.odb: $(CARRIER)/3_1_gplace.odb flow/carrier/stitch.tcl flow/common/scan.tcl
+	$(call layout,$(CARRIER),carrier,stitch,3_2_stitch)
+
+# The top reads these until the partition has a routed database.
+# Each corner's view is written in a session of its own, since with several
+# corners loaded the fast view would take the slow clock-to-output.
+$(CARRIER)/views/mceq_carrier.lef $(CARRIER)/views/mceq_carrier_slow.lib &: $(CARRIER)/3_3_dplace.odb flow/carrier/views.tcl
+	$(call layout,$(CARRIER),carrier,views,4_views_slow)
+
+$(CARRIER)/views/mceq_carrier_typical.lib: $(CARRIER)/3_3_dplace.odb flow/carrier/views.tcl
+	CORNER=TT $(call layout,$(CARRIER),carrier,views,4_views_typical)
+
+$(CARRIER)/views/mceq_carrier_fast.lib: $(CARRIER)/3_3_dplace.odb flow/carrier/views.tcl
+	CORNER=FF $(call layout,$(CARRIER),carrier,views,4_views_fast)
+
+$(CARRIER)/3_3_dplace.odb: $(CARRIER)/3_2_stitch.odb flow/carrier/dplace.tcl flow/common/timing_report.tcl
+	$(call layout,$(CARRIER),carrier,dplace,3_3_dplace)
+
+carrier-timing-shift: $(CARRIER)/3_3_dplace.odb flow/common/timing_mode.tcl
+	LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=3_3_dplace MODE=shift \
+	  $(PNR) flow/common/timing_mode.tcl > $(CARRIER)/3_3_dplace_shift.log 2>&1
+	grep timing_report $(CARRIER)/3_3_dplace_shift.log
+
+# pictures come from openroad, which reads the DEF
+$(CARRIER)/%.png: $(CARRIER)/%.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(CARRIER)/$*.def IMAGE=$@ \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(CARRIER)/$*_picture.log 2>&1
+
+carrier-checks: $(CARRIER)/3_2_stitch.odb flow/common/ci_checks.tcl
+	for mode in func shift; do \
+	  LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=3_2_stitch MODE=$$mode \
+	    $(PNR) flow/common/ci_checks.tcl > $(CARRIER)/ci_checks_$$mode.log 2>&1 \
+	    || { cat $(CARRIER)/reports/ci_checks_$$mode.txt; exit 1; }; \
+	  cat $(CARRIER)/reports/ci_checks_$$mode.txt; \
+	done
+
+# The equivalence check runs in the real folder behind the build link, with
+# its inputs one folder below: the stitched netlist without scan outputs,
+# and the RTL as a reference without them.
+CARRIER_EQ := $(CARRIER)/equivalence
+carrier-equivalence: $(CARRIER)/3_2_stitch.odb flow/common/strip_scan_outputs.tcl tools/equivalence_job.tcl
+	rm -rf $(CARRIER_EQ)
+	mkdir -p $(CARRIER_EQ)/in
+	LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=3_2_stitch NETLIST=$(CARRIER_EQ)/in/net.v \
+	  $(PNR) flow/common/strip_scan_outputs.tcl > $(CARRIER_EQ)/strip.log 2>&1
+	$(call REFERENCE,mceq_carrier,$(CARRIER_EQ)/in/ref.v) $(CARRIER_RTL) > $(CARRIER_EQ)/ref.log 2>&1
+	cp -r $(CARRIER)/1_synth_stages $(CARRIER_EQ)/in/stages
+	$(EQUIV_JOB) mceq_carrier clk > $(CARRIER_EQ)/job.yaml
+	cd $$(realpath $(CARRIER_EQ)) && $(EQUIV) > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	tail -1 $(CARRIER_EQ)/run.log
+
+carrier-check-floorplan: $(CARRIER)/3_3_dplace.odb
+	python3 scripts/check_floorplan.py carrier $(CARRIER)/3_3_dplace.def $(CARRIER)/scan_chains.tsv
+
+# The floorplan check must fail on a layout whose SRAMs face the wrong way.
+carrier-check-selftest: $(CARRIER)/3_2_stitch.odb
+	mkdir -p $(CARRIER)/selftest
+	sed 's/\(fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' $(CARRIER)/3_2_stitch.def \
+	  > $(CARRIER)/selftest/turned.def
+	! python3 scripts/check_floorplan.py carrier $(CARRIER)/selftest/turned.def $(CARRIER)/scan_chains.tsv \
+	  > $(CARRIER)/selftest/check_floorplan.txt
+	grep "FAIL.*orientation" $(CARRIER)/selftest/check_floorplan.txt
+
+# The CI checks must fail on functional constraints without the soft
+# symbols' output delays.
+carrier-ci-selftest: $(CARRIER)/3_2_stitch.odb
+	mkdir -p $(CARRIER)/selftest
+	grep -v soft_valid constraints/mceq_carrier_func.sdc > $(CARRIER)/selftest/mceq_carrier_func.sdc
+	cp constraints/mceq_carrier_common.sdc $(CARRIER)/selftest/
+	! LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=3_2_stitch MODE=func \
+	  SDC=$(CARRIER)/selftest/mceq_carrier_func.sdc REPORT=$(CARRIER)/selftest/ci_checks.txt \
+	  $(PNR) flow/common/ci_checks.tcl > $(CARRIER)/selftest/ci_checks.log 2>&1
+	grep -c "unconstrained endpoint soft_data" $(CARRIER)/selftest/ci_checks.txt
+
+# mceq_top, whose flow lives in flow/top/
+
+ifneq ($(wildcard flow/top/top.mk),)
+include flow/top/top.mk
+else
+top-synth top-place:
+	@echo "$@: the top level's flow is not written yet" >&2; exit 1
+endif
+
+clean:
+	rm -rf $(CARRIER)

@@ -1,0 +1,14 @@
+# Netlist of a stage without its scan outputs, for the equivalence check.
+# env(STAGE) names the stage, env(NETLIST) the file to write.
+
+source flow/common/stage.tcl
+read_db $stage_dir/$::env(STAGE).odb
+
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  if {[string match scan_out* [$port getName]]} {
+    $port disconnect
+    odb::dbBTerm_destroy $port
+  }
+}
+write_verilog $::env(NETLIST)

@@ -1,0 +1,9 @@
+# mceq_top pins, as pins.py placed them from the netlist's ports
+
+source flow/common/stage.tcl
+source flow/top/partition.tcl
+open_stage 2_1_floorplan
+
+source $stage_dir/pin_placement.tcl
+
+save_stage 2_2_pins

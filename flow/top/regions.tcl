@@ -1,0 +1,117 @@
+# Placement regions of mceq_top's own logic, found by query on the database
+
+# Only registers and kept gates carry their module's name. A band therefore
+# takes its registers by name and the logic that feeds them by its wires,
+# back to the nearest register, port or partition pin. Logic that feeds
+# both bands stays free. Without the logic, the placer left the monitor's
+# adders in the spine, which then had no room for the soft-symbol buses.
+proc matching {patterns} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc fanin_logic {registers} {
+  set seen [dict create]
+  set front $registers
+  while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+      foreach term [$inst getITerms] {
+        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+        foreach source [[$term getNet] getITerms] {
+          if {![$source isOutputSignal]} continue
+          set driver [$source getInst]
+          set master [$driver getMaster]
+          if {[$master isSequential] || [$master isBlock] || [dict exists $seen $driver]} continue
+          dict set seen $driver 1
+          lappend next $driver
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict keys $seen]
+}
+
+# The exchange has no registers, so its valid gates are found as the
+# drivers of the partitions' neighbour valid pins.
+proc drivers {pins} {
+  global block partition_places
+  set found {}
+  foreach {name corner orient} $partition_places {
+    foreach pin $pins {
+      set net [[[$block findInst $name] findITerm $pin] getNet]
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          lappend found [$term getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc region {name box insts} {
+  global block
+  if {![llength $insts]} {
+    error "regions: $name would hold no instance"
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "regions: $name holds [llength $insts] instances"
+}
+
+# bands and centre from the placed partitions
+set block [ord::get_db_block]
+set die [$block getDieArea]
+foreach {name corner orient} $partition_places {
+  dict set edges $corner [[$block findInst $name] getBBox]
+}
+set north_low [[dict get $edges NW] yMax]
+set south_high [[dict get $edges SW] yMin]
+set centre_box [list [[dict get $edges NW] xMax] [[dict get $edges SW] yMax] \
+  [[dict get $edges NE] xMin] [[dict get $edges NW] yMin]]
+
+# members: registers by name, their logic by wires, shared logic left out
+set centre [drivers $centre_pins]
+set north [matching $north_band_cells]
+set south [matching $south_band_cells]
+set taken [dict create]
+foreach inst $centre {
+  dict set taken $inst centre
+}
+foreach {side registers} [list north $north south $south] {
+  foreach inst [fanin_logic $registers] {
+    if {[dict exists $taken $inst] && [dict get $taken $inst] ne $side} {
+      dict set taken $inst shared
+    } else {
+      dict set taken $inst $side
+    }
+  }
+}
+dict for {inst side} $taken {
+  if {$side eq "north"} {
+    lappend north $inst
+  } elseif {$side eq "south"} {
+    lappend south $inst
+  }
+}
+
+region north_band [list [$die xMin] $north_low [$die xMax] [$die yMax]] $north
+region south_band [list [$die xMin] [$die yMin] [$die xMax] $south_high] $south
+region centre $centre_box $centre

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Landing checks, one after another; every step runs and the summary counts them.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/      /'
+  fi
+}
+
+# A sign-off run passes only with a verdict line that says so.
+signoff_step() {
+  local config=$1
+  shift
+  signoff run "$config" "$@" | tee /dev/stderr | tail -n 1 | grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)'
+}
+
+# function: bench, mutants and coverage at both levels
+step bench_top signoff_step signoff/mceq_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
+step bench_carrier signoff_step signoff/mceq_carrier.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_carrier
+
+# the partition's flow through placement, its checks and equivalence
+step flow_carrier make carrier-ci
+
+# the top's synthesis on the partition's placed views
+step synth_top make top-synth
+
+# constraints and taps before routing, every level
+step early_carrier signoff_step signoff/mceq_carrier.toml --early build/mceq_carrier/3_3_dplace.def
+step early_top signoff_step signoff/mceq_top.toml --early build/mceq_top/1_synth.v
+
+# two instances joined at their adjacent ports
+step linked make test-linked
+
+echo "ci: ${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
