@@ -197,6 +197,9 @@ module mceq_linked_tb;
 
   // Verdict
   initial begin
+    // The players clear done at time zero; a start state of ones must not
+    // read as a finished run.
+    #1;
     wait (a_done && b_done);
     if (a_failures + b_failures == 0)
       $display("BENCH PASS");

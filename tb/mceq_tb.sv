@@ -600,6 +600,9 @@ module mceq_tb;
 
   // Verdict
   initial begin
+    // The player clears done at time zero; a start state of ones must not
+    // read as a finished run.
+    #1;
     wait (done);
     if (failures == 0)
       $display("BENCH PASS");
