@@ -19,13 +19,16 @@ LEVEL=$(2) STAGE_DIR=$(1) $(PNR) flow/$(2)/$(3).tcl > $(1)/$(4).log 2>&1 \
 endef
 
 .PHONY: help ci test-linked carrier carrier-synth carrier-floorplan carrier-place carrier-timing-shift carrier-picture \
-  carrier-views carrier-ci carrier-checks carrier-equivalence carrier-check-floorplan carrier-check-selftest \
-  carrier-ci-selftest clean
+  carrier-cts carrier-route carrier-final carrier-gds carrier-views carrier-ci carrier-checks carrier-equivalence \
+  carrier-check-floorplan carrier-check-selftest carrier-ci-selftest clean
 
 help:
 	@echo "carrier          mceq_carrier from RTL to detailed placement, with reports and picture"
 	@echo "carrier-synth    synthesis, cell count and threshold mix"
 	@echo "carrier-place    through detailed placement"
+	@echo "carrier-final    through routing and fill: final.odb, final.def, final.v"
+	@echo "carrier-gds      final.gds and the picture of the routed partition"
+	@echo "carrier-views    hand-off views for the top: LEF, Liberty, SPEF, netlist, SDC"
 	@echo "carrier-ci       synthesis through scan stitching, CI checks and equivalence"
 	@echo "ci               what CI runs"
 
@@ -46,6 +49,7 @@ test-linked:
 # mceq_carrier
 
 CARRIER := $(BUILD)/mceq_carrier
+CARRIER_VIEWS := $(CARRIER)/views
 RTL ?= rtl
 CARRIER_RTL := $(addprefix $(RTL)/,mceq_carrier_pkg.sv mceq_clock_gate.sv mceq_sram.sv \
   mceq_butterfly.sv mceq_canceller.sv mceq_dfe.sv \
@@ -59,8 +63,12 @@ carrier-synth: $(CARRIER)/1_synth.v
 carrier-floorplan: $(CARRIER)/2_4_scan.odb
 carrier-place: $(CARRIER)/3_3_dplace.odb
 carrier-picture: $(CARRIER)/3_3_dplace.png
-carrier-views: $(CARRIER)/views/mceq_carrier.lef $(CARRIER)/views/mceq_carrier_typical.lib \
-  $(CARRIER)/views/mceq_carrier_fast.lib
+carrier-cts: $(CARRIER)/4_1_cts.odb
+carrier-route: $(CARRIER)/5_2_drt.odb
+carrier-final: $(CARRIER)/final.odb
+carrier-gds: $(CARRIER)/final.gds $(CARRIER)/final.png
+carrier-views: $(CARRIER_VIEWS)/mceq_carrier.lef $(CARRIER_VIEWS)/mceq_carrier.v \
+  $(foreach role,slow typical fast,$(CARRIER_VIEWS)/mceq_carrier_$(role).lib)
 carrier-ci: carrier-checks carrier-equivalence carrier-ci-selftest carrier-check-selftest
 	python3 scripts/check_floorplan.py carrier $(CARRIER)/3_2_stitch.def $(CARRIER)/scan_chains.tsv
 
@@ -94,20 +102,55 @@ $(CARRIER)/3_1_gplace.odb: $(CARRIER)/2_4_scan.odb flow/carrier/gplace.tcl
 $(CARRIER)/3_2_stitch.odb: $(CARRIER)/3_1_gplace.odb flow/carrier/stitch.tcl flow/common/scan.tcl
 	$(call layout,$(CARRIER),carrier,stitch,3_2_stitch)
 
-# The top reads these until the partition has a routed database.
-# Each corner's view is written in a session of its own, since with several
-# corners loaded the fast view would take the slow clock-to-output.
-$(CARRIER)/views/mceq_carrier.lef $(CARRIER)/views/mceq_carrier_slow.lib &: $(CARRIER)/3_3_dplace.odb flow/carrier/views.tcl
-	$(call layout,$(CARRIER),carrier,views,4_views_slow)
-
-$(CARRIER)/views/mceq_carrier_typical.lib: $(CARRIER)/3_3_dplace.odb flow/carrier/views.tcl
-	CORNER=TT $(call layout,$(CARRIER),carrier,views,4_views_typical)
-
-$(CARRIER)/views/mceq_carrier_fast.lib: $(CARRIER)/3_3_dplace.odb flow/carrier/views.tcl
-	CORNER=FF $(call layout,$(CARRIER),carrier,views,4_views_fast)
-
 $(CARRIER)/3_3_dplace.odb: $(CARRIER)/3_2_stitch.odb flow/carrier/dplace.tcl flow/common/timing_report.tcl
 	$(call layout,$(CARRIER),carrier,dplace,3_3_dplace)
+
+# From the clock tree on, each step times the slow and the fast corner
+# together and repairs hold at both.
+CARRIER_REPORTS := flow/common/corners.tcl flow/common/clock_report.tcl flow/common/cell_report.tcl
+
+$(CARRIER)/4_1_cts.odb: $(CARRIER)/3_3_dplace.odb flow/carrier/cts.tcl $(CARRIER_REPORTS) flow/common/vt_limit.tcl
+	$(call layout,$(CARRIER),carrier,cts,4_1_cts)
+
+$(CARRIER)/5_1_grt.odb: $(CARRIER)/4_1_cts.odb flow/carrier/grt.tcl $(CARRIER_REPORTS) flow/common/vt_limit.tcl
+	$(call layout,$(CARRIER),carrier,grt,5_1_grt)
+
+$(CARRIER)/5_2_drt.odb: $(CARRIER)/5_1_grt.odb flow/carrier/drt.tcl $(CARRIER_REPORTS)
+	$(call layout,$(CARRIER),carrier,drt,5_2_drt)
+
+$(CARRIER)/final.odb $(CARRIER)/final.def $(CARRIER)/final.v &: $(CARRIER)/5_2_drt.odb flow/carrier/finish.tcl \
+  $(CARRIER_REPORTS)
+	$(call layout,$(CARRIER),carrier,finish,final)
+
+# The GDS is streamed by KLayout from the final DEF. The kit ships no
+# layout of its SRAM, which stays an empty black box.
+KIT := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+$(CARRIER)/final.gds: $(CARRIER)/final.def flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py $< $@ --tech $(KIT)/KLayout/asap7.lyt \
+	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64,--lef $(KIT)/lef/$(lef).lef) \
+	  $(foreach vt,L R SL,--cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --black-box 'fakeram_*' > $(CARRIER)/final_gds.log 2>&1 || { tail -5 $(CARRIER)/final_gds.log; exit 1; }
+
+# Hand-off views for the top, from the routed database. Each corner's
+# timing view is written in a session of its own, since with several
+# corners loaded the fast view would take the slow clock-to-output.
+$(CARRIER_VIEWS)/mceq_carrier.lef $(CARRIER_VIEWS)/mceq_carrier.sdc $(CARRIER_VIEWS)/mceq_carrier_slow.lib \
+  $(CARRIER_VIEWS)/mceq_carrier_slow.spef &: $(CARRIER)/final.odb flow/carrier/views.tcl
+	$(call layout,$(CARRIER),carrier,views,6_views_slow)
+
+$(CARRIER_VIEWS)/mceq_carrier_typical.lib $(CARRIER_VIEWS)/mceq_carrier_typical.spef &: $(CARRIER)/final.odb \
+  flow/carrier/views.tcl
+	CORNER=TT $(call layout,$(CARRIER),carrier,views,6_views_typical)
+
+$(CARRIER_VIEWS)/mceq_carrier_fast.lib $(CARRIER_VIEWS)/mceq_carrier_fast.spef &: $(CARRIER)/final.odb \
+  flow/carrier/views.tcl
+	CORNER=FF $(call layout,$(CARRIER),carrier,views,6_views_fast)
+
+$(CARRIER_VIEWS)/mceq_carrier.v: $(CARRIER)/final.v
+	mkdir -p $(CARRIER_VIEWS)
+	cp $< $@
 
 carrier-timing-shift: $(CARRIER)/3_3_dplace.odb flow/common/timing_mode.tcl
 	LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=3_3_dplace MODE=shift \

@@ -2,7 +2,7 @@ include = "signoff/mceq_carrier.limits.toml"
 design = "designs/mceq_carrier.json"
 
 [files]
-synth = "build/mceq_carrier/synth/synth.v"
+synth = "build/mceq_carrier/1_synth.v"
 def = "build/mceq_carrier/final.def"
 gds = "build/mceq_carrier/final.gds"
 
@@ -66,3 +66,9 @@ reason = "scan chains are stitched by location after placement"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's test logic needs only scan_en; the port is kept so that every partition and the top share one scan interface"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
+  "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no carrier register field is wider than 12 bits a half (a butterfly tap part), and the interface specification (Carrier registers) ignores the unused bits of a write"

@@ -70,16 +70,20 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 if {$macro_edge ne "west"} {
   error "floorplan: the stack is laid out on the west edge only"
 }
+# Abutted SRAMs put one's corner pin 0.048 um from the other's M4
+# obstruction, under the 0.072 um that wide M4 needs, so we leave a gap of
+# six M4 tracks between them.
+set stack_gap 0.288
 set y 0.0
 foreach inst $stack {
   set master [$inst getMaster]
   place_macro -macro_name [$inst getName] -location [list 0 $y] \
     -orientation $macro_orientation -exact
   $inst setPlacementStatus FIRM
-  set y [expr {$y + [$master getHeight] / double($dbu)}]
+  set y [expr {$y + [$master getHeight] / double($dbu) + $stack_gap}]
 }
 set stack_width [expr {[[[lindex $stack 0] getMaster] getWidth] / double($dbu)}]
-set stack_height $y
+set stack_height [expr {$y - $stack_gap}]
 
 # rows, end caps and taps around the stack
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell \

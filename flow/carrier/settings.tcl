@@ -34,3 +34,26 @@ set scan_exclude {}
 set place_density 0.62
 set slvt_share 0.29
 set slvt_margin 40
+
+# clock tree. LVT buffers gave 240 ps of insertion at SS against the plan's
+# 200, so the tree is built of SLVT buffers, about 1% of the cells.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_wire_layer M5
+set clock_max_skew 15
+
+# repair after the tree and after global routing (ps)
+set setup_margin 10
+set hold_margin 5
+
+# global route: capacity kept back on every signal layer
+set route_adjustment 0.25
+
+# fill, plain filler cells only, since decap cells placed after routing
+# can break spacing to the wires. The filler takes its neighbours'
+# threshold implant, so every flavour is offered.
+set fill_cells {}
+foreach vt {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
