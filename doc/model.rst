@@ -94,7 +94,10 @@ The generator stops with an error when one of a run's own checks fails:
   ``workload``, ``lms_dfe`` and ``linked`` measure.
 
 Each kind of check was seen to fail on a copy of the model with a fault put in
-on purpose.
+on purpose. The register and tap read-backs and the read in the ring reset that
+were added for the surviving mutants were seen to fail on model results altered
+on purpose (a ``STEP`` changed by a read, a lost tap write, and the read in the
+reset answered or never made).
 
 Vector format
 -------------
@@ -160,24 +163,34 @@ run               cycles  contents                                              
                           (timeout), one made in its last ring cycle (error),
                           the first request that the node can make after it,
                           reads of the reset values and packets for other nodes.
+                          After the second reset two canceller taps of carrier
+                          0 are written and one is read back.
 ``reset_ring``    4,000   A ring reset that cuts a write to ``MON_CTRL`` while    Resets, R9
                           traffic and adaptation run, and a packet whose first
                           byte enters in the first ring cycle after it. A second
                           reset has a packet one cycle too early (passed on, not
                           served) and stray bytes before the next ``sop``.
+                          Between and after the resets every carrier's
+                          ``STEP`` is read twice, the first time with data
+                          bytes set, and its ``CTRL``, ``INFO`` and an unmapped
+                          address are read while it adapts.
 ``reset_sweep``   4,000   Ring resets of the minimum length started in the cycle  Resets
                           X in which a write is made and in the cycles after it
                           (X+1 and X+2 for top writes, up to X+3 for carrier tap
                           writes), then read-backs of every target and of
                           untouched registers. A core reset alone, with a read
                           made in the first ring cycle in which the node sees
-                          it (error), and both resets together, at 100 ns.
-``carrier_ctrl``  4,000   Carrier 2 turned off and on beside running neighbours,  Carrier controller, R7
-                          a tap read decided in RESET that waits for RUN and a
-                          tap write right after the enable. The 100G mode with
+                          it (error), and both resets together, at 100 ns,
+                          with a read made in the first cycle of the ring reset
+                          while the core is down.
+``carrier_ctrl``  4,000   Carrier 2 turned off and on beside running neighbours,  Carrier controller,
+                          a tap read decided in RESET that waits for RUN and a    R7, Where requests
+                          tap write right after the enable. The 100G mode with    meet
                           accesses to carriers that are off, carrier 1 off and
                           on beside carrier 0, and an enable and a disable back
-                          to back.
+                          to back. Carrier 0's canceller taps are written in
+                          the gaps, so its soft symbols show when carrier 1's
+                          decisions are absent, and one is read back.
 ``edge_link``     4,000   Every carrier adapts with only the east link on, and    R8
                           carrier 0's low-side canceller taps read back as 0
                           over several passes. The west link is then turned on
@@ -269,6 +282,65 @@ unchecked by the bench:
   W above 20 ends only after 2^20 cycles. ``monitor`` shows that such a window
   does not end early.
 
+Mutants that no port shows
+--------------------------
+
+The sign-off's mutant check draws single changes into the RTL and needs each
+to make some bench run fail. Four of its draws cannot change any port value
+that the interface specification defines, so no run can catch them. Each was
+also written by hand into a copy of the RTL and simulated over the ten runs of
+the bench, with every output port but the scan outputs (tied low in the RTL)
+printed in every cycle and compared with the unchanged RTL. The survivor numbers
+are those of the sign-off's mutant report, whose draw stays the same while the
+RTL text does.
+
+The condition of the ``cfg_rdata`` register in ``mceq_carrier_regs`` stuck at 1
+(partition, survivor 11). The read-data port flop then loads the addressed
+register in every cycle, not only for a read. The top takes ``cfg_rdata`` only
+in the cycle of ``cfg_ack`` while it waits for that carrier (*Corvina-MCEQ
+interface*, Bridge timing), and for a read that word is the same either way.
+For a write the acknowledge carries the register's value in place of 0, but
+the node rewrites data bytes only for a read (*Corvina-MCEQ interface*, Ring
+packets), so the word goes nowhere. No top port differed in any run.
+
+The reset value of ``cfg_ack`` in ``mceq_carrier_regs`` set to 1 (partition,
+survivor 99). ``cfg_ack`` is then high while the partition's ``rst`` is asserted
+and in the first RUN cycle after it. The top listens for an acknowledge only
+after it has sent ``cfg_req``, never sends one while ``rst`` is asserted
+(*Corvina-MCEQ interface*, Partition ports), and decides a request that waited
+in RESET in the first RUN cycle and sends it in the next (*Corvina-MCEQ
+interface*, Bridge timing). A core reset clears the bridge at the same edge at
+which it raises every ``rst``. The extra acknowledge therefore never meets a
+waiting request, and no top port differed in any run.
+
+The ring reset lost on ``error_pending_q`` in ``mceq_cfg_bridge`` (top, survivor
+7). This register gives the error answer to a request made while the core is
+down, in the ring cycle after the request. Without its reset it differs only
+when such a request is made in the ring cycle in which the ring reset takes
+effect. The answer then comes in the next ring cycle, which still lies inside
+the ring reset, because a ring reset lasts at least 100 ns (*Corvina-MCEQ
+specification*, Resets). There the node is held with its line cleared and its
+output invalid, and after the reset it serves nothing before the next ``sop``.
+``reset_sweep`` makes exactly this request, a read made in the first cycle of
+the ring reset while the core is down. A copy of the RTL with the change and a
+print at that point showed the change acting there, and no top port differed in
+any run.
+
+The core reset lost on carrier 3's ``clock_on`` in ``mceq_carrier_ctrl`` (top,
+survivor 106). In a core reset carrier 3's root clock gate then closes from the
+second reset cycle instead of staying open, so partition 3 misses the core reset
+and keeps its state. Every carrier leaves a core reset in OFF and opens its
+outputs only after RESET has run its clock with ``rst`` high for 31 cycles
+(*Corvina-MCEQ specification*, Carrier controller), which resets the partition
+all the same. The one port that differs is ``adje_dec_out``. The partition's
+decision register loads only with a valid block, so it keeps an older word,
+and that word shows while ``adje_dec_out_valid`` is low. The interface gives
+decision data on the adjacent outputs a meaning only with its valid
+(*Corvina-MCEQ interface*, Top ports), and the bench compares it only then. In
+``reset_core`` the data differed in 1,730 cycles, from each core reset until
+carrier 3 decided its next valid block or the run ended, all with the valid
+low. Apart from that, only the partition's clock power shows the change.
+
 Equalization
 ------------
 
@@ -281,12 +353,15 @@ come from the generator's run that wrote the committed vectors.
 ===========  =======  ============  ========  =========
 run          carrier  symbols       SER       tentative
 ===========  =======  ============  ========  =========
-workload     0 to 3   4,640 each    0         1.0e-2 to 2.7e-2
+workload     0        4,640         4.3e-4    2.7e-2
+workload     1        4,640         0         1.6e-2
+workload     2        4,640         0         1.0e-2
+workload     3        4,640         8.6e-4    2.1e-2
 lms_dfe      0, 1     5,920 each    0         2.6e-1
-linked       A.3      9,920         3.0e-4    2.5e-2
-linked       B.0      9,920         0         2.8e-2
+linked       A.3      9,920         0         2.5e-2
+linked       B.0      9,920         2.0e-4    2.7e-2
 ===========  =======  ============  ========  =========
 
 In ``lms_dfe`` the preset ``b[X][4]`` of carrier 0 (0x001CFFFD, three quarters
-of the channel's post-cursor) moves to 0x002AFFF9 by the end of the run, close
+of the channel's post-cursor) reads back as 0x0028FFFA in ring cycle 344, close
 to the channel's 0x0026FFFD.

@@ -56,6 +56,27 @@ def c_tap(K, p, side, q, k):
     return 4 + ((p * 2 + side) * 2 + q) * K + k
 
 
+def spare_cancel_taps(K):
+    """Carrier 0's canceller taps that no other run writes, the high side first."""
+    written = {c_tap(K, 0, 0, 0, 0), 5}
+    taps = [c_tap(K, p, side, q, k) for side in (1, 0) for p in range(2) for q in range(2)
+            for k in sorted({0, K - 1})]
+    return [index for index in taps if index not in written]
+
+
+def spare_value(index):
+    return (index + 4, -(index % 4) - 1)
+
+
+def fill_taps(run, spare, start, end, checks):
+    """Writes of spare taps of carrier 0 into the idle ring cycles from start to end."""
+    while spare and start + 8 <= min(end, run.M - 16):
+        index = spare.pop(0)
+        checks.append(start)
+        start = run.carrier_write(start, 0, TAP + index, tap_word(spare_value(index)))
+    return start
+
+
 def write_made(t0):
     """Ring cycle in which a write placed at t0 is made when the node is idle."""
     return t0 + 8
@@ -283,7 +304,15 @@ def make_reset_core(K):
     run.ring.put(last2 + 14, packet(1, 3, 0x0000))
     m = enable_all(run, last2 + 22, 0x3, 0x1)
     run.carrier_read(m + 1, 1, TAP + 1)
-    run.carrier_read(m + 9, 0, STATUS)
+    m = run.carrier_read(m + 9, 0, STATUS)
+
+    # the last two spare taps of carrier 0, written after the reset, one read back
+    spare = spare_cancel_taps(K)[-2:]
+    index = spare[-1]
+    run.tap_writes = []
+    m = fill_taps(run, spare, m, run.M - 24, run.tap_writes)
+    run.tap_read = (m, index)
+    run.carrier_read(m, 0, TAP + index)
     run.first_after = last2 - 2
     run.first_after_cycle = last2 + 1
     run.checks['second'] = dict(ok=[write_t0, last2 - 2, last2 + 6], timeout=[first2 - 10],
@@ -306,6 +335,10 @@ def check_reset_core(results):
             expect_status(result, t0, STATUS_ERROR)
     item = find_packet(result, run.first_after)
     expect(item.made == run.first_after_cycle, 'reset_core: first request after the reset made in %s' % item.made)
+    for t0 in run.tap_writes:
+        expect_on_time(result, t0)
+    t0, index = run.tap_read
+    expect_on_time(result, t0, data=tap_readback(index, tap_word(spare_value(index))))
     no_assumption_events(result)
     return []
 
@@ -334,6 +367,15 @@ def make_reset_ring(K):
     run.top_read(start + 8, LINK_EN)
     m = run.carrier_read(start + 16, 1, TAP + 0)
 
+    # every carrier's STEP read with data bytes set, which must change nothing
+    run.register_reads = []
+    hole = m
+    for c in range(4):
+        run.register_reads.append((hole, c, STEP, WORKLOAD_STEP))
+        hole = run.ring.put(hole, packet(1, run.node_id, carrier_address(c, STEP), 0x00000C6A))
+    run.register_reads.append((hole, 1, INFO, K | (12 + 8 * K) << 8))
+    run.carrier_read(hole, 1, INFO)
+
     # second reset: a packet one cycle too early is passed on but not served
     fall2 = m + 60
     run.ring.put(fall2 - 14, packet(2, 6, 0x0003, 0x0))
@@ -342,8 +384,18 @@ def make_reset_ring(K):
     run.top_read(rise2 + 4, ID)
     run.ring.put(rise2 + 12, [0x21, 0x55, 0x66], sop=False)
     run.top_read(rise2 + 15, CARRIER_STATE)
-    run.carrier_read(rise2 + 23, 3, STATUS)
+    m = run.carrier_read(rise2 + 23, 3, STATUS)
     run.checks = dict(ok=[start, start + 8, start + 16, rise2 + 15, rise2 + 23], unserved=[t0, rise2 + 4])
+
+    # every carrier's registers after both resets, STEP read a second time
+    info = K | (12 + 8 * K) << 8
+    for c in range(4):
+        for register, value in ((INFO, info), (CTRL, 1), (0x10, 0), (STEP, WORKLOAD_STEP)):
+            if (c, register) == (1, INFO):
+                continue
+            run.register_reads.append((m, c, register, value))
+            m = run.carrier_read(m, c, register)
+    expect(m + 15 < run.M, 'reset_ring: the last register read leaves after the run')
     return [run]
 
 
@@ -356,6 +408,8 @@ def check_reset_ring(results):
         item = [p for p in result.model.packets if p.t0 == t0]
         expect(not item or item[0].made is None, 'reset_ring: packet at %d was served' % t0)
     expect(find_packet(result, run.checks['ok'][0]).read_data == 10, 'reset_ring: cut write was performed')
+    for t0, _, _, value in run.register_reads:
+        expect_on_time(result, t0, data=value)
     no_assumption_events(result)
     return []
 
@@ -411,10 +465,13 @@ def make_reset_sweep(K):
     run.top_read(last + 4, CARRIER_EN)
     m = run.top_read(last + 12, MON_CTRL)
 
-    # both resets together at their minimum length
+    # both resets together at their minimum length, with a read made in the
+    # first cycle of the ring reset, after the core has gone down
     ring_fall = m + 3
     run.ring_reset(ring_fall, 10)
     run.core_reset(10 * ring_fall, 100)
+    run.lost_read = ring_fall
+    run.top_read(ring_fall, ID)
     _, last = ring_window(10 * ring_fall, 10 * ring_fall + 100)
     start = max(ring_fall + 15, last + 1)
     run.after_both = start
@@ -447,6 +504,10 @@ def check_reset_sweep(results):
     expect(item.made == run.first_down + 3, 'reset_sweep: read in the reset made in %s' % item.made)
     expect_on_time(result, run.after_core, data=0)
     expect_on_time(result, run.after_both, data=0x4D434551)
+    item = find_packet(result, run.lost_read)
+    expect(item.made == run.lost_read + 3 and item.completed is None,
+           'reset_sweep: read in the first cycle of the ring reset made in %s, completed in %s' % (
+               item.made, item.completed))
     rules = sorted(set(e[2]['rule'] for e in events(result, 'assumption')))
     run.notes.append('boundary cases: %s' % ('; '.join(rules) or 'none'))
     return []
@@ -480,6 +541,12 @@ def make_carrier_ctrl(K):
     m = run.carrier_write(m + 3, 2, CTRL, 1)
     m = run.carrier_write(m, 2, STEP, WORKLOAD_STEP)
 
+    # Carrier 0's spare canceller taps are written in the gaps from here on, so
+    # that its neighbours' absent decisions show in its soft symbols.
+    spare = spare_cancel_taps(K)[:-2]
+    run.tap_read = (spare[0], spare_value(spare[0]))
+    fill_taps(run, spare, m, m + 10, run.checks['ok'])
+
     # 100G mode
     m = run.top_write(m + 10, CARRIER_EN, 0x3)
     for carrier, register in ((3, STATUS), (2, TAP + 1), (3, CTRL)):
@@ -491,23 +558,33 @@ def make_carrier_ctrl(K):
     m = run.top_read(m, CARRIER_STATE)
     run.checks['ok'].append(m)
     m = run.carrier_read(m, 1, STATUS)
+    fill_taps(run, spare, m, m + 20, run.checks['ok'])
 
     # carrier 1 off and on while carrier 0 runs, then back to back enable and disable
     m = run.top_write(m + 20, CARRIER_EN, 0x1)
+    run.tap_read_t0 = m
+    after = run.carrier_read(m, 0, TAP + run.tap_read[0])
+    fill_taps(run, spare, after, m + 30, run.checks['ok'])
     m = run.top_write(m + 30, CARRIER_EN, 0x3)
     run.checks['ok'].append(m)
     m = run.carrier_read(m, 1, TAP + 0)
+    fill_taps(run, spare, m, m + 20, run.checks['ok'])
     m = run.top_write(m + 20, CARRIER_EN, 0xB)
     m = run.top_write(m, CARRIER_EN, 0x3)
     run.checks['ok'].append(m)
     m = run.top_read(m, CARRIER_STATE)
+    fill_taps(run, spare, m, m + 12, run.checks['ok'])
     m = run.top_write(m + 12, CARRIER_EN, 0xF)
     run.checks['ok'].append(m)
     m = run.carrier_read(m, 3, TAP + 0)
+    fill_taps(run, spare, m, m + 10, run.checks['ok'])
     run.checks['ok'].append(m + 10)
     m = run.carrier_read(m + 10, 2, TAP + 0)
     run.checks['ok'].append(m)
     m = run.top_read(m, CARRIER_STATE)
+    fill_taps(run, spare, m, run.M, run.checks['ok'])
+    if spare:
+        run.notes.append('no room for spare taps %s' % spare)
     return [run]
 
 
@@ -520,6 +597,8 @@ def check_carrier_ctrl(results):
         expect_status(result, t0, STATUS_ERROR)
     item = find_packet(result, run.waiting_read)
     expect(item.completed - item.made > 3, 'carrier_ctrl: read after the enable did not wait')
+    index, value = run.tap_read
+    expect_on_time(result, run.tap_read_t0, data=tap_readback(index, tap_word(value)))
     no_assumption_events(result)
     return []
 
