@@ -1,0 +1,21 @@
+name,figure,value
+mceq_carrier,bench_cycles,8000
+mceq_carrier,bench_full_end_ns,5295
+mceq_carrier,bench_full_start_ns,2936
+mceq_carrier,bench_half_end_ns,8000
+mceq_carrier,bench_half_start_ns,6227
+mceq_carrier,bench_idle_end_ns,6193
+mceq_carrier,bench_idle_start_ns,5327
+mceq_carrier,bench_throughput_gbps,64
+mceq_carrier,cell_area_um2,6546.86
+mceq_carrier,core_area_um2,14090.3
+mceq_carrier,die_area_um2,14090.3
+mceq_carrier,excepted_endpoints,0
+mceq_carrier,exceptions,2
+mceq_carrier,hold_slack_ns,0.005697
+mceq_carrier,period_ns,1
+mceq_carrier,power_mw,33.1217
+mceq_carrier,setup_slack_ns,0.026658
+mceq_carrier,synth_cells,41820
+mceq_carrier,timed_endpoints,20340
+mceq_carrier,wire_length_um,264449
