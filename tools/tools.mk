@@ -23,3 +23,8 @@ SIM = poppy sim
 
 # the linked-instance bench, from its file list
 SIM_LINKED = $(SIM) -f $(LINKED)/files.f --top mceq_linked_tb --seed 1 --threads 4 +period_ns=1.0
+
+# sign-off scripts: a bench top over a file list, the activity of a window, the end of a run
+SIM_BENCH = $(SIM) --threads $(THREADS) --timescale 1ns/1ps --top {top} {files}
+SIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {start_ps}
+SIM_UNTIL = -timeout {end_ps}
