@@ -217,5 +217,8 @@ top-synth top-place:
 	@echo "$@: the top level's flow is not written yet" >&2; exit 1
 endif
 
+# the whole sign-off of both levels and the project's own scripts
+include scripts/signoff.mk
+
 clean:
 	rm -rf $(CARRIER)

@@ -1,0 +1,135 @@
+Sign-off scripts
+================
+
+The sign-off command judges each level on its own: timing, layout, power
+grid, the testbench and the rest. A few targets of *Corvina-MCEQ
+specification* lie across both levels or outside what the command measures,
+and the scripts in ``scripts/`` cover them. Each prints its figures as
+``FIGURE name value`` lines and its checks as ``pass`` or ``FAIL`` lines, and
+ends with ``PASS name`` or ``FAIL name``. A missing or empty input, a line
+that does not parse, a tool that stops on an error or a run that leaves no
+result fails the script, never passes it.
+
+Running
+-------
+
+``make signoff`` builds both levels to GDS, runs the sign-off command on the
+partition and then on the top, and then every script below. Each step writes
+its log to ``build/reports/``, and ``build/reports/signoff_summary.txt``
+collects every result with its figures. The target fails at the end if any
+step failed, after all of them have run. A level counts as passed only with
+the verdict ``SIGNOFF PASS``, since ``SIGNOFF OPEN`` still has misses on the
+pending list.
+
+The scripts that time or simulate the block flat read each level's netlist
+and its parasitics, which ``scripts/level_parasitics.tcl`` extracts from the
+level's final database into ``build/scripts/flat/``. The gate-level runs use
+cell models that ``scripts/cell_models.py`` writes from the kit's Liberty
+functions. Their registers update 1 ps after the clock edge, so a clock
+tree of zero-delay buffers cannot race the data it launches.
+
+``make scripts-selftest`` shows that each script fails on a bad input. It
+plants one fault in a copy of a real input (``scripts/plant_faults.py``,
+into ``build/scripts/selftest/``), runs the script on the copy and passes
+only if the script fails with the expected ``FAIL`` line.
+
+Scripts
+-------
+
+=========================  ==============================================  ======================  ==========================================
+script                     reads                                           limit                   planted fault that it fails on
+=========================  ==============================================  ======================  ==========================================
+``utilization.py``         final DEF of both levels, partition abstract    54% +- 3 points per     east partitions moved 2 um, so the
+                                                                           partition; spine,       spine is 13.99 um
+                                                                           channel, bands 12 um
+``cell_mix.py``            final DEF of both levels                        SLVT 32% of cells;      every LVT cell of the partition made
+                                                                           hold buffers under 8%   SLVT (55.5%)
+                                                                           of cell area
+``latency.py``             the workload run's log and vectors              13 cycles, at most 17   the first taken block of carrier 0
+                                                                                                   unmarked
+``scan_shift.py``          final netlists, ``scan_chains.tsv`` of each     every chain flushed     scan input of the middle flop of
+                           level                                           without a mismatch      partition chain 2 tied low
+``reset_xcheck.py``        RTL or final netlists,                          no control output       ring node's ``line_sop`` left out of
+                           ``tests/reset_xcheck_tb.sv``                    unknown after reset     the reset, in a copy of the RTL
+``flat_timing.tcl``        flat netlists and parasitics, the top's         no negative slack       a setup margin of 700 ps on the core
+                           constraints per mode                                                    clock, after every other setting
+``clock_table.tcl``        flat netlists and parasitics                    skew 100 ps, insertion  one flop of each partition hung on the
+                                                                           600 ps                  partition's clock pin
+``idle_power.py``          flat netlists and parasitics, workload          idle at most 18% of     idle window set to the full-load one
+                           vectors                                         full load
+=========================  ==============================================  ======================  ==========================================
+
+Utilization is cells, taps and SRAMs over the partition's core, fill and
+decap cells left out. The outline is sized at 54% from the synthesized cells
+in whole row pairs and site columns, before scan, taps, the clock tree and
+hold repair add theirs, so we allow 3 points either way, as the floorplan
+check in CI does. The four copies share one layout, so one figure serves all
+of them. The top's widths are the gaps between the partitions' outlines and
+from them to the die's edges.
+
+The SLVT share counts standard cells by threshold, per level and for the
+block, where the partition counts four times. Hold buffers are the cells that
+hold repair inserts, which it names ``hold`` and a number. Their area is
+taken against all standard-cell area of the level, taps left out.
+
+The latency script takes the bench's verdict and figures from the workload
+run's log, then pairs every block taken at the input with the next
+``soft_valid`` of its carrier in the vectors. The bench has already checked
+that the design's outputs equal the vectors. The throughput figure is
+printed for the record only, because the sign-off's goal check judges it.
+
+The scan shift run holds ``scan_en`` and ``test_mode`` high, clocks both
+clocks at 10 ns and shifts a random pattern, starting 0011, into every chain
+for its length plus 256 cycles. Each scan output must show the pattern
+delayed by the chain's length, inverted where the length is odd, since every
+ASAP7 scan flop stores its input inverted behind QN. At the top the partition
+chains run through the partitions' own netlists.
+
+``tests/reset_xcheck_tb.sv`` runs ``mceq_top`` in four states from unknown
+registers. Both resets are applied at their minimum length, then every
+carrier is enabled over the ring, samples arrive at random and registers are
+read, and the core and the ring are each reset alone in mid-traffic. From
+the fourth edge of a reset on, ``soft_valid``, both adjacent output valids,
+``ring_out_valid`` and ``ring_out_sop`` must be known in every cycle, and
+each partition's ``soft_valid``, ``dec_valid`` and ``cfg_ack`` from the
+second edge of its own ``rst``. The run must carry traffic to every output
+for its checks to count.
+
+Flat timing reads both levels flat, each copy of the partition with its own
+parasitics, and the top's constraints of the mode. It adds the partition's
+SRAM derates, which the top's file leaves to the partition. Setup is judged
+at SS and hold at SS and FF, in ``func`` and ``shift``, and every net that
+reaches a load must have parasitics.
+
+The clock table takes every core flop and SRAM clock pin of both levels.
+Skew is the spread of their arrivals, each taken midway between its early and
+late arrival so that the derates do not count as skew, and insertion the
+latest late arrival from the ``core_clk`` port. A clock net that drives more
+than 100 register clock pins means that no tree was built, which fails the
+script. At SS it also writes ``build/reports/insertion_table.rst``, with the
+arrival at each partition clock pin, each clock gate's output and each SRAM
+clock pin.
+
+Idle power runs the workload on the flat netlists three times, recording the
+switching activity of the full-load, idle and 100G windows that the vectors'
+meta file gives, and times power at TT with the extracted parasitics. The
+half run goes to the end, so the bench judges the netlists against the
+vectors on the way. The SRAMs' power is left out, since the target is about
+standard cells. The SAIF reader cannot name instances whose names keep a
+``/`` from the RTL hierarchy, so the script gives those pins their simulated
+activity one by one.
+
+What is not measured
+--------------------
+
+* The activity comes from a zero-delay simulation, so glitch power is not
+  counted.
+* The SRAM's view is typical only, and the fakeram model's power stands in
+  for the memory. Both are estimates, and idle power leaves the SRAMs out.
+* The latency is derived from the reference model's vectors, which the
+  bench compares with the design's outputs. A block the vectors do not mark
+  as taken is not followed.
+* The scan shift run checks shifting only. Capture and the test patterns of
+  a tester are not simulated.
+* The reset run drives the inputs to known values. An unknown input during
+  reset is not tried.

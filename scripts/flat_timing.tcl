@@ -1,0 +1,61 @@
+# Flat timing of both levels in env(MODE) at env(CORNER)
+
+source scripts/flat_design.tcl
+
+set mode $::env(MODE)
+set report $::env(REPORT)
+file delete -force $report
+# Ideal clocks serve a placed design, before its tree is built.
+set ideal [expr {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "ideal"}]
+
+# The top's constraints of the mode, then the partition's shared settings,
+# which add the SRAM's corner derate that the top's own file leaves to the
+# partition. The rest of that file repeats the top's margins and port loads.
+set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
+set ::clock_tree_built [expr {!$ideal}]
+read_sdc $constraints/mceq_top_$mode.sdc
+source $constraints/mceq_carrier_common.sdc
+if {!$ideal} {
+  set_propagated_clock [all_clocks]
+}
+
+# annotation: every net of both levels that reaches a load has parasitics
+set unannotated [unannotated_loaded $report.annotation]
+
+set checks {hold min}
+if {$corner eq "SS"} {
+  set checks {setup max hold min}
+}
+set tag [string tolower "${mode}_$corner"]
+set failed 0
+foreach {check side} $checks {
+  set wns [worst_slack -$side]
+  set tns [total_negative_slack -$side]
+  set line [format "flat timing %s %s %s: WNS %.1f ps, TNS %.1f ps" $mode $corner $check $wns $tns]
+  puts $line
+  puts "FIGURE flat_${check}_wns_${tag}_ps [format %.1f $wns]"
+  puts "FIGURE flat_${check}_tns_${tag}_ps [format %.1f $tns]"
+  if {$wns < 0} {
+    puts "FAIL  $line"
+    incr failed
+  } else {
+    puts "pass  $line"
+  }
+  tee -file $report -append -quiet [list report_checks -path_delay $side -group_path_count 10 \
+    -format full_clock_expanded -fields {slew capacitance fanout} -digits 1]
+}
+if {[llength $unannotated]} {
+  puts "FAIL  parasitics: [llength $unannotated] loaded nets without parasitics, first driver [lindex $unannotated 0]"
+  incr failed
+} else {
+  puts "pass  parasitics: every loaded net annotated"
+}
+if {$ideal} {
+  puts "note: clocks are ideal, so the figures leave out the clock tree"
+}
+
+if {$failed} {
+  puts "FAIL flat_timing $mode $corner: $failed misses, report $report"
+  exit 1
+}
+puts "PASS flat_timing $mode $corner, report $report"

@@ -1,0 +1,189 @@
+# Sign-off of the whole block: every level from a clean checkout to GDS, the
+# sign-off command on each level, then the project's own scripts. Included
+# from the Makefile, which gives BUILD and the tool variables of tools.mk.
+
+SCRIPTS_OUT := $(BUILD)/scripts
+REPORTS := $(BUILD)/reports
+SIGNOFF_SUMMARY := $(REPORTS)/signoff_summary.txt
+SELFTEST := $(SCRIPTS_OUT)/selftest
+
+PARTITION_DIR := $(BUILD)/mceq_carrier
+TOP_DIR := $(BUILD)/mceq_top
+PARTITION_ABSTRACT := $(PARTITION_DIR)/views/mceq_carrier.lef
+PARTITION_SLOW_VIEW := $(PARTITION_DIR)/views/mceq_carrier_slow.lib
+WORKLOAD_LOG := $(BUILD)/signoff/mceq_top/bench/run.test=workload.log
+CELL_MODELS := $(SCRIPTS_OUT)/cells.v
+
+# Each level as the flat scripts read it: the netlist and the parasitics
+# extracted from its final database.
+FLAT := $(SCRIPTS_OUT)/flat
+FLAT_INPUTS = PARTITION_NETLIST=$(FLAT)/mceq_carrier.v TOP_NETLIST=$(FLAT)/mceq_top.v \
+  PARTITION_SPEF=$(FLAT)/mceq_carrier.spef TOP_SPEF=$(FLAT)/mceq_top.spef
+
+# targets that build both levels to GDS, with the partition's views for the top
+SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds
+
+comma := ,
+
+SIGNOFF_SCRIPTS := utilization cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
+  reset-xcheck-netlist flat-timing clock-table idle-power
+
+.PHONY: signoff signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
+  signoff-simulator signoff-always
+
+signoff-always:
+
+# Runs one step into $(REPORTS)/NAME.log and notes PASS or FAIL in NAME.result:
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+mkdir -p $(REPORTS)
+if ( $(2) ) > $(REPORTS)/$(1).log 2>&1; then \
+  echo "PASS  $(1)" > $(REPORTS)/$(1).result; \
+else \
+  echo "FAIL  $(1): exit $$?, see $(REPORTS)/$(1).log" > $(REPORTS)/$(1).result; \
+fi; \
+cat $(REPORTS)/$(1).result
+endef
+
+# sub-makes read the same top makefile as this one
+SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
+
+SIGNOFF_STEPS := signoff-mceq_carrier signoff-mceq_top utilization cell_mix latency scan_shift_carrier \
+  scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
+  flat_timing_shift_ss flat_timing_shift_ff clock_table_ss clock_table_ff idle_power
+
+signoff:
+	rm -rf $(REPORTS)
+	mkdir -p $(REPORTS)
+	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(REPORTS)/build.log 2>&1 \
+	  || { tail -20 $(REPORTS)/build.log; echo "signoff: building the levels failed: $(SIGNOFF_BUILD)" >&2; exit 1; }
+	-$(SIGNOFF_MAKE) -k signoff-levels
+	-$(SIGNOFF_MAKE) -k signoff-scripts
+	python3 scripts/signoff_summary.py $(REPORTS) $(SIGNOFF_STEPS) > $(SIGNOFF_SUMMARY)
+	cat $(SIGNOFF_SUMMARY)
+	tail -n 1 $(SIGNOFF_SUMMARY) | grep -q ' 0 failed$$'
+
+# A level passes only with the verdict PASS: OPEN leaves pending misses.
+# The top's run reads the partition's, so the partition goes first.
+signoff_verdict = signoff run signoff/$(1).toml; \
+  python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD)/signoff/$(1)/report.json"))["verdict"] != "PASS")'
+
+signoff-levels:
+	$(call signoff_step,signoff-mceq_carrier,$(call signoff_verdict,mceq_carrier))
+	$(call signoff_step,signoff-mceq_top,$(call signoff_verdict,mceq_top))
+
+signoff-scripts: $(addprefix script-,$(SIGNOFF_SCRIPTS))
+
+# The simulator's command templates come from tools.mk.
+signoff-simulator:
+	@test -n '$(SIM_BENCH)' -a -n '$(SIM_ACTIVITY)' -a -n '$(SIM_UNTIL)' \
+	  || { echo "tools/tools.mk defines no SIM_BENCH, SIM_ACTIVITY or SIM_UNTIL" >&2; exit 1; }
+
+$(CELL_MODELS): scripts/cell_models.py flow/common/kit.tcl
+	mkdir -p $(SCRIPTS_OUT)
+	python3 scripts/cell_models.py $@
+
+# Netlist and extracted parasitics of each level, taken afresh on every call.
+# They do not name the final databases as prerequisites, so that a script
+# never sets off the flow: make signoff builds the levels first.
+$(FLAT)/mceq_carrier.spef $(FLAT)/mceq_carrier.v &: signoff-always scripts/level_parasitics.tcl
+	mkdir -p $(FLAT)
+	LEVEL=carrier STAGE_DIR=$(PARTITION_DIR) STAGE=final SPEF=$(FLAT)/mceq_carrier.spef \
+	  NETLIST=$(FLAT)/mceq_carrier.v $(PNR) scripts/level_parasitics.tcl > $(FLAT)/mceq_carrier.log 2>&1 \
+	  || { tail -5 $(FLAT)/mceq_carrier.log; exit 1; }
+
+$(FLAT)/mceq_top.spef $(FLAT)/mceq_top.v &: signoff-always scripts/level_parasitics.tcl
+	mkdir -p $(FLAT)
+	LEVEL=top STAGE_DIR=$(TOP_DIR) STAGE=final SPEF=$(FLAT)/mceq_top.spef NETLIST=$(FLAT)/mceq_top.v \
+	  PARTITION_LEF=$(PARTITION_ABSTRACT) PARTITION_LIB=$(PARTITION_SLOW_VIEW) \
+	  $(PNR) scripts/level_parasitics.tcl > $(FLAT)/mceq_top.log 2>&1 \
+	  || { tail -5 $(FLAT)/mceq_top.log; exit 1; }
+
+FLAT_FILES := $(FLAT)/mceq_carrier.spef $(FLAT)/mceq_carrier.v $(FLAT)/mceq_top.spef $(FLAT)/mceq_top.v
+
+# the scripts, each into build/reports
+
+script-utilization:
+	$(call signoff_step,utilization,python3 scripts/utilization.py)
+
+script-cell-mix:
+	$(call signoff_step,cell_mix,python3 scripts/cell_mix.py)
+
+script-latency:
+	$(call signoff_step,latency,python3 scripts/latency.py --log '$(WORKLOAD_LOG)')
+
+script-scan-shift-carrier: $(CELL_MODELS) signoff-simulator
+	$(call signoff_step,scan_shift_carrier,python3 scripts/scan_shift.py carrier --simulator '$(SIM_BENCH)')
+
+script-scan-shift-top: $(CELL_MODELS) signoff-simulator
+	$(call signoff_step,scan_shift_top,python3 scripts/scan_shift.py top --simulator '$(SIM_BENCH)')
+
+script-reset-xcheck-rtl: signoff-simulator
+	$(call signoff_step,reset_xcheck_rtl,python3 scripts/reset_xcheck.py rtl --simulator '$(SIM_BENCH)')
+
+script-reset-xcheck-netlist: $(CELL_MODELS) signoff-simulator
+	$(call signoff_step,reset_xcheck_netlist,python3 scripts/reset_xcheck.py netlist --simulator '$(SIM_BENCH)')
+
+# Setup at the slow corner, hold at the slow and the fast one, in both modes.
+script-flat-timing: $(FLAT_FILES)
+	$(call signoff_step,flat_timing_func_ss,MODE=func CORNER=SS REPORT=$(REPORTS)/flat_timing_func_ss.txt \
+	  $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl)
+	$(call signoff_step,flat_timing_func_ff,MODE=func CORNER=FF REPORT=$(REPORTS)/flat_timing_func_ff.txt \
+	  $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl)
+	$(call signoff_step,flat_timing_shift_ss,MODE=shift CORNER=SS REPORT=$(REPORTS)/flat_timing_shift_ss.txt \
+	  $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl)
+	$(call signoff_step,flat_timing_shift_ff,MODE=shift CORNER=FF REPORT=$(REPORTS)/flat_timing_shift_ff.txt \
+	  $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl)
+
+script-clock-table: $(FLAT_FILES)
+	$(call signoff_step,clock_table_ss,CORNER=SS REPORT=$(REPORTS)/clock_table_ss.txt \
+	  TABLE=$(REPORTS)/insertion_table.rst $(FLAT_INPUTS) $(PNR) scripts/clock_table.tcl)
+	$(call signoff_step,clock_table_ff,CORNER=FF REPORT=$(REPORTS)/clock_table_ff.txt \
+	  $(FLAT_INPUTS) $(PNR) scripts/clock_table.tcl)
+
+script-idle-power: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
+	$(call signoff_step,idle_power,python3 scripts/idle_power.py --simulator '$(SIM_BENCH)' \
+	  --activity '$(SIM_ACTIVITY)' --until '$(SIM_UNTIL)' --pnr '$(PNR)' \
+	  --partition-netlist $(FLAT)/mceq_carrier.v --top-netlist $(FLAT)/mceq_top.v \
+	  --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef)
+
+# Each script must fail on a copy of a real input with one fault planted.
+# A step passes here when its script fails with the expected FAIL line.
+define selftest_step
+mkdir -p $(SELFTEST)
+if ( $(2) ) > $(SELFTEST)/$(1).log 2>&1; then \
+  echo "FAIL  $(1): the script passed a bad input" | tee -a $(SELFTEST)/results.txt; \
+elif grep -q '$(3)' $(SELFTEST)/$(1).log; then \
+  echo "PASS  $(1): failed as it should: $$(grep -m1 '$(3)' $(SELFTEST)/$(1).log)" | tee -a $(SELFTEST)/results.txt; \
+else \
+  echo "FAIL  $(1): failed without the line '$(3)'" | tee -a $(SELFTEST)/results.txt; \
+fi
+endef
+
+scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)
+	python3 scripts/plant_faults.py utilization $(SELFTEST)/utilization
+	$(call selftest_step,utilization,python3 scripts/utilization.py --top $(SELFTEST)/utilization/top.def,^FAIL  spine width)
+	python3 scripts/plant_faults.py cell_mix $(SELFTEST)/cell_mix
+	$(call selftest_step,cell_mix,python3 scripts/cell_mix.py --partition $(SELFTEST)/cell_mix/partition.def,^FAIL  SLVT share$(comma) partition)
+	python3 scripts/plant_faults.py latency $(SELFTEST)/latency
+	$(call selftest_step,latency,python3 scripts/latency.py --log '$(WORKLOAD_LOG)' --cases $(SELFTEST)/latency/workload,^FAIL  every block leaves after the planned latency)
+	python3 scripts/plant_faults.py scan_shift $(SELFTEST)/scan_shift
+	$(call selftest_step,scan_shift,python3 scripts/scan_shift.py carrier --simulator '$(SIM_BENCH)' \
+	  --partition-netlist $(SELFTEST)/scan_shift/partition.v --out $(SELFTEST)/scan_shift,^FAIL  chain 2)
+	python3 scripts/plant_faults.py reset_xcheck $(SELFTEST)/reset_xcheck
+	$(call selftest_step,reset_xcheck,python3 scripts/reset_xcheck.py rtl --simulator '$(SIM_BENCH)' \
+	  --rtl $(SELFTEST)/reset_xcheck/rtl --out $(SELFTEST)/reset_xcheck,^FAIL  ring_out_sop known after reset)
+	python3 scripts/plant_faults.py flat_timing $(SELFTEST)/flat_timing
+	$(call selftest_step,flat_timing,MODE=func CORNER=SS REPORT=$(SELFTEST)/flat_timing.txt \
+	  CONSTRAINTS=$(SELFTEST)/flat_timing/constraints $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl,^FAIL  flat timing func SS setup)
+	python3 scripts/plant_faults.py clock_table $(SELFTEST)/clock_table --partition-netlist $(FLAT)/mceq_carrier.v
+	$(call selftest_step,clock_table,CORNER=SS REPORT=$(SELFTEST)/clock_table.txt $(FLAT_INPUTS) \
+	  PARTITION_NETLIST=$(SELFTEST)/clock_table/partition.v $(PNR) scripts/clock_table.tcl,^FAIL  clock skew)
+	python3 scripts/plant_faults.py idle_power $(SELFTEST)/idle_power
+	$(call selftest_step,idle_power,python3 scripts/idle_power.py --simulator '$(SIM_BENCH)' \
+	  --activity '$(SIM_ACTIVITY)' --until '$(SIM_UNTIL)' --pnr '$(PNR)' --cases $(SELFTEST)/idle_power/workload \
+	  --partition-netlist $(FLAT)/mceq_carrier.v --top-netlist $(FLAT)/mceq_top.v \
+	  --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef --out $(SELFTEST)/idle_power,^FAIL  idle power)
+	! grep -q '^FAIL' $(SELFTEST)/results.txt
