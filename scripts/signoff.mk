@@ -11,7 +11,7 @@ PARTITION_DIR := $(BUILD)/mceq_carrier
 TOP_DIR := $(BUILD)/mceq_top
 PARTITION_ABSTRACT := $(PARTITION_DIR)/views/mceq_carrier.lef
 PARTITION_SLOW_VIEW := $(PARTITION_DIR)/views/mceq_carrier_slow.lib
-WORKLOAD_LOG := $(BUILD)/signoff/mceq_top/bench/run.test=workload.log
+WORKLOAD_LOG ?= $(BUILD)/signoff/mceq_top/bench/run.test=workload.log
 CELL_MODELS := $(SCRIPTS_OUT)/cells.v
 
 # Each level as the flat scripts read it: the netlist and the parasitics
