@@ -487,10 +487,25 @@ with M8 and M9 above.
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
 
-With about 6,500 um2 of cells and SRAM in a partition, 54% utilization gives a
-core of about 100 x 120 um. Four such partitions with a 12 um spine, a 12 um
-channel and two 12 um bands give a die of about 212 x 276 um. The outline is
-fixed at RTL freeze from the placed netlists.
+The plan started from about 6,500 um2 of cells and SRAM in a partition, which
+at 54% utilization gives a core of about 100 x 120 um and a die of about
+212 x 276 um. The RTL came out larger (41,820 cells at ``CANCEL_TAPS`` = 2
+against the planned 30,000), so the outlines were derived again at RTL freeze
+from the placed netlists:
+
+* Partition: 6,104 um2 of cells after the scan swap and 1,404 um2 for the two
+  SRAMs make 7,508 um2, which needs 13,904 um2 of core at 54%. At an aspect
+  of 1.2 and on the site grid in whole row pairs this is a core and die of
+  108.270 x 130.140 um (14,090 um2). Taps, the clock tree and hold repair
+  then bring the routed partition to 56.8%.
+* Top: two partitions and a spine of 11.988 um across, 2 x 108.270 + 11.988 =
+  228.528 um, and two partitions, a channel of 11.880 um and two bands of
+  11.340 um down, 2 x 130.140 + 11.880 + 2 x 11.340 = 294.840 um, for a die of
+  67,379 um2. The spine, channel and bands are a little under 12 um so that
+  the mirrored partitions sit on both the site grid and their routing tracks.
+
+The RTL is frozen from here on. A change to it needs a reason from a report,
+a review or a failing test.
 
 The static IR-drop limit of 2.5% per rail is shared as 1.5% inside a partition
 and 1.0% at the top, and each SRAM counts 3 mW (an estimate).
