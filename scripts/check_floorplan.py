@@ -124,8 +124,9 @@ def main():
         report.check(f"{name} pins face the datapath", facing == "east", f"pins on its {facing} side")
     for lower, upper in zip(macros, macros[1:]):
         gap = box(upper)[1] - box(lower)[3]
-        report.check(f"{lower} and {upper} stacked", abs(gap) < 1e-3 and abs(box(upper)[0] - box(lower)[0]) < 1e-3,
-                     f"gap {gap:.3f} um")
+        wanted = float(settings["stack_gap"])
+        report.check(f"{lower} and {upper} stacked", abs(gap - wanted) < 1e-3 and abs(box(upper)[0] - box(lower)[0]) < 1e-3,
+                     f"gap {gap:.3f} um, wanted {wanted:.3f}")
 
     # keep-outs: the halo ring around every macro is a hard placement
     # blockage, and no cell lies in it. Before legalization the placer may

@@ -37,8 +37,8 @@ step bench_carrier signoff_step signoff/mceq_carrier.toml --only lock,design,ben
 # the partition's flow through placement, its checks and equivalence
 step flow_carrier make carrier-ci
 
-# the top's synthesis on the partition's placed views
-step synth_top make top-synth
+# the partition's routed views, and the top's synthesis on them
+step synth_top make carrier-views top-synth
 
 # constraints and taps before routing, every level
 step early_carrier signoff_step signoff/mceq_carrier.toml --early build/mceq_carrier/3_3_dplace.def

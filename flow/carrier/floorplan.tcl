@@ -70,10 +70,6 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 if {$macro_edge ne "west"} {
   error "floorplan: the stack is laid out on the west edge only"
 }
-# Abutted SRAMs put one's corner pin 0.048 um from the other's M4
-# obstruction, under the 0.072 um that wide M4 needs, so we leave a gap of
-# six M4 tracks between them.
-set stack_gap 0.288
 set y 0.0
 foreach inst $stack {
   set master [$inst getMaster]

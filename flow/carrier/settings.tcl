@@ -9,6 +9,10 @@ set core_utilization 0.54
 set core_aspect 1.2
 set tap_distance 25
 set macro_halo 2.16
+# Abutted SRAMs put one's corner pin 0.048 um from the other's M4
+# obstruction, under the 0.072 um that wide M4 needs, so we leave a gap of
+# six M4 tracks between them.
+set stack_gap 0.288
 set macro_orientation MY
 set macro_edge west
 
