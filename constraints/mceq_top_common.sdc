@@ -18,10 +18,10 @@ set_timing_derate -late 1.05 -net_delay
 # Asynchronous reset ports, with no clock of their own. Each clears its
 # synchronizer's first stage and, through it, masks the output valids at
 # once, and the release is synchronized before any other register sees it.
-# core reset port: one core period to every endpoint
-set_max_delay 1000 -ignore_clock_latency -from [get_ports core_rst_n]
+# core reset port: one core period of the mode to every endpoint
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # ring reset port: the ring output's 4 ns budget plus one core period
-set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay [expr {4000 + $core_period}] -ignore_clock_latency -from [get_ports ring_rst_n]
 # reset ports: no hold or removal check on an asynchronous input
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

@@ -1,7 +1,8 @@
 # mceq_top, functional mode (ps, fF)
 
 # clocks, asynchronous to each other
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+set core_period 1000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Scan is off in this mode.

@@ -1,7 +1,8 @@
 # mceq_top, scan shift mode (ps, fF)
 
 # both clocks at the tester's rate, still asynchronous to each other
-create_clock -name core_clk -period 10000 [get_ports core_clk]
+set core_period 10000
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Chains shift, and the scan enable holds every clock gate open.

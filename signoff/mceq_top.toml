@@ -2,7 +2,7 @@ include = "signoff/mceq_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/mceq_top/synth/synth.v"
+synth = "build/mceq_top/1_synth.v"
 def = "build/mceq_top/final.def"
 gds = "build/mceq_top/final.gds"
 
@@ -23,6 +23,7 @@ name = "mceq_carrier"
 lef = "build/mceq_carrier/views/mceq_carrier.lef"
 gds = "build/mceq_carrier/final.gds"
 lib = { slow = "build/mceq_carrier/views/mceq_carrier_slow.lib", typical = "build/mceq_carrier/views/mceq_carrier_typical.lib", fast = "build/mceq_carrier/views/mceq_carrier_fast.lib" }
+report = "build/signoff_carrier_full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -35,3 +36,28 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each synchronized in the domains it resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_toggle_q", "u_cfg_bridge.acknowledge_toggle_q"]
+reason = "the bridge's request and acknowledge toggles, each taken into the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.u_async_stage.sync_q", "u_ring_reset.u_async_stage.sync_q"]
+reason = "each domain's asynchronously clearing reset stage resets the other domain's half of the bridge through a plain two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_address_q", "u_cfg_bridge.held_data_q", "u_cfg_bridge.held_write_q"]
+reason = "request fields that the ring half holds while the toggles disagree, loaded by the core half after its synchronized request toggle flips"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.result_data_q", "u_cfg_bridge.result_status_q"]
+reason = "result that the core half holds while the toggles disagree, read by the ring node after its synchronized acknowledge toggle flips"
+
+# outline fixed at RTL freeze (specification, Sizes and margins)
+[[goal]]
+figure = "die_area_um2"
+max = 67379

@@ -97,11 +97,15 @@ proc widest_gap {limit step orient base axis} {
 }
 
 # A first outline at the widest gaps gives the tracks to test against.
+# The rows stop one row short of the north and south edges. A rail on the
+# edge itself lost its vias up to M7 under the M5 pins there, which left
+# the outermost row fed along its rail alone (34 mV of drop on VSS).
 proc outline {die_width die_height} {
-  global kit_site kit_dir dbu
+  global kit_site kit_dir dbu row_height
   initialize_floorplan -site $kit_site \
     -die_area [list 0 0 [expr {$die_width / double($dbu)}] [expr {$die_height / double($dbu)}]] \
-    -core_area [list 0 0 [expr {$die_width / double($dbu)}] [expr {$die_height / double($dbu)}]]
+    -core_area [list 0 [expr {$row_height / double($dbu)}] [expr {$die_width / double($dbu)}] \
+      [expr {($die_height - $row_height) / double($dbu)}]]
   source $kit_dir/openRoad/make_tracks.tcl
 }
 set widest [expr {int(max($spine_width_max, $channel_width_max, $band_width_max) * $dbu)}]

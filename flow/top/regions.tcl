@@ -76,6 +76,41 @@ proc region {name box insts} {
   puts "regions: $name holds [llength $insts] instances"
 }
 
+# What a gate reads, back to the nearest registers and partition pins
+proc source_kinds {inst} {
+  global sources monitor_cells
+  if {[dict exists $sources $inst]} {
+    return [dict get $sources $inst]
+  }
+  dict set sources $inst {}
+  set kinds {}
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+    foreach driver [[$term getNet] getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$master isBlock]} {
+        lappend kinds partition
+      } elseif {[$master isSequential]} {
+        set plain [string map {\\ ""} [$cell getName]]
+        set monitor 0
+        foreach pattern $monitor_cells {
+          if {[string match $pattern $plain]} {
+            set monitor 1
+          }
+        }
+        lappend kinds [expr {$monitor ? "monitor" : "register"}]
+      } else {
+        lappend kinds {*}[source_kinds $cell]
+      }
+    }
+  }
+  set kinds [lsort -unique $kinds]
+  dict set sources $inst $kinds
+  return $kinds
+}
+
 # bands and centre from the placed partitions
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -104,6 +139,28 @@ foreach {side registers} [list north $north south $south] {
     }
   }
 }
+
+# The bridge's read-back multiplexer would sit in the north band with its
+# result registers and pull the monitor's 128 snapshot bits and the
+# partitions' 128 read-data bits up the spine, which then overflowed at its
+# north end. Its gates that read the monitor alone go to the south band, and
+# those that read a partition are left free to settle near the partitions'
+# pins, so that only the selected word climbs the spine.
+set sources [dict create]
+set to_south 0
+set freed 0
+foreach inst [fanin_logic [matching $readback_registers]] {
+  set kinds [source_kinds $inst]
+  if {"partition" in $kinds} {
+    dict set taken $inst shared
+    incr freed
+  } elseif {"monitor" in $kinds} {
+    dict set taken $inst south
+    incr to_south
+  }
+}
+puts "regions: of the read-back logic, $to_south gates go south and $freed are free"
+
 dict for {inst side} $taken {
   if {$side eq "north"} {
     lappend north $inst

@@ -20,6 +20,8 @@ set tap_distance 25
 set north_band_cells {u_in_station/* u_carrier_gate* u_ring_node/* u_cfg_bridge/*}
 set south_band_cells {u_out_station/* u_monitor/*}
 set centre_pins {nlo_valid nhi_valid}
+set readback_registers {u_cfg_bridge/result_*}
+set monitor_cells {u_monitor/*}
 
 # pins
 set pin_layer_north M5
@@ -32,16 +34,18 @@ set pin_pitch 0.192
 set grid_top_layer M9
 set strap_width_m7 0.544
 set strap_pitch_m7 10.8
+# M8 and M9 at the M7 pitch. At twice that, the static drop on VDD was
+# 1.19%, over the top's share of 1.0%.
 set strap_width_m8 1.6
-set strap_pitch_m8 21.6
+set strap_pitch_m8 10.8
 set strap_offset_m8 5.4
 set strap_width_m9 1.6
-set strap_pitch_m9 21.6
+set strap_pitch_m9 10.8
 set strap_offset_m9 5.4
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 
 # scan: two core chains and the ring chain, with the synchronizers off them
 set scan_chains {core_clk {16 17} ring_clk {18}}
@@ -50,3 +54,34 @@ set scan_exclude {u_core_reset/* u_ring_reset/* u_cfg_bridge/u_*_sync/*}
 
 # placement
 set place_density 0.45
+
+# clock tree: carrier gates near the core_clk port, trunk stops and LVT
+# buffers (um, ps)
+set carrier_gates {u_carrier_gate0/u_icg u_carrier_gate1/u_icg u_carrier_gate2/u_icg u_carrier_gate3/u_icg}
+set carrier_gate_reach 20.0
+set trunk_buffer BUFx12f_ASAP7_75t_L
+set trunk_stops 3
+set trunk_inset 2.2
+set trunk_gate_gap 4.0
+set trunk_pin_gap 5.0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_max_skew 30
+set routed_max_skew 20
+
+# repair after the tree and after global routing (ps)
+set setup_margin 5
+set hold_margin 5
+set slvt_share 0.29
+set slvt_margin 40
+
+# fill after detailed routing, in each threshold's implant
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

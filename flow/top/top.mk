@@ -1,5 +1,5 @@
-# mceq_top from RTL through detailed placement. Included from the Makefile,
-# which gives BUILD, SYNTH, PNR, FLOW_COMMON and the layout macro.
+# mceq_top from RTL to GDS. Included from the Makefile, which gives BUILD,
+# SYNTH, PNR, FLOW_COMMON and the layout macro.
 
 TOP := $(BUILD)/mceq_top
 TOP_RTL := rtl/mceq_clock_gate.sv rtl/mceq_sync.sv rtl/mceq_reset_sync.sv \
@@ -14,17 +14,22 @@ TOP_FLOW := $(FLOW_COMMON) flow/top/settings.tcl flow/top/partition.tcl $(TOP_SD
 # Every top step, synthesis included, reads them from here.
 PARTITION_LEF := $(BUILD)/mceq_carrier/views/mceq_carrier.lef
 PARTITION_LIB := $(BUILD)/mceq_carrier/views/mceq_carrier_slow.lib
+PARTITION_FAST_LIB := $(BUILD)/mceq_carrier/views/mceq_carrier_fast.lib
 $(TOP)/%: export PARTITION_LEF := $(PARTITION_LEF)
 $(TOP)/%: export PARTITION_LIB := $(PARTITION_LIB)
+$(TOP)/%: export PARTITION_FAST_LIB := $(PARTITION_FAST_LIB)
 $(TOP)/%: export MACRO_LIBERTY := $(PARTITION_LIB)
 
-.PHONY: top top-synth top-floorplan top-place top-picture
+.PHONY: top top-synth top-floorplan top-place top-cts top-route top-gds top-picture
 
-top: top-place top-picture
+top: top-gds top-picture
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_4_scan.odb
 top-place: $(TOP)/3_3_dplace.odb
-top-picture: $(TOP)/3_3_dplace.png
+top-cts: $(TOP)/4_1_cts.odb
+top-route: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-picture: $(TOP)/3_3_dplace.png $(TOP)/final.png
 
 $(TOP)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(PARTITION_LIB) tools/synth.tcl flow/common/kit.tcl
 	mkdir -p $(TOP)/reports
@@ -55,6 +60,28 @@ $(TOP)/3_2_stitch.odb: $(TOP)/3_1_gplace.odb flow/top/stitch.tcl flow/common/sca
 
 $(TOP)/3_3_dplace.odb: $(TOP)/3_2_stitch.odb flow/top/dplace.tcl flow/common/timing_report.tcl
 	$(call layout,$(TOP),top,dplace,3_3_dplace)
+
+# From the clock tree on, each step times the slow and the fast corner.
+TOP_CORNERS := flow/top/corners.tcl flow/top/corner_timing.tcl flow/top/clock_report.tcl \
+  flow/top/hold_report.tcl flow/top/settings.tcl $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)
+
+$(TOP)/4_1_cts.odb: $(TOP)/3_3_dplace.odb flow/top/cts.tcl flow/common/vt_limit.tcl $(TOP_CORNERS) $(TOP_SDC)
+	$(call layout,$(TOP),top,cts,4_1_cts)
+
+$(TOP)/5_1_grt.odb: $(TOP)/4_1_cts.odb flow/top/grt.tcl $(TOP_CORNERS) $(TOP_SDC)
+	$(call layout,$(TOP),top,grt,5_1_grt)
+
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/5_1_grt.odb flow/top/drt.tcl $(TOP_CORNERS) $(TOP_SDC)
+	$(call layout,$(TOP),top,drt,5_2_route)
+
+# The GDS is streamed by KLayout from the final DEF, with the partition's
+# own routed GDS in place of its abstract.
+$(TOP)/final.gds: $(TOP)/final.def $(CARRIER)/final.gds $(PARTITION_LEF) flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py $< $@ --tech $(KIT)/KLayout/asap7.lyt \
+	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+	    asap7sc7p5t_28_SL_1x_220121a,--lef $(KIT)/lef/$(lef).lef) --lef $(PARTITION_LEF) \
+	  $(foreach vt,L R SL,--cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --cells $(CARRIER)/final.gds > $(TOP)/final_gds.log 2>&1 || { tail -5 $(TOP)/final_gds.log; exit 1; }
 
 # pictures come from openroad, which reads the DEF and the partition's abstract
 $(TOP)/%.png: $(TOP)/%.odb flow/top/picture.tcl
