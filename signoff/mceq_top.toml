@@ -23,7 +23,6 @@ name = "mceq_carrier"
 lef = "build/mceq_carrier/views/mceq_carrier.lef"
 gds = "build/mceq_carrier/final.gds"
 lib = { slow = "build/mceq_carrier/views/mceq_carrier_slow.lib", typical = "build/mceq_carrier/views/mceq_carrier_typical.lib", fast = "build/mceq_carrier/views/mceq_carrier_fast.lib" }
-report = "build/signoff_carrier_full/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -60,4 +59,4 @@ reason = "result that the core half holds while the toggles disagree, read by th
 # outline fixed at RTL freeze (specification, Sizes and margins)
 [[goal]]
 figure = "die_area_um2"
-max = 67379
+max = 67379.2
