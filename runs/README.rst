@@ -3,12 +3,16 @@ Runs
 
 Every run that decided something has a record here. Slacks are in ps at SS
 unless a record says otherwise; a dash is a figure that the run did not reach.
+``signoff.csv`` holds the figures of the recorded sign-off runs, which the
+sign-off's ``record`` check compares against.
 
-=====  =========================  ========  ==============  ======  ======  ========  =========  =====  =====================
-run    what                       commit    stage reached   WNS     TNS     hold      overflow   DRC    area (um2)
-=====  =========================  ========  ==============  ======  ======  ========  =========  =====  =====================
-r01    CANCEL_TAPS 2 to 5         b3d987e   synthesis       -46     -       -         -          -      7,440 (K = 2)
-r02    first placement, both      4c37a30   detailed place  +17     0       +11       -          -      7,768 partition,
-       levels                                                                                           57,791 top
-r03    bench and mutants          8197cc7   RTL             -       -       -         -          -      -
-=====  =========================  ========  ==============  ======  ======  ========  =========  =====  =====================
+=====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
+run    what                         commit    stage reached   WNS     TNS     hold    overflow  DRC    area (um2)
+=====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
+r01    CANCEL_TAPS 2 to 5           b3d987e   synthesis       -46     -       -       -         -      7,440 (K = 2)
+r02    first placement, both        4c37a30   detailed place  +17     0       +11     -         -      7,768 partition,
+       levels                                                                                          57,791 top
+r03    bench and mutants            8197cc7   RTL             -       -       -       -         -      -
+r04    partition routed, sign-off   a0a2c77   GDS, sign-off   +26.7   0       +5.7    0         0      14,090 die
+r05    top routed, sign-off         b213021   GDS, sign-off   +93.2   0       +3.4    0         0      67,379 die
+=====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
