@@ -21,7 +21,7 @@ FLAT_INPUTS = PARTITION_NETLIST=$(FLAT)/mceq_carrier.v TOP_NETLIST=$(FLAT)/mceq_
   PARTITION_SPEF=$(FLAT)/mceq_carrier.spef TOP_SPEF=$(FLAT)/mceq_top.spef
 
 # targets that build both levels to GDS, with the partition's views for the top
-SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds
+SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds top-views
 
 comma := ,
 

@@ -87,3 +87,25 @@ $(TOP)/final.gds: $(TOP)/final.def $(CARRIER)/final.gds $(PARTITION_LEF) flow/co
 $(TOP)/%.png: $(TOP)/%.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$*.def IMAGE=$@ \
 	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/$*_picture.log 2>&1
+
+# Hand-off views of the top, one corner a session, from the routed database.
+# The timing views keep the SDC's port driver, which a chip-level timer
+# counts again at the block's pins.
+TOP_VIEWS := $(TOP)/views
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/mceq_top.lef $(TOP_VIEWS)/mceq_top.v \
+  $(foreach role,slow typical fast,$(TOP_VIEWS)/mceq_top_$(role).lib)
+
+$(TOP_VIEWS)/mceq_top.lef $(TOP_VIEWS)/mceq_top.sdc $(TOP_VIEWS)/mceq_top_slow.lib &: $(TOP)/final.odb \
+  flow/top/views.tcl $(CARRIER_VIEWS)/mceq_carrier_slow.lib
+	PARTITION_VIEWS=$(CARRIER_VIEWS) $(call layout,$(TOP),top,views,6_views_slow)
+
+$(TOP_VIEWS)/mceq_top_typical.lib: $(TOP)/final.odb flow/top/views.tcl $(CARRIER_VIEWS)/mceq_carrier_typical.lib
+	CORNER=TT PARTITION_VIEWS=$(CARRIER_VIEWS) $(call layout,$(TOP),top,views,6_views_typical)
+
+$(TOP_VIEWS)/mceq_top_fast.lib: $(TOP)/final.odb flow/top/views.tcl $(CARRIER_VIEWS)/mceq_carrier_fast.lib
+	CORNER=FF PARTITION_VIEWS=$(CARRIER_VIEWS) $(call layout,$(TOP),top,views,6_views_fast)
+
+$(TOP_VIEWS)/mceq_top.v: $(TOP)/final.v
+	mkdir -p $(TOP_VIEWS)
+	cp $< $@
