@@ -71,7 +71,7 @@ named as in the testbench's run list (``+test=NAME``).
      - The four clock trunks differ in length by a channel width.
      - minor
      - The tree builder balances the trunks.
-     - skew and insertion script on the flat routed design (not yet run)
+     - skew and insertion script on the flat routed design (run r06: 21.3 ps at SS)
    * - R12
      - A 10% derate on the typical-only SRAM view is milder than the cells' slowdown of about 1.45 from TT to SS.
      - minor
@@ -91,7 +91,7 @@ named as in the testbench's run list (``+test=NAME``).
      - The top's IR-drop analysis would load the top grid with its own cells alone and leave out the partitions' current and their SRAMs.
      - serious
      - The top's power analysis counts each partition's own workload power, SRAMs included, at its supply pins. Sign-off takes it from the partition's own run by default, and the top's configuration names no smaller figure.
-     - sign-off ``ir`` at the top (not yet run)
+     - sign-off ``ir`` at the top (run r05: 0.82%, each partition at its own 33.1 mW)
    * - D3
      - A capture of 256 consecutive valid blocks closes the gaps in the valid stream, so a block two cycles back is taken as the previous one and taps 1 and 2 adapt on the wrong decisions.
      - serious
