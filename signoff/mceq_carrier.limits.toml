@@ -24,3 +24,8 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline fixed at RTL freeze from 54% utilization (specification, Sizes and margins)
+[[goal]]
+figure = "die_area_um2"
+max = 14090.3

@@ -73,7 +73,3 @@ names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
   "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no carrier register field is wider than 12 bits a half (a butterfly tap part), and the interface specification (Carrier registers) ignores the unused bits of a write"
 
-# outline fixed at RTL freeze (specification, Sizes and margins)
-[[goal]]
-figure = "die_area_um2"
-max = 14090.3

@@ -70,3 +70,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 64.0
+
+# outline fixed at RTL freeze (specification, Sizes and margins)
+[[goal]]
+figure = "die_area_um2"
+max = 67379.2

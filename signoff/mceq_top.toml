@@ -56,7 +56,3 @@ scheme = "qualified"
 from = ["u_cfg_bridge.result_data_q", "u_cfg_bridge.result_status_q"]
 reason = "result that the core half holds while the toggles disagree, read by the ring node after its synchronized acknowledge toggle flips"
 
-# outline fixed at RTL freeze (specification, Sizes and margins)
-[[goal]]
-figure = "die_area_um2"
-max = 67379.2
