@@ -75,6 +75,31 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew -useful_skew 0 -may_skew 0 -no_gate_clones -no_timing
 
+# Input stations one level nearer the root. The samples' hold budget counts
+# from the mean arrival with no minimum delay, and the builder hung the
+# stations' gates behind a delay buffer, so that their flops came about 5 ps
+# late against the mean at FF and each sample bit needed three hold buffers.
+# The gates now take the clock from that delay buffer's input.
+set moved 0
+foreach gate [get_cells $input_station_gates] {
+  set clock_pin [[sta::sta_to_db_inst $gate] findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf_driver [lindex [lmap pin [$leaf_net getITerms] {
+    if {[$pin isOutputSignal]} { $pin getInst } else { continue }
+  }] 0]
+  if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+    error "cts: the clock of [get_full_name $gate] comes from no buffer"
+  }
+  set parent_net [[$leaf_driver findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent_net
+  puts "cts: [get_full_name $gate] from [$leaf_net getName] to [$parent_net getName]"
+  incr moved
+}
+if {$moved != 4} {
+  error "cts: $moved input station gates moved, expected 4"
+}
+
 # port budgets against the built tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $level_sdc
@@ -86,7 +111,9 @@ clock_report 4_1_cts_clock_tree_built $views
 # setup, then hold at both corners
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 limit_slvt $slvt_share $slvt_margin
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_buffers]
 
 detailed_placement
 check_placement -verbose

@@ -24,7 +24,9 @@ repair_clock_tree -max_skew $routed_max_skew
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 limit_slvt $slvt_share $slvt_margin
+unset_dont_use [get_lib_cells $hold_buffers]
 repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
+set_dont_use [get_lib_cells $hold_buffers]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/reports/5_1_grt_congestion.rpt

@@ -59,6 +59,7 @@ set place_density 0.45
 # buffers (um, ps)
 set carrier_gates {u_carrier_gate0/u_icg u_carrier_gate1/u_icg u_carrier_gate2/u_icg u_carrier_gate3/u_icg}
 set carrier_gate_reach 20.0
+set input_station_gates {u_in_station/*/u_icg}
 set trunk_buffer BUFx12f_ASAP7_75t_L
 set trunk_stops 3
 set trunk_inset 2.2
@@ -73,8 +74,15 @@ set cts_max_skew 30
 set routed_max_skew 20
 
 # repair after the tree and after global routing (ps)
-set setup_margin 5
+# The top keeps 50 ps of setup in hand in the flow's estimate, about 85 ps
+# at sign-off, so that the partition's paths stay the block's worst and
+# the ports keep room for a new budget.
+set setup_margin 50
 set hold_margin 5
+# The kit's hold buffers give twice the delay of a BUFx4 of the same area
+# (34 against 18 ps at FF), so hold repair may use them. The other repairs
+# keep them barred with the other xp sizes.
+set hold_buffers {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set slvt_share 0.29
 set slvt_margin 40
 
