@@ -491,18 +491,35 @@ The plan started from about 6,500 um2 of cells and SRAM in a partition, which
 at 54% utilization gives a core of about 100 x 120 um and a die of about
 212 x 276 um. The RTL came out larger (41,820 cells at ``CANCEL_TAPS`` = 2
 against the planned 30,000), so the outlines were derived again at RTL freeze
-from the placed netlists:
+from the placed netlists.
 
-* Partition: 6,104 um2 of cells after the scan swap and 1,404 um2 for the two
-  SRAMs make 7,508 um2, which needs 13,904 um2 of core at 54%. At an aspect
-  of 1.2 and on the site grid in whole row pairs this is a core and die of
-  108.270 x 130.140 um (14,090 um2). Taps, the clock tree and hold repair
-  then bring the routed partition to 56.8%.
-* Top: two partitions and a spine of 11.988 um across, 2 x 108.270 + 11.988 =
-  228.528 um, and two partitions, a channel of 11.880 um and two bands of
-  11.340 um down, 2 x 130.140 + 11.880 + 2 x 11.340 = 294.840 um, for a die of
-  67,379 um2. The spine, channel and bands are a little under 12 um so that
+Utilization of a partition is the area of its standard cells, its taps and
+end caps and its two SRAMs over the area of its outline, which the core fills.
+It is taken on the floorplan after the scan swap and tap insertion, the
+database that placement starts from, so the logic counts as synthesized with
+every flop at its scan twin. Buffers and sizing from placement, the clock
+tree and repair come later and are reported on top of it. The outline makes
+the figure 54% to within its rounding to whole row pairs in height and whole
+sites in width, at most half a row pair and half a site, which is 0.13
+points here.
+
+* Partition: 6,104 um2 of cells after the scan swap, 51.5 um2 of taps and end
+  caps and 1,404 um2 for the two SRAMs make 7,560 um2, which needs 13,999 um2
+  at 54%. At an aspect of 1.2, on the site grid and in whole row pairs, this
+  is a core and die of 108.000 x 129.600 um (13,997 um2, 54.01%). The
+  floorplan sizes the outline once with an estimate of the taps and again
+  with the taps that it placed. Placement adds 1.4 points, and the clock
+  tree, hold buffers and repair after the tree another 1.9, so the routed
+  partition stands at 57.4% (run r07).
+* Top: two partitions and a spine of 11.988 um across, 2 x 108.000 + 11.988 =
+  227.988 um, and two partitions, a channel of 11.880 um and two bands of
+  11.880 um down, 2 x 129.600 + 11.880 + 2 x 11.880 = 294.840 um, for a die of
+  67,220 um2. The spine, channel and bands are a little under 12 um so that
   the mirrored partitions sit on both the site grid and their routing tracks.
+
+The first outline at RTL freeze, 108.270 x 130.140 um, came from a tap
+estimate of 88 um2 where 51.7 um2 were placed, and held only 53.65%. The
+outline was derived again when utilization was defined as above.
 
 The RTL is frozen from here on. A change to it needs a reason from a report,
 a review or a failing test.

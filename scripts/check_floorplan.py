@@ -15,7 +15,6 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow", "common"))
 from layout_files import Def, read_settings  # noqa: E402
 
-UTILIZATION_TOLERANCE = 0.03       # placed utilization within 3 points of the setting
 DEF_ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
 LIMITS = {"carrier": "signoff/mceq_carrier.limits.toml"}
 
@@ -91,21 +90,16 @@ def main():
     unplaced = [name for name, c in layout.components.items() if c["x"] is None]
     report.check("every instance placed", not unplaced, f"{len(unplaced)} unplaced")
 
-    # utilization: cells, taps and macros over the core
-    rows_x0 = min(row["x"] for row in layout.rows)
-    rows_y0 = min(row["y"] for row in layout.rows)
-    rows_x1 = max(row["x"] + row["width"] for row in layout.rows)
-    rows_y1 = max(row["y"] for row in layout.rows) + 0.27
-    core_x0, core_y0 = min(rows_x0, lx), min(rows_y0, ly)
-    core_x1, core_y1 = max(rows_x1, ux), max(rows_y1, uy)
-    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
-    used = sum(cells[c["master"]]["size"][0] * cells[c["master"]]["size"][1]
-               for c in layout.components.values() if not c["master"].startswith(("FILLER", "DECAP")))
+    # utilization as the specification defines it, on the floorplan that
+    # placement starts from
+    from utilization import defined_utilization, site_size
+    floorplan = os.path.join(os.path.dirname(args.placed), "2_4_scan.def")
+    row_height, site_width = site_size(kit_lefs())
+    utilization, band, _, (width, height) = defined_utilization(floorplan, cells, row_height, site_width)
     target = float(settings["core_utilization"])
-    utilization = used / core_area
-    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"{100 * utilization:.1f}% of a {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um core, "
-                 f"target {100 * target:.0f}% +- {100 * UTILIZATION_TOLERANCE:.0f}")
+    report.check("utilization", abs(utilization - target) <= band + 1e-9,
+                 f"{100 * utilization:.2f}% of a {width:.3f} x {height:.3f} um outline, "
+                 f"target {100 * target:.0f}% +- {100 * band:.2f} points of outline rounding")
 
     # macros: on the outer edge, stacked, pins facing inward
     macros = sorted((name for name, c in layout.components.items() if cells[c["master"]]["class"].startswith("BLOCK")),

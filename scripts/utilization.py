@@ -11,41 +11,40 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow", "common"))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from check_floorplan import kit_lefs, read_lef_cells  # noqa: E402
-from layout_files import Def  # noqa: E402
+from layout_files import Def, read_settings  # noqa: E402
 
-UTILIZATION = 0.54
-# The outline is sized in whole row pairs and site columns from the
-# synthesized cells at 54%, before scan, taps and repair add their share, so
-# we accept the same 3 points either way that the floorplan check in CI allows.
-TOLERANCE = 0.03
+UTILIZATION = float(read_settings(os.path.join(ROOT, "flow", "carrier", "settings.tcl"))["core_utilization"])
 WIDTH_LIMIT = 12.0
 SITE = "asap7sc7p5t"
 PARTITION = "mceq_carrier"
 
 
-def site_height(paths):
+def site_size(paths):
+    """Height and width of the kit's site, in um."""
     for path in paths:
         with open(path) as handle:
             text = handle.read()
         at = text.find(f"SITE {SITE}")
         if at >= 0:
-            return float(text[at:text.index("END", at)].split("SIZE")[1].split()[2])
+            size = text[at:text.index("END", at)].split("SIZE")[1].split()
+            return float(size[2]), float(size[0])
     raise Unreadable(f"site {SITE} is in none of the kit's LEFs")
 
 
-def read_def(path):
+def read_def(path, placed=True):
     layout = Def(need(path))
     if not layout.components or not layout.rows:
         raise Unreadable(f"{path}: no components or no rows")
     unplaced = [name for name, component in layout.components.items() if component["x"] is None]
-    if unplaced:
+    if placed and unplaced:
         raise Unreadable(f"{path}: {len(unplaced)} instances unplaced, first {unplaced[0]}")
     return layout
 
 
-def partition(verdict, path, cells, row_height):
-    layout = read_def(path)
+def cell_areas(layout, cells, path):
+    """Area by kind (cells, taps, macros) and by instance, fill and decap left out."""
     areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    instances = {}
     for name, component in layout.components.items():
         master = component["master"]
         if master.startswith(("FILLER", "DECAP")):
@@ -60,26 +59,51 @@ def partition(verdict, path, cells, row_height):
         else:
             kind = "cells"
         areas[kind] += width * height
+        instances[name] = width * height
+    return areas, instances
 
-    # core: the rows, with the macros that cut them
-    x0 = min(row["x"] for row in layout.rows)
-    y0 = min(row["y"] for row in layout.rows)
-    x1 = max(row["x"] + row["width"] for row in layout.rows)
-    y1 = max(row["y"] for row in layout.rows) + row_height
-    for component in layout.components.values():
-        if cells[component["master"]]["class"].startswith("BLOCK"):
-            width, height = cells[component["master"]]["size"]
-            x0, y0 = min(x0, component["x"]), min(y0, component["y"])
-            x1, y1 = max(x1, component["x"] + width), max(y1, component["y"] + height)
-    core = (x1 - x0) * (y1 - y0)
-    used = sum(areas.values())
-    utilization = used / core
-    print(f"partition {path}: core {x1 - x0:.3f} x {y1 - y0:.3f} um = {core:.1f} um2, "
+
+def defined_utilization(path, cells, row_height, site_width):
+    """The specification's utilization on a partition's floorplan DEF: standard
+    cells after the scan swap, taps and SRAMs over the outline, and the band
+    that rounding the outline to whole row pairs and sites allows."""
+    layout = read_def(path, placed=False)
+    areas, _ = cell_areas(layout, cells, path)
+    x0, y0, x1, y1 = layout.die
+    width, height = x1 - x0, y1 - y0
+    utilization = sum(areas.values()) / (width * height)
+    band = UTILIZATION * (row_height * width + site_width * height / 2) / (width * height)
+    return utilization, band, areas, (width, height)
+
+
+def partition(verdict, paths, cells, row_height, site_width):
+    utilization, band, areas, (width, height) = defined_utilization(paths["floorplan"], cells, row_height, site_width)
+    print(f"partition {paths['floorplan']}: outline {width:.3f} x {height:.3f} um = {width * height:.1f} um2, "
           + ", ".join(f"{kind} {area:.1f} um2" for kind, area in areas.items()))
-    verdict.figure("partition_utilization_pct", 100 * utilization, 1)
-    verdict.check("partition utilization", abs(utilization - UTILIZATION) <= TOLERANCE,
-                  f"{100 * utilization:.1f}%, target {100 * UTILIZATION:.0f}% +- {100 * TOLERANCE:.0f} points")
-    return layout.die
+    verdict.figure("partition_utilization_pct", 100 * utilization, 2)
+    verdict.check("partition utilization", abs(utilization - UTILIZATION) <= band + 1e-9,
+                  f"{100 * utilization:.2f}% on the floorplan, target {100 * UTILIZATION:.0f}% "
+                  f"+- {100 * band:.2f} points of outline rounding")
+
+    # what placement, the clock tree and repair add on top
+    stages = {}
+    for stage in ("floorplan", "placed", "routed"):
+        layout = read_def(paths[stage], placed=stage != "floorplan")
+        stages[stage] = cell_areas(layout, cells, paths[stage])[1]
+    outline = width * height
+    placed = sum(stages["placed"].values())
+    routed = sum(stages["routed"].values())
+    added = {name: area for name, area in stages["routed"].items() if name not in stages["placed"]}
+    clock = sum(area for name, area in added.items() if name.startswith(("clkbuf", "clkload")))
+    hold = sum(area for name, area in added.items() if name.startswith("hold"))
+    repair = routed - placed - clock - hold
+    verdict.figure("partition_placed_utilization_pct", 100 * placed / outline, 2)
+    verdict.figure("partition_routed_utilization_pct", 100 * routed / outline, 2)
+    print(f"placed {100 * placed / outline:.2f}%: placement's buffering and sizing add "
+          f"{placed - sum(stages['floorplan'].values()):.1f} um2")
+    print(f"routed {100 * routed / outline:.2f}%: the clock tree adds {clock:.1f} um2, hold buffers {hold:.1f} um2, "
+          f"timing repair after the tree {repair:.1f} um2")
+    return read_def(paths["routed"]).die
 
 
 def top(verdict, path, abstract, die):
@@ -124,6 +148,8 @@ def top(verdict, path, abstract, die):
 
 def main(verdict):
     parser = argparse.ArgumentParser()
+    parser.add_argument("--floorplan", default="build/mceq_carrier/2_4_scan.def")
+    parser.add_argument("--placed", default="build/mceq_carrier/3_3_dplace.def")
     parser.add_argument("--partition", default="build/mceq_carrier/final.def")
     parser.add_argument("--top", default="build/mceq_top/final.def")
     parser.add_argument("--abstract", default="build/mceq_carrier/views/mceq_carrier.lef")
@@ -131,7 +157,9 @@ def main(verdict):
 
     lefs = kit_lefs()
     cells = read_lef_cells(lefs)
-    die = partition(verdict, args.partition, cells, site_height(lefs))
+    height, width = site_size(lefs)
+    paths = {"floorplan": args.floorplan, "placed": args.placed, "routed": args.partition}
+    die = partition(verdict, paths, cells, height, width)
     top(verdict, args.top, args.abstract, die)
 
 

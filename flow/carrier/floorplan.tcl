@@ -30,6 +30,29 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area [expr {$cell_area / $dbu / $dbu}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 
+# Outline at the specification's utilization: cells, taps and SRAMs over the
+# core, with the width on the site grid and the height in whole row pairs,
+# so that both outer rails are ground. The taps are counted as placed, so
+# the outline is sized once with an estimate and again with the count.
+proc outline_for {used} {
+  set core_area [expr {$used / $::core_utilization}]
+  set width [expr {round(sqrt($core_area / $::core_aspect) / $::site_width) * $::site_width}]
+  set height [expr {round($core_area / $width / (2 * $::row_height)) * 2 * $::row_height}]
+  list $width $height
+}
+
+proc place_stack {} {
+  set y 0.0
+  foreach inst $::stack {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list 0 $y] \
+      -orientation $::macro_orientation -exact
+    $inst setPlacementStatus FIRM
+    set y [expr {$y + [[$inst getMaster] getHeight] / double($::dbu) + $::stack_gap}]
+  }
+  return [expr {$y - $::stack_gap}]
+}
+
 # Taps come to roughly one per tap distance in every row, plus two end caps.
 set tap [$db findMaster $kit_tap_cell]
 set tap_area [expr {double([$tap getWidth]) * [$tap getHeight] / $dbu / $dbu}]
@@ -39,22 +62,9 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set width [expr {sqrt($core_area / $core_aspect)}]
-set rows [expr {$core_area / $width / $row_height}]
-set tap_estimate [expr {$rows * (2 + $width / $tap_distance) * $tap_area}]
-set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $core_utilization}]
-
-# Width on the site grid, height in whole row pairs, so that both outer
-# rails are ground.
-set width [expr {round(sqrt($core_area / $core_aspect) / $site_width) * $site_width}]
-set height [expr {round($core_area / $width / (2 * $row_height)) * 2 * $row_height}]
-puts [format "core %.3f x %.3f um for %.0f um2 of cells, %.0f um2 of macros" \
-  $width $height $cell_area $macro_area]
-
-initialize_floorplan -die_area [list 0 0 $width $height] \
-  -core_area [list 0 0 $width $height] -site $kit_site
-source $kit_dir/openRoad/make_tracks.tcl
+lassign [outline_for [expr {$cell_area + $macro_area}]] width height
+set rows [expr {$height / $row_height}]
+set taps_area [expr {$rows * (2 + $width / $tap_distance) * $tap_area}]
 
 # SRAM stack, flush with the outer edge (west at R0) and with its pins facing the
 # datapath. The sample memory takes the input word, so it goes at the
@@ -70,20 +80,44 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 if {$macro_edge ne "west"} {
   error "floorplan: the stack is laid out on the west edge only"
 }
-set y 0.0
-foreach inst $stack {
-  set master [$inst getMaster]
-  place_macro -macro_name [$inst getName] -location [list 0 $y] \
-    -orientation $macro_orientation -exact
-  $inst setPlacementStatus FIRM
-  set y [expr {$y + [$master getHeight] / double($dbu) + $stack_gap}]
+
+set outline {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set next [outline_for [expr {$cell_area + $macro_area + $taps_area}]]
+  if {$next eq $outline} break
+  if {[llength $outline]} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $kit_tap_cell} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    foreach row [$block getRows] {
+      odb::dbRow_destroy $row
+    }
+  }
+  set outline $next
+  lassign $outline width height
+  initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list 0 0 $width $height] -site $kit_site
+  source $kit_dir/openRoad/make_tracks.tcl
+  set stack_height [place_stack]
+
+  # rows, end caps and taps around the stack
+  tapcell -distance $tap_distance -tapcell_master $kit_tap_cell \
+    -endcap_master $kit_tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+  set taps_area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $kit_tap_cell} {
+      set taps_area [expr {$taps_area + $tap_area}]
+    }
+  }
+  puts [format "floorplan pass %d: core %.3f x %.3f um for %.0f um2 of cells, %.0f um2 of macros, %.1f um2 of taps" \
+    $pass $width $height $cell_area $macro_area $taps_area]
+}
+if {$next ne $outline} {
+  error "floorplan: the outline did not settle in three passes"
 }
 set stack_width [expr {[[[lindex $stack 0] getMaster] getWidth] / double($dbu)}]
-set stack_height [expr {$y - $stack_gap}]
-
-# rows, end caps and taps around the stack
-tapcell -distance $tap_distance -tapcell_master $kit_tap_cell \
-  -endcap_master $kit_tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The halo is kept free of cells in placement too, not only of rows.
 set halo_dbu [expr {round($macro_halo * $dbu)}]
