@@ -20,6 +20,7 @@ endef
 
 .PHONY: help ci test-linked carrier carrier-synth carrier-floorplan carrier-place carrier-timing-shift carrier-picture \
   carrier-cts carrier-route carrier-final carrier-gds carrier-views carrier-ci carrier-checks carrier-equivalence \
+  carrier-equivalence-final \
   carrier-check-floorplan carrier-check-selftest carrier-ci-selftest clean
 
 help:
@@ -171,19 +172,28 @@ carrier-checks: $(CARRIER)/3_2_stitch.odb flow/common/ci_checks.tcl
 	done
 
 # The equivalence check runs in the real folder behind the build link, with
-# its inputs one folder below: the stitched netlist without scan outputs,
-# and the RTL as a reference without them.
+# its inputs one folder below: a stage's netlist without scan outputs, and
+# the RTL as a reference without them.
+# $(call equivalence,FOLDER,STAGE)
+define equivalence
+rm -rf $(1)
+mkdir -p $(1)/in
+LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=$(2) NETLIST=$(1)/in/net.v \
+  $(PNR) flow/common/strip_scan_outputs.tcl > $(1)/strip.log 2>&1
+$(call REFERENCE,mceq_carrier,$(1)/in/ref.v) $(CARRIER_RTL) > $(1)/ref.log 2>&1
+cp -r $(CARRIER)/1_synth_stages $(1)/in/stages
+$(EQUIV_JOB) mceq_carrier clk > $(1)/job.yaml
+cd $$(realpath $(1)) && $(EQUIV) > run.log 2>&1 || { tail -5 run.log; exit 1; }
+tail -1 $(1)/run.log
+endef
+
+# the stitched netlist in CI, and the routed one at sign-off
 CARRIER_EQ := $(CARRIER)/equivalence
 carrier-equivalence: $(CARRIER)/3_2_stitch.odb flow/common/strip_scan_outputs.tcl tools/equivalence_job.tcl
-	rm -rf $(CARRIER_EQ)
-	mkdir -p $(CARRIER_EQ)/in
-	LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=3_2_stitch NETLIST=$(CARRIER_EQ)/in/net.v \
-	  $(PNR) flow/common/strip_scan_outputs.tcl > $(CARRIER_EQ)/strip.log 2>&1
-	$(call REFERENCE,mceq_carrier,$(CARRIER_EQ)/in/ref.v) $(CARRIER_RTL) > $(CARRIER_EQ)/ref.log 2>&1
-	cp -r $(CARRIER)/1_synth_stages $(CARRIER_EQ)/in/stages
-	$(EQUIV_JOB) mceq_carrier clk > $(CARRIER_EQ)/job.yaml
-	cd $$(realpath $(CARRIER_EQ)) && $(EQUIV) > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	tail -1 $(CARRIER_EQ)/run.log
+	$(call equivalence,$(CARRIER_EQ),3_2_stitch)
+
+carrier-equivalence-final: $(CARRIER)/final.odb flow/common/strip_scan_outputs.tcl tools/equivalence_job.tcl
+	$(call equivalence,$(CARRIER)/equivalence_final,final)
 
 carrier-check-floorplan: $(CARRIER)/3_3_dplace.odb
 	python3 scripts/check_floorplan.py carrier $(CARRIER)/3_3_dplace.def $(CARRIER)/scan_chains.tsv

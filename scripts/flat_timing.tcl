@@ -28,6 +28,26 @@ if {$corner eq "SS"} {
 }
 set tag [string tolower "${mode}_$corner"]
 set failed 0
+
+# Where a path starts or ends: a port, the top or a partition
+proc path_side {pin} {
+  if {[get_property $pin is_port]} {
+    return port
+  }
+  set name [get_full_name $pin]
+  foreach instance $::partitions {
+    if {[string match $instance/* $name]} {
+      return $instance
+    }
+  }
+  return top
+}
+
+# the five worst paths of each check, for the hand-off excerpt
+set excerpt {}
+if {[info exists ::env(EXCERPT)]} {
+  set excerpt [open $::env(EXCERPT) w]
+}
 foreach {check side} $checks {
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
@@ -41,6 +61,18 @@ foreach {check side} $checks {
   } else {
     puts "pass  $line"
   }
+  if {$excerpt ne ""} {
+    puts $excerpt [join [list summary $mode $corner $check [format %.1f $wns] [format %.1f $tns]] \t]
+    set rank 0
+    set paths [find_timing_paths -path_delay $side -group_path_count 20 -sort_by_slack]
+    foreach path [lrange $paths 0 4] {
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      puts $excerpt [join [list path $mode $corner $check [incr rank] \
+        [format %.1f [get_property $path slack]] [get_full_name $start] [path_side $start] \
+        [get_full_name $end] [path_side $end]] \t]
+    }
+  }
   tee -file $report -append -quiet [list report_checks -path_delay $side -group_path_count 10 \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 1]
 }
@@ -52,6 +84,10 @@ if {[llength $unannotated]} {
 }
 if {$ideal} {
   puts "note: clocks are ideal, so the figures leave out the clock tree"
+}
+
+if {$excerpt ne ""} {
+  close $excerpt
 }
 
 if {$failed} {

@@ -20,13 +20,22 @@ FLAT := $(SCRIPTS_OUT)/flat
 FLAT_INPUTS = PARTITION_NETLIST=$(FLAT)/mceq_carrier.v TOP_NETLIST=$(FLAT)/mceq_top.v \
   PARTITION_SPEF=$(FLAT)/mceq_carrier.spef TOP_SPEF=$(FLAT)/mceq_top.spef
 
+# With RUN set (make signoff RUN=r08), the insertion table and the flat
+# timing excerpt are written into runs/ under that run's name.
+RUN ?=
+RUN_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs' || echo ' with uncommitted changes')
+RUN_NOTE = make signoff$(if $(RUN), (run $(RUN)),) on commit $(RUN_COMMIT)
+RUN_RECORDS = $(if $(RUN),runs/$(RUN)_,$(REPORTS)/)
+INSERTION_TABLE ?= $(RUN_RECORDS)insertion_table.rst
+FLAT_TIMING_EXCERPT ?= $(RUN_RECORDS)flat_timing.rst
+
 # targets that build both levels to GDS, with the partition's views for the top
 SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds top-views
 
 comma := ,
 
 SIGNOFF_SCRIPTS := utilization cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
-  reset-xcheck-netlist flat-timing clock-table idle-power
+  reset-xcheck-netlist flat-timing clock-table idle-power equivalence-final
 
 .PHONY: signoff signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
   signoff-simulator signoff-always
@@ -50,7 +59,8 @@ SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
 SIGNOFF_STEPS := signoff-mceq_carrier signoff-mceq_top utilization cell_mix latency scan_shift_carrier \
   scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
-  flat_timing_shift_ss flat_timing_shift_ff clock_table_ss clock_table_ff idle_power
+  flat_timing_shift_ss flat_timing_shift_ff flat_timing_excerpt clock_table_ss clock_table_ff idle_power \
+  equivalence_final
 
 signoff:
 	rm -rf $(REPORTS)
@@ -124,22 +134,31 @@ script-reset-xcheck-rtl: signoff-simulator
 script-reset-xcheck-netlist: $(CELL_MODELS) signoff-simulator
 	$(call signoff_step,reset_xcheck_netlist,python3 scripts/reset_xcheck.py netlist --simulator '$(SIM_BENCH)')
 
-# Setup at the slow corner, hold at the slow and the fast one, in both modes.
+# Setup at the slow corner, hold at the slow and the fast one, in both modes,
+# then the excerpt of the five worst paths of each for the hand-off.
+flat_timing_step = $(call signoff_step,flat_timing_$(1)_$(2),MODE=$(1) CORNER=$(3) \
+  REPORT=$(REPORTS)/flat_timing_$(1)_$(2).txt EXCERPT=$(REPORTS)/flat_timing_$(1)_$(2).tsv \
+  $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl)
+
 script-flat-timing: $(FLAT_FILES)
-	$(call signoff_step,flat_timing_func_ss,MODE=func CORNER=SS REPORT=$(REPORTS)/flat_timing_func_ss.txt \
-	  $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl)
-	$(call signoff_step,flat_timing_func_ff,MODE=func CORNER=FF REPORT=$(REPORTS)/flat_timing_func_ff.txt \
-	  $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl)
-	$(call signoff_step,flat_timing_shift_ss,MODE=shift CORNER=SS REPORT=$(REPORTS)/flat_timing_shift_ss.txt \
-	  $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl)
-	$(call signoff_step,flat_timing_shift_ff,MODE=shift CORNER=FF REPORT=$(REPORTS)/flat_timing_shift_ff.txt \
-	  $(FLAT_INPUTS) $(PNR) scripts/flat_timing.tcl)
+	$(call flat_timing_step,func,ss,SS)
+	$(call flat_timing_step,func,ff,FF)
+	$(call flat_timing_step,shift,ss,SS)
+	$(call flat_timing_step,shift,ff,FF)
+	$(call signoff_step,flat_timing_excerpt,python3 scripts/flat_timing_excerpt.py $(REPORTS) \
+	  $(FLAT_TIMING_EXCERPT) --note '$(RUN_NOTE)')
 
 script-clock-table: $(FLAT_FILES)
 	$(call signoff_step,clock_table_ss,CORNER=SS REPORT=$(REPORTS)/clock_table_ss.txt \
-	  TABLE=$(REPORTS)/insertion_table.rst $(FLAT_INPUTS) $(PNR) scripts/clock_table.tcl)
+	  TABLE=$(INSERTION_TABLE) RUN_NOTE='$(RUN_NOTE)' $(FLAT_INPUTS) $(PNR) scripts/clock_table.tcl)
 	$(call signoff_step,clock_table_ff,CORNER=FF REPORT=$(REPORTS)/clock_table_ff.txt \
 	  $(FLAT_INPUTS) $(PNR) scripts/clock_table.tcl)
+
+# The routed partition proved equal to the RTL at its outputs and SRAM pins.
+# The sign-off's own check against the RTL leaves the butterfly's product
+# registers to random cycles.
+script-equivalence-final:
+	$(call signoff_step,equivalence_final,$(SIGNOFF_MAKE) carrier-equivalence-final)
 
 script-idle-power: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	$(call signoff_step,idle_power,python3 scripts/idle_power.py --simulator '$(SIM_BENCH)' \
