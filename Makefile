@@ -18,7 +18,7 @@ LEVEL=$(2) STAGE_DIR=$(1) $(PNR) flow/$(2)/$(3).tcl > $(1)/$(4).log 2>&1 \
   || { tail -30 $(1)/$(4).log; exit 1; }
 endef
 
-.PHONY: help ci test-linked carrier carrier-synth carrier-floorplan carrier-place carrier-timing-shift carrier-picture \
+.PHONY: help ci test-linked bench-checks carrier carrier-synth carrier-floorplan carrier-place carrier-timing-shift carrier-picture \
   carrier-cts carrier-route carrier-final carrier-gds carrier-views carrier-ci carrier-checks carrier-equivalence \
   carrier-equivalence-final \
   carrier-check-floorplan carrier-check-selftest carrier-ci-selftest clean
@@ -46,6 +46,20 @@ test-linked:
 	$(SIM_LINKED) > $(LINKED)/sim.log 2>&1 || { tail -30 $(LINKED)/sim.log; exit 1; }
 	tail -n 1 $(LINKED)/sim.log | grep -qx 'BENCH PASS' || { tail -30 $(LINKED)/sim.log; exit 1; }
 	tail -n 3 $(LINKED)/sim.log
+
+# every bench run with the bound checks, then each check on the change it
+# was written for, which it must catch
+BENCH_CHECKS := $(BUILD)/bench_checks
+bench-checks:
+	python3 scripts/bench_checks.py --simulator '$(SIM_BENCH)' --random-start '$(SIM_RANDOM_START)' \
+	  --out $(BENCH_CHECKS) > $(BENCH_CHECKS).log 2>&1 || { tail -20 $(BENCH_CHECKS).log; exit 1; }
+	tail -n 1 $(BENCH_CHECKS).log
+	for mutant in clock_on cfg_ack cfg_rdata; do \
+	  python3 scripts/bench_checks.py --simulator '$(SIM_BENCH)' --random-start '$(SIM_RANDOM_START)' \
+	    --out $(BENCH_CHECKS) --mutant $$mutant > $(BENCH_CHECKS)_$$mutant.log 2>&1 \
+	    || { tail -20 $(BENCH_CHECKS)_$$mutant.log; exit 1; }; \
+	  grep '^pass' $(BENCH_CHECKS)_$$mutant.log; \
+	done
 
 # mceq_carrier
 

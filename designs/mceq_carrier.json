@@ -49,9 +49,10 @@
     "instance": "dut.u_carrier0",
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_ring",
-      "+test=reset_sweep",
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_ring +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=reset_bridge +verilator+rand+reset+2 +verilator+seed+14",
       "+test=carrier_ctrl",
       "+test=edge_link",
       "+test=lms_dfe",

@@ -97,7 +97,10 @@ Every input and output is registered at the partition's edge, apart from
 t, performed in cycle t + 1 (a write takes effect at its end), and
 acknowledged in cycle t + 2. ``cfg_req`` is never asserted again before its
 acknowledge. A request in the cycle in which ``rst`` is asserted, or while it
-is, is never sent by the top.
+is, is never sent by the top. The partition answers only a request that it
+registered while ``rst`` was low, so ``cfg_ack`` and ``cfg_rdata`` stay 0
+from the second cycle after ``rst`` rises to the second cycle after it falls.
+The acknowledge of a write carries 0.
 
 Registers
 ---------

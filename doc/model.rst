@@ -90,6 +90,10 @@ The generator stops with an error when one of a run's own checks fails:
 * each ring packet for the node has the status, read data and completion
   cycle that the run was built for
 * the collisions of ``lms_dfe`` happen in the planned cycles
+* in ``reset_bridge`` each transfer under a core reset is made in its planned
+  ring cycle and either completes in time (a read with the tap's value) or
+  times out, both outcomes occur in each direction, every read-back gives 0,
+  and the only boundary case met is a ``cfg_req`` cleared by the core reset
 * the symbol error rate after convergence is below 1e-3 on the carriers that
   ``workload``, ``lms_dfe`` and ``linked`` measure.
 
@@ -97,7 +101,11 @@ Each kind of check was seen to fail on a copy of the model with a fault put in
 on purpose. The register and tap read-backs and the read in the ring reset that
 were added for the surviving mutants were seen to fail on model results altered
 on purpose (a ``STEP`` changed by a read, a lost tap write, and the read in the
-reset answered or never made).
+reset answered or never made). Those of ``reset_bridge`` failed on a sweep of
+late falls alone (no timeout), on a carrier acknowledge delayed in the model
+(a request made late), on a model that keeps carrier 0's taps through its
+resets (a read-back of fff4000c) and, before the core reset's ``cfg_req`` case
+was allowed, on that case.
 
 Vector format
 -------------
@@ -135,17 +143,26 @@ windows in ``meta.hex`` are core cycle numbers and are 0 where a run has no
 such window.
 
 Every run starts with ``core_rst_n`` low for 150 core cycles (151 in
-``monitor``) and ``ring_rst_n`` low for 15 ring cycles. The masks are 0 only
-in core cycles 0 to 3 and ring cycles 0 to 3, before the first reset has
-acted. Everywhere else, around every later reset included, the model gives
-the exact value, because with the testbench's phases every synchronizer and
-reset edge count is fixed.
+``monitor``) and ``ring_rst_n`` low for 15 ring cycles, except ``reset_bridge``,
+which starts with both resets together at their minimum length of 100 ns
+(100 core and 10 ring cycles). The masks are 0 only in core cycles 0 to 3 and
+ring cycles 0 to 3, before the first reset has acted. Everywhere else, around
+every later reset included, the model gives the exact value, because with the
+testbench's phases every synchronizer and reset edge count is fixed.
 
 Runs
 ----
 
-Each run but ``workload`` has 4,000 core cycles (400 ring cycles). Together
-they take 7.9 MB.
+Each run but ``workload`` and ``reset_bridge`` has 4,000 core cycles (400 ring
+cycles). Together they take 9.9 MB.
+
+The four reset runs (``reset_core``, ``reset_ring``, ``reset_sweep`` and
+``reset_bridge``) start from a random state: their entries in the bench's run
+list ask Verilator for random initial values with a seed of their own (11 to
+14), so that every reset, the first included, acts on a state that no earlier
+reset has cleared. The other runs start from zeros in Verilator and from X in
+the four-state simulator. The vectors are the same for any start, because
+every compared value follows from a reset.
 
 ================  ======  ======================================================  ======================
 run               cycles  contents                                                covers
@@ -183,6 +200,21 @@ run               cycles  contents                                              
                           it (error), and both resets together, at 100 ns,
                           with a read made in the first cycle of the ring reset
                           while the core is down.
+``reset_bridge``  13,000  Forty core resets of the minimum length in mid-traffic  Resets, R6, Bridge
+                          on all four carriers. Each hits one transfer between    timing
+                          the clocks, a write of a canceller tap of carrier 0
+                          going to the core or a read of it coming back to the
+                          ring. A request made in ring cycle X flips its toggle
+                          at core time 10X + 10.25 and completes in ring cycle
+                          X + 3, and ``core_rst_n`` falls 7 to 26 core cycles
+                          after ring cycle X begins, so the core logic takes the
+                          reset at each core edge from 10X + 11 to 10X + 30 in
+                          turn. The transfer completes for falls from 21 on and
+                          times out before. After each reset a write of
+                          ``CARRIER_EN`` is made in the first ring cycle in
+                          which the node sees the core again (the second after
+                          the reads of falls 7 and 8), and the tap is read back
+                          as 0 while the carriers leave RESET.
 ``carrier_ctrl``  4,000   Carrier 2 turned off and on beside running neighbours,  Carrier controller,
                           a tap read decided in RESET that waits for RUN and a    R7, Where requests
                           tap write right after the enable. The 100G mode with    meet
@@ -262,7 +294,7 @@ unchecked by the bench:
   the second ring edge after core edge r + 2, so the first request reaches the
   core in cycle r + 24 at the earliest. ``reset_core`` makes the first request
   that the node can make after its second reset, which reaches the core in
-  cycle r + 27.
+  cycle r + 27, and ``reset_bridge`` does so after 38 of its 40 resets.
 * A write to ``CARRIER_EN`` cannot fall in RESET or DRAIN, and no carrier access
   can be decided in DRAIN or a tap write in RESET. A write is ready only after
   its last byte, so two writes are at least 80 core cycles apart, and an access
@@ -286,32 +318,51 @@ Mutants that no port shows
 --------------------------
 
 The sign-off's mutant check draws single changes into the RTL and needs each
-to make some bench run fail. Four of its draws cannot change any port value
-that the interface specification defines, so no run can catch them. Each was
-also written by hand into a copy of the RTL and simulated over the ten runs of
-the bench, with every output port but the scan outputs (tied low in the RTL)
-printed in every cycle and compared with the unchanged RTL. The survivor numbers
-are those of the sign-off's mutant report, whose draw stays the same while the
-RTL text does.
+to make some bench run fail. Four of its draws change no value at the ports of
+``mceq_top`` that the interface specification defines, so no run of the
+sign-off's bench can catch them. Each was also written by hand into a copy of
+the RTL and simulated over the ten runs that the bench had then, with every
+output port but the scan outputs (tied low in the RTL) printed in every cycle
+and compared with the unchanged RTL. The survivor numbers are those of the
+sign-off's mutant report, whose draw stays the same while the RTL text does.
+
+Three of the four break a rule that holds inside the block: one of the
+partition's port rules (*Corvina-MCEQ interface*, Partition ports) or the rule
+that the carrier clocks run through a core reset (*Corvina-MCEQ
+specification*, Carrier controller). The testbench's bound checks test these
+rules in every run and fail on each of the three (*Testbench*, Bound checks).
+The sign-off's bench may not reach inside the design, though, and its rules
+count a ``bind`` as doing so, so the bound checks are not among its files and
+the sign-off still counts the three as survivors. Its mutants of the top are
+also simulated as one flattened module, in which the carrier clocks keep no
+names. Only the fourth, survivor 7, keeps the plain argument that it shows
+nowhere.
 
 The condition of the ``cfg_rdata`` register in ``mceq_carrier_regs`` stuck at 1
 (partition, survivor 11). The read-data port flop then loads the addressed
-register in every cycle, not only for a read. The top takes ``cfg_rdata`` only
-in the cycle of ``cfg_ack`` while it waits for that carrier (*Corvina-MCEQ
-interface*, Bridge timing), and for a read that word is the same either way.
-For a write the acknowledge carries the register's value in place of 0, but
-the node rewrites data bytes only for a read (*Corvina-MCEQ interface*, Ring
-packets), so the word goes nowhere. No top port differed in any run.
+register in every cycle, not only for a read. The partition's ``cfg_rdata`` is
+0 except with an acknowledge (*Corvina-MCEQ interface*, Partition ports), so
+the change breaks a port rule, and the handshake check fails on it in every
+run but ``monitor``, which reads no carrier register. At the top's ports it
+stays hidden. The top takes ``cfg_rdata`` only in the cycle of ``cfg_ack``
+while it waits for that carrier (*Corvina-MCEQ interface*, Bridge timing), and
+for a read that word is the same either way. For a write the acknowledge
+carries the register's value in place of 0, but the node rewrites data bytes
+only for a read (*Corvina-MCEQ interface*, Ring packets), so the word goes
+nowhere. No top port differed in any run.
 
 The reset value of ``cfg_ack`` in ``mceq_carrier_regs`` set to 1 (partition,
 survivor 99). ``cfg_ack`` is then high while the partition's ``rst`` is asserted
-and in the first RUN cycle after it. The top listens for an acknowledge only
-after it has sent ``cfg_req``, never sends one while ``rst`` is asserted
-(*Corvina-MCEQ interface*, Partition ports), and decides a request that waited
-in RESET in the first RUN cycle and sends it in the next (*Corvina-MCEQ
-interface*, Bridge timing). A core reset clears the bridge at the same edge at
-which it raises every ``rst``. The extra acknowledge therefore never meets a
-waiting request, and no top port differed in any run.
+and in the first RUN cycle after it. An acknowledge comes only two cycles
+after its request (*Corvina-MCEQ interface*, Partition ports), so this one
+answers nothing, and it is given while the partition is in reset. The
+handshake check fails on it at the first reset of every run. The top listens for an
+acknowledge only after it has sent ``cfg_req``, never sends one while ``rst``
+is asserted (*Corvina-MCEQ interface*, Partition ports), and decides a request
+that waited in RESET in the first RUN cycle and sends it in the next
+(*Corvina-MCEQ interface*, Bridge timing). A core reset clears the bridge at
+the same edge at which it raises every ``rst``. The extra acknowledge therefore
+never meets a waiting request, and no top port differed in any run.
 
 The ring reset lost on ``error_pending_q`` in ``mceq_cfg_bridge`` (top, survivor
 7). This register gives the error answer to a request made while the core is
@@ -321,25 +372,29 @@ effect. The answer then comes in the next ring cycle, which still lies inside
 the ring reset, because a ring reset lasts at least 100 ns (*Corvina-MCEQ
 specification*, Resets). There the node is held with its line cleared and its
 output invalid, and after the reset it serves nothing before the next ``sop``.
-``reset_sweep`` makes exactly this request, a read made in the first cycle of
-the ring reset while the core is down. A copy of the RTL with the change and a
-print at that point showed the change acting there, and no top port differed in
-any run.
+The interface defines no answer inside a ring reset, so no rule covers this
+change. ``reset_sweep`` makes exactly this request, a read made in the first
+cycle of the ring reset while the core is down. A copy of the RTL with the
+change and a print at that point showed the change acting there, and no top
+port differed in any run.
 
 The core reset lost on carrier 3's ``clock_on`` in ``mceq_carrier_ctrl`` (top,
 survivor 106). In a core reset carrier 3's root clock gate then closes from the
 second reset cycle instead of staying open, so partition 3 misses the core reset
-and keeps its state. Every carrier leaves a core reset in OFF and opens its
-outputs only after RESET has run its clock with ``rst`` high for 31 cycles
-(*Corvina-MCEQ specification*, Carrier controller), which resets the partition
-all the same. The one port that differs is ``adje_dec_out``. The partition's
-decision register loads only with a valid block, so it keeps an older word,
-and that word shows while ``adje_dec_out_valid`` is low. The interface gives
-decision data on the adjacent outputs a meaning only with its valid
-(*Corvina-MCEQ interface*, Top ports), and the bench compares it only then. In
-``reset_core`` the data differed in 1,730 cycles, from each core reset until
-carrier 3 decided its next valid block or the run ended, all with the valid
-low. Apart from that, only the partition's clock power shows the change.
+and keeps its state. This breaks the rule that the root gates stay open while
+the core is in reset, and the clock check fails on it at the first reset of
+every run and again at the resets in mid-traffic of ``reset_core``. Every
+carrier leaves a core reset in OFF and opens its outputs only after RESET has
+run its clock with ``rst`` high for 31 cycles (*Corvina-MCEQ specification*,
+Carrier controller), which resets the partition all the same. The one port
+that differs is ``adje_dec_out``. The partition's decision register loads only
+with a valid block, so it keeps an older word, and that word shows while
+``adje_dec_out_valid`` is low. The interface gives decision data on the
+adjacent outputs a meaning only with its valid (*Corvina-MCEQ interface*, Top
+ports), and the bench compares it only then. In ``reset_core`` the data
+differed in 1,730 cycles, from each core reset until carrier 3 decided its next
+valid block or the run ended, all with the valid low. Apart from that, only the
+partition's clock power shows the change.
 
 Equalization
 ------------

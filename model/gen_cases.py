@@ -513,6 +513,89 @@ def check_reset_sweep(results):
     return []
 
 
+# reset_bridge: core resets at every core edge of a bridge transfer, both ways
+BRIDGE_DELAYS = range(7, 27)
+
+
+def make_reset_bridge(K):
+    """A tap write and a tap read of carrier 0, each hit by a core reset that falls
+    7 to 26 core cycles after the ring cycle in which the request is made.
+
+    The request toggle flips at core time 10X + 10.25 for a request made in ring
+    cycle X, and the ring half completes it in ring cycle X + 3, at 10X + 30.25.
+    The core logic takes the reset at the fourth core edge after the fall, so the
+    delays put it at each core edge from 10X + 11 to 10X + 30.
+    """
+    N = 13000
+    channel = Channel(seed=1212, cycles=N)
+    run = Run('reset_bridge', N, node_id=13, channel=channel, cancel_taps=K, initial_core=100, initial_ring=10)
+    run.traffic(range(4), 200, N)
+    run.adjacent('w', 200, N)
+    run.adjacent('e', 200, N)
+    register = TAP + c_tap(K, 0, 1, 0, 0)
+    m = enable_all(run, 20)
+    run.cases = []
+    for direction in ('write', 'read'):
+        for delay in BRIDGE_DELAYS:
+            value = tap_word((delay + 16 * (direction == 'read'), -delay))
+            if direction == 'write':
+                t0 = m
+                made = write_made(t0)
+                end = run.carrier_write(t0, 0, register, value)
+            else:
+                m = run.carrier_write(m, 0, register, value)
+                t0 = m
+                made = t0 + 3
+                end = run.carrier_read(t0, 0, register)
+            fall = 10 * made + delay
+            run.core_reset(fall, 100)
+            _, last = ring_window(fall, fall + 100)
+
+            # the carriers back on as soon as the node sees the core, then the read-back
+            enable = max(end, last + 1 - 8)
+            back = run.top_write(enable, CARRIER_EN, 0xF)
+            m = run.carrier_read(back, 0, register)
+            run.cases.append((direction, delay, t0, made, fall, enable, back, value))
+    expect(m + 18 < run.M, 'reset_bridge: the last read-back leaves after the run')
+    return [run]
+
+
+def check_reset_bridge(results):
+    result = results[0]
+    run = result.run
+    outcomes = {}
+    for direction, delay, t0, made, fall, enable, back, value in run.cases:
+        item = find_packet(result, t0)
+        expect(item.made == made, 'reset_bridge: %s at %d made in %s' % (direction, t0, item.made))
+        if item.status == STATUS_OK:
+            data = tap_readback(c_tap(run.K, 0, 1, 0, 0), value) if direction == 'read' else None
+            expect_on_time(result, t0, data=data)
+            outcome = 'ok'
+        else:
+            expect_timeout(result, t0)
+            outcome = 'timeout'
+        outcomes.setdefault(direction, {}).setdefault(outcome, []).append(delay)
+        expect_on_time(result, enable)
+        expect_on_time(result, back, data=0)
+    for direction in ('write', 'read'):
+        found = outcomes.get(direction, {})
+        expect(found.get('ok') and found.get('timeout'), 'reset_bridge: %s outcomes %s' % (direction, found))
+        run.notes.append('%s completes for delays %s, times out for %s' % (
+            direction, compact(found['ok']), compact(found['timeout'])))
+
+    # A core reset at the edge that ends the decision clears cfg_req with the rest
+    # of the core, which is no open reading of the specification.
+    open_cases = [e for e in events(result, 'assumption')
+                  if e[2]['rule'] != 'cfg_req at core half reset edge is not sent'
+                  or not result.model.core_reset_edge(e[1] + 1)]
+    expect(not open_cases, 'reset_bridge: unexpected boundary cases %s' % open_cases)
+    return []
+
+
+def compact(values):
+    return '%d..%d' % (min(values), max(values)) if values == list(range(min(values), max(values) + 1)) else str(values)
+
+
 # carrier_ctrl: enables and disables next to running carriers, the 100G mode
 def make_carrier_ctrl(K):
     N = 4000
@@ -1017,6 +1100,7 @@ RUNS = {
     'reset_core': (make_reset_core, check_reset_core),
     'reset_ring': (make_reset_ring, check_reset_ring),
     'reset_sweep': (make_reset_sweep, check_reset_sweep),
+    'reset_bridge': (make_reset_bridge, check_reset_bridge),
     'carrier_ctrl': (make_carrier_ctrl, check_carrier_ctrl),
     'edge_link': (make_edge_link, check_edge_link),
     'lms_dfe': (make_lms_dfe, check_lms_dfe),

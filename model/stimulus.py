@@ -12,7 +12,8 @@ CORE_OUT_DIGITS = 76
 class Run:
     """Inputs of one bench run: resets, samples, adjacent decisions and ring lines."""
 
-    def __init__(self, name, cycles, node_id, channel=None, cancel_taps=3, offset=0, initial_core=150):
+    def __init__(self, name, cycles, node_id, channel=None, cancel_taps=3, offset=0, initial_core=150,
+                 initial_ring=15):
         assert cycles % 10 == 0
         self.name = name
         self.N = cycles
@@ -29,7 +30,7 @@ class Run:
         self.planner = None
         self.offset = offset
         self.core_reset(0, initial_core)
-        self.ring_reset(0, 15)
+        self.ring_reset(0, initial_ring)
 
     # resets
     def core_reset(self, start, length):

@@ -35,7 +35,7 @@ SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds top-v
 comma := ,
 
 SIGNOFF_SCRIPTS := utilization cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
-  reset-xcheck-netlist flat-timing clock-table idle-power equivalence-final
+  reset-xcheck-netlist flat-timing clock-table idle-power equivalence-final bench-checks
 
 .PHONY: signoff signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
   signoff-simulator signoff-always
@@ -60,7 +60,7 @@ SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF_STEPS := signoff-mceq_carrier signoff-mceq_top utilization cell_mix latency scan_shift_carrier \
   scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
   flat_timing_shift_ss flat_timing_shift_ff flat_timing_excerpt clock_table_ss clock_table_ff idle_power \
-  equivalence_final
+  equivalence_final bench_checks
 
 signoff:
 	rm -rf $(REPORTS)
@@ -157,6 +157,9 @@ script-clock-table: $(FLAT_FILES)
 # The routed partition proved equal to the RTL at its outputs and SRAM pins.
 # The sign-off's own check against the RTL leaves the butterfly's product
 # registers to random cycles.
+script-bench-checks:
+	$(call signoff_step,bench_checks,$(SIGNOFF_MAKE) bench-checks)
+
 script-equivalence-final:
 	$(call signoff_step,equivalence_final,$(SIGNOFF_MAKE) carrier-equivalence-final)
 
