@@ -31,6 +31,7 @@ help:
 	@echo "carrier-gds      final.gds and the picture of the routed partition"
 	@echo "carrier-views    hand-off views for the top: LEF, Liberty, SPEF, netlist, SDC"
 	@echo "carrier-ci       synthesis through scan stitching, CI checks and equivalence"
+	@echo "handoff          both levels' views, parasitics and constraints into build/handoff, after make signoff"
 	@echo "ci               what CI runs"
 
 ci:
@@ -243,6 +244,9 @@ endif
 
 # the whole sign-off of both levels and the project's own scripts
 include scripts/signoff.mk
+
+# the hand-off to chip integration, after the sign-off
+include flow/handoff.mk
 
 clean:
 	rm -rf $(CARRIER)

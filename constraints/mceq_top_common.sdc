@@ -4,8 +4,12 @@
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# ports: a BUFx4 drives every input, 10 fF loads every output
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# ports: a BUFx4 drives every input, 10 fF loads every output.
+# The top's timing views are written without the driver, which the view
+# writer would otherwise count into every input arc.
+if {![info exists ::partition_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation. The partitions are timed by their own per-corner views,

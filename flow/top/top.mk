@@ -89,21 +89,24 @@ $(TOP)/%.png: $(TOP)/%.odb flow/top/picture.tcl
 	  openroad -no_splash -exit flow/top/picture.tcl > $(TOP)/$*_picture.log 2>&1
 
 # Hand-off views of the top, one corner a session, from the routed database.
-# The timing views keep the SDC's port driver, which a chip-level timer
-# counts again at the block's pins.
+# As with the partition, the timing views are written without the SDC's port
+# driver, which a chip-level timer would count again at the block's pins.
 TOP_VIEWS := $(TOP)/views
+TOP_VIEW_INPUTS := $(TOP)/final.odb flow/top/views.tcl $(TOP_SDC) $(PARTITION_LEF)
 .PHONY: top-views
 top-views: $(TOP_VIEWS)/mceq_top.lef $(TOP_VIEWS)/mceq_top.v \
-  $(foreach role,slow typical fast,$(TOP_VIEWS)/mceq_top_$(role).lib)
+  $(foreach role,slow typical fast,$(TOP_VIEWS)/mceq_top_$(role).lib $(TOP_VIEWS)/mceq_top_$(role).spef)
 
-$(TOP_VIEWS)/mceq_top.lef $(TOP_VIEWS)/mceq_top.sdc $(TOP_VIEWS)/mceq_top_slow.lib &: $(TOP)/final.odb \
-  flow/top/views.tcl $(CARRIER_VIEWS)/mceq_carrier_slow.lib
+$(TOP_VIEWS)/mceq_top.lef $(TOP_VIEWS)/mceq_top_slow.lib $(TOP_VIEWS)/mceq_top_slow.spef &: $(TOP_VIEW_INPUTS) \
+  $(CARRIER_VIEWS)/mceq_carrier_slow.lib
 	PARTITION_VIEWS=$(CARRIER_VIEWS) $(call layout,$(TOP),top,views,6_views_slow)
 
-$(TOP_VIEWS)/mceq_top_typical.lib: $(TOP)/final.odb flow/top/views.tcl $(CARRIER_VIEWS)/mceq_carrier_typical.lib
+$(TOP_VIEWS)/mceq_top_typical.lib $(TOP_VIEWS)/mceq_top_typical.spef &: $(TOP_VIEW_INPUTS) \
+  $(CARRIER_VIEWS)/mceq_carrier_typical.lib
 	CORNER=TT PARTITION_VIEWS=$(CARRIER_VIEWS) $(call layout,$(TOP),top,views,6_views_typical)
 
-$(TOP_VIEWS)/mceq_top_fast.lib: $(TOP)/final.odb flow/top/views.tcl $(CARRIER_VIEWS)/mceq_carrier_fast.lib
+$(TOP_VIEWS)/mceq_top_fast.lib $(TOP_VIEWS)/mceq_top_fast.spef &: $(TOP_VIEW_INPUTS) \
+  $(CARRIER_VIEWS)/mceq_carrier_fast.lib
 	CORNER=FF PARTITION_VIEWS=$(CARRIER_VIEWS) $(call layout,$(TOP),top,views,6_views_fast)
 
 $(TOP_VIEWS)/mceq_top.v: $(TOP)/final.v

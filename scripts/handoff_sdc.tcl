@@ -1,0 +1,58 @@
+# Hand-off constraints of one level in env(MODE) at env(CORNER), written from
+# a session timed as the sign-off times that level. It runs in OpenROAD, on
+# the final DEF: in the layout tool the sign-off's at_mean_arrival chose other
+# reference registers for the port budgets, 31 ps apart at the top at FF.
+
+source flow/common/kit.tcl
+set level $::env(LEVEL)
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set role [dict get {SS slow TT typical FF fast} $corner]
+
+foreach lef $kit_lefs {
+  read_lef $lef
+}
+# The top holds the partitions by their views of the same corner.
+if {$level eq "top"} {
+  read_lef $::env(PARTITION_LEF)
+}
+# The sequential cells come from run-time copies in env(SEQUENTIAL_LIBERTY)
+# whose clock gates pass the clock unconditionally. With the kit's own, the
+# timer passes no edge through a gate whose enable is held at 1, and every
+# register behind one goes untimed in the shift mode.
+foreach lib [kit_liberty $corner] {
+  if {[string match *_SEQ_* [file tail $lib]]} {
+    set lib $::env(SEQUENTIAL_LIBERTY)/[file tail $lib]
+  }
+  read_liberty $lib
+}
+if {$level eq "top"} {
+  read_liberty $::env(PARTITION_LIB)
+}
+read_def $::env(DEF)
+read_spef $::env(SPEF)
+
+# The sign-off's variables and a built tree, so that the port budgets take
+# their reference registers from this corner's clock arrivals.
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $role] {
+  set ::$name $value
+  set ::env($name) $value
+}
+set ::clock_tree_built 1
+source constraints/mceq_${level}_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Every command of the file stands resolved here: no variable, no source.
+set sdc $::env(SDC)
+write_sdc -no_timestamp -digits 4 $sdc
+if {![file exists $sdc] || [file size $sdc] == 0} {
+  error "handoff sdc: nothing written to $sdc"
+}
+set handle [open $sdc]
+set body [read $handle]
+close $handle
+set handle [open $sdc w]
+puts $handle "# mceq_$level, $mode mode at $corner, resolved from the timed session (ps, fF)"
+puts -nonewline $handle $body
+close $handle
+puts "handoff sdc: $sdc, worst setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps"
