@@ -46,7 +46,7 @@ named as in the testbench's run list (``+test=NAME``).
      - A core clock stopped in reset froze the output valids at 1, so neighbours cancelled against a stale word.
      - serious
      - Clocks run through a reset, and the output valids fall with the reset through an asynchronous mask.
-     - bench ``reset_core`` and the bench's own assertion in every run
+     - bench ``reset_core`` and ``reset_bridge`` and the bench's own assertion in every run; the bound clock check (every carrier clock runs through each core reset) in every run of ``make bench-checks``
    * - R7
      - An access to a carrier that is off got no acknowledge and stopped the ring, and a tap write right after an enable was lost in the enable reset.
      - serious
@@ -86,7 +86,7 @@ named as in the testbench's run list (``+test=NAME``).
      - A reset synchronizer that asserts asynchronously drives synchronous-reset flops. A ring reset edge inside a flop's setup window can load a request while its address and data clear, which writes 0 to address 0 of a running carrier. The core reset does the same to the clock-gate enables and the adjacent valids.
      - serious
      - Each domain's logic takes its synchronous reset from a second, plain two-flop stage, so assertion is synchronous too. Only the output valids use the asynchronous edge, and a bridge half reset from the other domain follows the same rule.
-     - bench ``reset_sweep`` (a ring reset in each core cycle of a write transfer, then read-back of the target and of other registers)
+     - bench ``reset_sweep`` (a ring reset in each core cycle of a write transfer, then read-back of the target and of other registers) and ``reset_bridge`` (a core reset in each core cycle of a write to the core and of a read back to the ring, each followed by read-back)
    * - D2
      - The top's IR-drop analysis would load the top grid with its own cells alone and leave out the partitions' current and their SRAMs.
      - serious

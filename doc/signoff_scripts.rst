@@ -36,36 +36,44 @@ only if the script fails with the expected ``FAIL`` line.
 Scripts
 -------
 
-=========================  ==============================================  ======================  ==========================================
-script                     reads                                           limit                   planted fault that it fails on
-=========================  ==============================================  ======================  ==========================================
-``utilization.py``         final DEF of both levels, partition abstract    54% +- 3 points per     east partitions moved 2 um, so the
-                                                                           partition; spine,       spine is 13.99 um
-                                                                           channel, bands 12 um
-``cell_mix.py``            final DEF of both levels                        SLVT 32% of cells;      every LVT cell of the partition made
-                                                                           hold buffers under 8%   SLVT (55.5%)
-                                                                           of cell area
-``latency.py``             the workload run's log and vectors              13 cycles, at most 17   the first taken block of carrier 0
-                                                                                                   unmarked
-``scan_shift.py``          final netlists, ``scan_chains.tsv`` of each     every chain flushed     scan input of the middle flop of
-                           level                                           without a mismatch      partition chain 2 tied low
-``reset_xcheck.py``        RTL or final netlists,                          no control output       ring node's ``line_sop`` left out of
-                           ``tests/reset_xcheck_tb.sv``                    unknown after reset     the reset, in a copy of the RTL
-``flat_timing.tcl``        flat netlists and parasitics, the top's         no negative slack       a setup margin of 700 ps on the core
-                           constraints per mode                                                    clock, after every other setting
-``clock_table.tcl``        flat netlists and parasitics                    skew 100 ps, insertion  one flop of each partition hung on the
-                                                                           600 ps                  partition's clock pin
-``idle_power.py``          flat netlists and parasitics, workload          idle at most 18% of     idle window set to the full-load one
-                           vectors                                         full load
-=========================  ==============================================  ======================  ==========================================
+===========================  ==============================================  ======================  ==========================================
+script                       reads                                           limit                   planted fault that it fails on
+===========================  ==============================================  ======================  ==========================================
+``utilization.py``           partition floorplan, placed and final DEF;      54% within the          east partitions moved 2 um, so the
+                             top's final DEF; partition abstract             outline's rounding;     spine is 13.99 um; the outline of
+                                                                             spine, channel, bands   r06, at 53.65%
+                                                                             12 um
+``cell_mix.py``              final DEF of both levels                        SLVT 32% of cells;      every LVT cell of the partition made
+                                                                             hold buffers under 8%   SLVT (55.5%)
+                                                                             of cell area
+``latency.py``               the workload run's log and vectors              13 cycles, at most 17   the first taken block of carrier 0
+                                                                                                     unmarked
+``scan_shift.py``            final netlists, ``scan_chains.tsv`` of each     every chain flushed     scan input of the middle flop of
+                             level                                           without a mismatch      partition chain 2 tied low
+``reset_xcheck.py``          RTL or final netlists,                          no control output       ring node's ``line_sop`` left out of
+                             ``tests/reset_xcheck_tb.sv``                    unknown after reset     the reset, in a copy of the RTL
+``flat_timing.tcl``          flat netlists and parasitics, the top's         no negative slack       a setup margin of 700 ps on the core
+                             constraints per mode                                                    clock, after every other setting
+``clock_table.tcl``          flat netlists and parasitics                    skew 100 ps, insertion  one flop of each partition hung on the
+                                                                             600 ps                  partition's clock pin
+``idle_power.py``            flat netlists and parasitics, workload          idle at most 18% of     idle window set to the full-load one
+                             vectors                                         full load
+``flat_timing_excerpt.py``   the five worst paths of each flat timing run    every run and check     (none: it judges nothing, and fails
+                                                                             present                 on a missing or unparsed list)
+``bench_checks.py``          RTL, bench and vectors, ``tb/mceq_checks.sv``   every run passes with   each of the three changes that the
+                                                                             the bound checks        checks were written for
+equivalence, final           the partition's final netlist and the RTL       proved equal            (the equivalence tool's own verdict)
+===========================  ==============================================  ======================  ==========================================
 
-Utilization is cells, taps and SRAMs over the partition's core, fill and
-decap cells left out. The outline is sized at 54% from the synthesized cells
-in whole row pairs and site columns, before scan, taps, the clock tree and
-hold repair add theirs, so we allow 3 points either way, as the floorplan
-check in CI does. The four copies share one layout, so one figure serves all
-of them. The top's widths are the gaps between the partitions' outlines and
-from them to the die's edges.
+Utilization is taken as *Corvina-MCEQ specification* (Sizes and margins)
+defines it: the partition's standard cells, taps and SRAMs over its outline,
+on the floorplan after the scan swap, fill and decap cells left out. The
+band is the outline's rounding to whole row pairs and sites, about 0.13
+points. The script prints the placed and routed figures beside it, with the
+area that placement, the clock tree, hold buffers and later repair add, and
+the floorplan check in CI holds the same figure. The four copies share one
+layout, so one figure serves all of them. The top's widths are the gaps
+between the partitions' outlines and from them to the die's edges.
 
 The SLVT share counts standard cells by threshold, per level and for the
 block, where the partition counts four times. Hold buffers are the cells that
@@ -118,6 +126,22 @@ vectors on the way. The SRAMs' power is left out, since the target is about
 standard cells. The SAIF reader cannot name instances whose names keep a
 ``/`` from the RTL hierarchy, so the script gives those pins their simulated
 activity one by one.
+
+The flat timing runs also list the five worst paths of each check, and
+``flat_timing_excerpt.py`` makes the hand-off excerpt of them, with the worst
+slack and TNS of each mode and corner and the paths that run between a
+partition copy and the top marked. With ``make signoff RUN=NAME`` the excerpt
+and the insertion table are written into ``runs/`` under the run's name.
+
+``make bench-checks`` runs every bench run with the bound checks of
+``tb/mceq_checks.sv`` in the four-state simulator, then writes each of the
+three changes that the checks stand for into a copy of the RTL and passes
+only if ``reset_core`` fails on it with the check's message (*Testbench*,
+Bound checks). ``make carrier-equivalence-final`` proves the partition's
+final netlist equal to the RTL at every output and SRAM pin, with the
+registers free. The sign-off's own comparison with the RTL goes register by
+register and leaves the butterfly's product registers to random cycles, so
+this step closes the proof from the RTL to the routed netlist.
 
 What is not measured
 --------------------
