@@ -40,8 +40,8 @@ Scripts
 script                       reads                                           limit                   planted fault that it fails on
 ===========================  ==============================================  ======================  ==========================================
 ``utilization.py``           partition floorplan, placed and final DEF;      54% within the          east partitions moved 2 um, so the
-                             top's final DEF; partition abstract             outline's rounding;     spine is 13.99 um; the outline of
-                                                                             spine, channel, bands   r06, at 53.65%
+                             top's final DEF; partition abstract             outline's rounding;     spine is 13.99 um; the partition's
+                                                                             spine, channel, bands   floorplan one row pair taller (53.78%)
                                                                              12 um
 ``cell_mix.py``              final DEF of both levels                        SLVT 32% of cells;      every LVT cell of the partition made
                                                                              hold buffers under 8%   SLVT (55.5%)

@@ -36,6 +36,15 @@ def utilization(args):
     write(os.path.join(args.out, "top.def"), text)
 
 
+def outline(args):
+    """The partition's floorplan outline one row pair taller, as a tap
+    estimate too large would make it."""
+    text = read(args.floorplan_def)
+    text = replace_once(text, r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;",
+                        lambda m: f"DIEAREA ( 0 0 ) ( {m.group(1)} {int(m.group(2)) + 540} ) ;", "DIEAREA")
+    write(os.path.join(args.out, "floorplan.def"), text)
+
+
 def cell_mix(args):
     """Every LVT cell of the partition swapped for its SLVT twin."""
     text = read(args.partition_def)
@@ -112,11 +121,12 @@ def clock_table(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("utilization", "cell_mix", "latency", "scan_shift", "reset_xcheck",
+    parser.add_argument("fault", choices=("utilization", "outline", "cell_mix", "latency", "scan_shift", "reset_xcheck",
                                           "idle_power", "flat_timing", "clock_table"))
     parser.add_argument("out")
     parser.add_argument("--top-def", default="build/mceq_top/final.def")
     parser.add_argument("--partition-def", default="build/mceq_carrier/final.def")
+    parser.add_argument("--floorplan-def", default="build/mceq_carrier/2_4_scan.def")
     parser.add_argument("--partition-netlist", default="build/mceq_carrier/final.v")
     parser.add_argument("--partition-chains", default="build/mceq_carrier/scan_chains.tsv")
     parser.add_argument("--cases", default="tests/cases/workload")

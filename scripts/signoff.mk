@@ -187,6 +187,8 @@ scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	mkdir -p $(SELFTEST)
 	python3 scripts/plant_faults.py utilization $(SELFTEST)/utilization
 	$(call selftest_step,utilization,python3 scripts/utilization.py --top $(SELFTEST)/utilization/top.def,^FAIL  spine width)
+	python3 scripts/plant_faults.py outline $(SELFTEST)/outline
+	$(call selftest_step,outline,python3 scripts/utilization.py --floorplan $(SELFTEST)/outline/floorplan.def,^FAIL  partition utilization)
 	python3 scripts/plant_faults.py cell_mix $(SELFTEST)/cell_mix
 	$(call selftest_step,cell_mix,python3 scripts/cell_mix.py --partition $(SELFTEST)/cell_mix/partition.def,^FAIL  SLVT share$(comma) partition)
 	python3 scripts/plant_faults.py latency $(SELFTEST)/latency
