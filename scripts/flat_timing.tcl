@@ -72,6 +72,19 @@ foreach {check side} $checks {
         [format %.1f [get_property $path slack]] [get_full_name $start] [path_side $start] \
         [get_full_name $end] [path_side $end]] \t]
     }
+
+    # the worst path through a partition's boundary, wherever it ranks
+    set boundary [get_pins -of_objects [get_cells $::partitions] -filter "direction != inout"]
+    set crossing [find_timing_paths -path_delay $side -through $boundary -group_path_count 1 -sort_by_slack]
+    if {![llength $crossing]} {
+      error "flat timing: no $check path crosses a partition's boundary"
+    }
+    set path [lindex $crossing 0]
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    puts $excerpt [join [list crossing $mode $corner $check 0 \
+      [format %.1f [get_property $path slack]] [get_full_name $start] [path_side $start] \
+      [get_full_name $end] [path_side $end]] \t]
   }
   tee -file $report -append -quiet [list report_checks -path_delay $side -group_path_count 10 \
     -format full_clock_expanded -fields {slew capacitance fanout} -digits 1]

@@ -13,7 +13,7 @@ CHECKS = {"SS": ["setup", "hold"], "FF": ["hold"]}
 
 
 def read_runs(folder):
-    summaries, paths = {}, {}
+    summaries, paths, crossings = {}, {}, {}
     for mode, corner in RUNS:
         path = need(os.path.join(folder, f"flat_timing_{mode}_{corner.lower()}.tsv"))
         with open(path) as handle:
@@ -24,6 +24,8 @@ def read_runs(folder):
                 elif fields[0] == "path" and len(fields) == 10:
                     paths.setdefault((mode, corner, fields[3]), []).append(
                         (int(fields[4]), float(fields[5]), fields[6], fields[7], fields[8], fields[9]))
+                elif fields[0] == "crossing" and len(fields) == 10:
+                    crossings[(mode, corner, fields[3])] = (float(fields[5]), fields[6], fields[7], fields[8], fields[9])
                 else:
                     raise Unreadable(f"{path}:{number}: unparsed line")
         for check in CHECKS[corner]:
@@ -31,7 +33,9 @@ def read_runs(folder):
                 raise Unreadable(f"{path}: no {check} summary")
             if len(paths.get((mode, corner, check), [])) != 5:
                 raise Unreadable(f"{path}: not five {check} paths")
-    return summaries, paths
+            if (mode, corner, check) not in crossings:
+                raise Unreadable(f"{path}: no worst {check} path across a partition's boundary")
+    return summaries, paths, crossings
 
 
 def crossing(start_side, end_side):
@@ -58,12 +62,13 @@ def main(verdict):
     parser.add_argument("--note", required=True, help="which make signoff run and commit wrote it")
     args = parser.parse_args()
 
-    summaries, paths = read_runs(args.folder)
+    summaries, paths, crossings = read_runs(args.folder)
     lines = ["Flat timing excerpt", "===================", "",
              f"Written by scripts/flat_timing_excerpt.py during {args.note}, from the path lists that",
              "scripts/flat_timing.tcl took on the flat routed design of both levels (every partition copy",
              "with its own parasitics, the top's constraints of each mode); do not edit. Slack and TNS in ps.",
-             "A crossing names the partition copy and the top, port or other copy at the path's two ends.", ""]
+             "A crossing names the partition copy and the top, port or other copy at the path's two ends.",
+             "The row 'boundary' is the worst path through a partition's pins, wherever it ranks.", ""]
     rows = [(mode, corner, check, f"{wns:+.1f}", f"{tns:.1f}")
             for (mode, corner, check), (wns, tns) in summaries.items()]
     lines += table(("mode", "corner", "check", "worst slack", "TNS"), rows)
@@ -72,6 +77,9 @@ def main(verdict):
         lines += ["", title, "-" * len(title), ""]
         rows = [(rank, f"{slack:+.1f}", f"``{start}``", f"``{end}``", crossing(start_side, end_side) or "-")
                 for rank, slack, start, start_side, end, end_side in sorted(found)]
+        slack, start, start_side, end, end_side = crossings[(mode, corner, check)]
+        rows.append(("boundary", f"{slack:+.1f}", f"``{start}``", f"``{end}``",
+                     crossing(start_side, end_side) or "-"))
         lines += table(("rank", "slack", "startpoint", "endpoint", "crossing"), rows)
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
