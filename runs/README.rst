@@ -15,4 +15,8 @@ r02    first placement, both        4c37a30   detailed place  +17     0       +1
 r03    bench and mutants            8197cc7   RTL             -       -       -       -         -      -
 r04    partition routed, sign-off   a0a2c77   GDS, sign-off   +26.7   0       +5.7    0         0      14,090 die
 r05    top routed, sign-off         b213021   GDS, sign-off   +93.2   0       +3.4    0         0      67,379 die
+r07    top hold, partition outline  6c9a9aa   GDS, sign-off   +30.7   0       +6.8    0         0      13,997 partition
+       from defined utilization                                +99.9           +5.5                     67,220 top
+r08    hand-off views, SDC read-    2cf00a2   hand-off        +26.7   0       +5.7    -         -      -
+       back, make handoff                                      +93.2           +3.4
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
