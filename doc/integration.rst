@@ -2,31 +2,138 @@ Corvina-MCEQ integration notes
 ==============================
 
 These notes are for the chip team that places ``mceq_top`` in the DSP. The
-block is one hard macro with its four ``mceq_carrier`` partitions inside. Its
-ports and registers are in *Corvina-MCEQ interface*, and its function and
-budgets in *Corvina-MCEQ specification*.
+block is one hard macro of 227.988 x 294.840 um with its four
+``mceq_carrier`` partitions inside. Its ports and registers are in
+*Corvina-MCEQ interface*, and its function and budgets in *Corvina-MCEQ
+specification*. Figures below come from run r09 unless a row says otherwise.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's registers of
+the port's clock, not from the clock pin. The block's SDC ties each budget to
+the register nearest that mean (``-reference_pin``), so a chip-level timer
+that reads the hand-off SDC sees the same reference. A minimum of 0 means
+that the data may change at the mean arrival itself.
+
+====================================  =======  ========  =====  ========  =================================
+ports                                 dir      clock     mode   min (ps)  max (ps)
+====================================  =======  ========  =====  ========  =================================
+``smp_valid``, ``smp_data``           in       core_clk  func   0         400
+``soft_valid``, ``soft_data``         out      core_clk  func   0         450
+``adjw_dec_in*``, ``adje_dec_in*``    in       core_clk  func   0         550
+``adjw_dec_out*``, ``adje_dec_out*``  out      core_clk  func   0         550
+``ring_in_*``, ``ring_node_id``       in       ring_clk  func   0         4,000
+``ring_out_*``                        out      ring_clk  func   0         4,000
+``scan_in[0:17]``                     in       core_clk  func   0         400
+``scan_out[0:17]``                    out      core_clk  func   0         450
+``scan_in[18]``, ``scan_out[18]``     in, out  ring_clk  func   0         4,000
+every port but the resets             in, out  its own   shift  0         4,000 of 10,000
+``core_rst_n``                        in       none      both   no check  one core period to every endpoint
+``ring_rst_n``                        in       none      both   no check  5,000 in func, 14,000 in shift
+====================================  =======  ========  =====  ========  =================================
+
+Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driving them and outputs with
+10 fF of load. The mean arrivals that the budgets count from, from the
+``core_clk`` and ``ring_clk`` pins:
+
+========  ==================  ==================
+corner    core_clk (ps)       ring_clk (ps)
+========  ==================  ==================
+SS        352.2               114.4
+TT        265.9               84.5
+FF        216.5               67.7
+========  ==================  ==================
+
+The registers behind the ports sit within 19.2 ps of that mean at every
+corner, against the specification's 50 ps. The input stations are clocked
+on purpose up to 19 ps before the mean, which leaves one hold buffer a
+sample bit (run r07).
 
 Clocks
 ------
 
 ``core_clk`` must come from the DSP's clock generator that divides the ADC
-clock, with the same phase at every instance and at the upstream equalizer.
-The adjacent-instance exchange is a single flop-to-flop cycle between
+clock, with one phase at every instance and at the upstream equalizer. The
+adjacent-instance exchange is a single flop-to-flop cycle between
 instances, so a second divider per instance would put neighbours half a cycle
 apart and break the 550 ps budget of the adjacent ports. ``core_clk`` enters
 at the north end of the spine, and the block's insertion is measured from that
 pin. ``ring_clk`` is asynchronous to ``core_clk`` and runs at 100 MHz.
 
-In the shift mode both clocks run at 100 MHz with ``scan_en`` and ``test_mode``
-at 1. ``test_mode`` hands both resets to their pins directly.
+=============================================  ==============================
+item                                           figure
+=============================================  ==============================
+insertion at the port registers (mean), SS     352 ps
+latest arrival at any core flop or SRAM, SS    see the insertion table
+skew over both levels, every core flop and     run r09's clock table
+SRAM clock pin
+insertion table                                ``runs/r09_insertion_table.rst``
+=============================================  ==============================
+
+The insertion table gives the early and late arrival at each partition clock
+pin, each gated branch and each SRAM clock pin, taken from the flat routed
+design. In the shift mode both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` at 1. ``test_mode`` hands both resets to their pins directly.
 
 Resets
 ------
 
-Both resets are active low, asynchronous and at least 100 ns long. The clocks
-must keep running through a reset. The output valids fall as soon as a reset
-falls. The core logic leaves reset 21 core cycles after ``core_rst_n`` rises,
-and every carrier is then OFF until the ring enables it.
+==============  ==========  ==============================================================
+reset           minimum     what the block does
+==============  ==========  ==============================================================
+``core_rst_n``  100 ns      output valids fall at once; the core logic leaves reset 21 core
+                            cycles after the release, with every carrier OFF
+``ring_rst_n``  100 ns      ``ring_out_valid`` falls at once; the ring logic leaves reset 5
+                            ring cycles after the release
+both together   100 ns      as each alone
+==============  ==========  ==============================================================
+
+Both resets are active low and asynchronous. The clocks must keep running
+through a reset. A ring request made while the core is in reset gets the
+error status (*Corvina-MCEQ interface*, Bridge timing).
+
+Power and IR drop
+-----------------
+
+Power is taken at TT on the sustained workload's activity. It rests on the
+SRAM's typical view, so every figure here is an estimate.
+
+=========================================  ================  =================
+figure                                     partition         top (with four
+                                                             partitions)
+=========================================  ================  =================
+power, workload, TT                        33.6 mW           139.7 mW
+  of which SRAMs, from the kit's view      11.0 mW           44.0 mW
+idle standard-cell power against full      1.7%              (run r09's
+load                                                         idle power)
+static IR drop, VDD / VSS                  0.37% / 0.32%     0.86% / 0.66%
+IR-drop share of the 2.5% per rail         1.5%              1.0%
+=========================================  ================  =================
+
+The IR drop is computed with each SRAM at 3 mW, as the specification asks,
+and at the top with each partition at its own run's power drawn at its
+supply pins. The top's grid is fed from every M9 strap as an ideal source.
+The DSP must therefore feed the block from M9 bumps or straps over its whole
+area, at a pitch no wider than the block's own 10.8 um strap pitch, or count
+its own drop on top of these figures.
+
+Layers and abstracts
+--------------------
+
+=============  ====================  ==================  =================================
+level          signals               clock               power
+=============  ====================  ==================  =================================
+partition      M2 to M6              M4 to M6            M1 rails, M6 straps
+top            M2 to M7              M5 to M7            M7 straps, M8 and M9 over them
+=============  ====================  ==================  =================================
+
+The top's LEF abstract blocks M1 to M9 over the whole block, so nothing of
+the chip may route across it. Pins lie on the edges that the data flow asks
+for: samples, clocks, resets, ring and scan on the north edge (M5), soft
+symbols on the south edge (M5), and the adjacent-instance decisions on the
+west and east edges (M4) at the height of the channel between the north and
+south partitions.
 
 Linking instances
 -----------------
@@ -37,36 +144,39 @@ drive the upper instance's ``adjw_dec_in_valid``/``adjw_dec_in``, and the
 upper instance's ``adjw_dec_out_*`` drive the lower instance's
 ``adje_dec_in_*``. Each side's link enable (``LINK_EN``) must be set for its
 decisions to count. An unused adjacent input can be tied low, and its link
-enable left at 0.
-
-Control ring
-------------
+enable left at 0. A sending instance delivers its decisions by 450 ps after
+its mean clock arrival and the receiving one takes them up to 550 ps after
+its own, so the wire between them has 100 ps less the skew between the two
+instances' mean arrivals.
 
 The ring nodes of several instances are chained, ``ring_out_*`` to the next
 node's ``ring_in_*``, each with its own ``ring_node_id``. Every node forwards
 every byte 16 ring cycles later, so a chain of n nodes delays the ring by
 16n cycles.
 
-Physical views
---------------
+Hand-off set
+------------
 
-The hand-off set for each level is the GDS, the LEF abstract, Liberty at the
-slow, typical and fast corners, the netlist, the SPEF and the SDC, built by
-make into ``build/LEVEL/``. Signal routing uses M1 to M7 at the top (M1 to M6
-inside a partition), and power arrives on M8 and M9 over the M7 straps. The
-block must be fed from M9 bumps or straps over its whole area. The static IR
-drop limit of 2.5% per rail is shared as 1.0% for the top's grid and 1.5% inside
-a partition. The top's drop is computed with each partition's own workload
-power, SRAMs included, drawn at the partition's supply pins.
+``make handoff`` collects, after ``make signoff``, into ``build/handoff/``:
+each level's GDS, LEF, Liberty at the slow, typical and fast corners,
+netlist, SPEF per corner and SDC per mode and corner, the insertion table and
+the flat timing excerpt, with a manifest of sizes, SHA-256 sums and the
+commit. The SDC files stand alone, and each read back on the hand-off netlist
+and SPEF gives the sign-off's worst slack within 1 ps (run r08).
 
-Pins lie on the edges that the data flow asks for: samples, clocks, resets,
-ring and scan on the north edge, soft symbols on the south edge, and the
-adjacent-instance decisions on the west and east edges at the height of the
-channel between the north and south partitions.
+What rests on an estimate or went unchecked
+-------------------------------------------
 
-Estimates
----------
-
-The SRAM is the kit's ``fakeram_256x64``, which has a typical view only. Its
-timing is derated at the slow and fast corners by the cells' delay ratios, and
-its power is taken as 3 mW. Every figure that rests on it is an estimate.
+* The SRAM is the kit's ``fakeram_256x64``, which has a typical view and no
+  layout. Its timing is derated at the slow and fast corners by the cells'
+  delay ratios, its power comes from that view, and the IR drop counts it at
+  3 mW. Every figure that rests on it is an estimate, and its GDS is an empty
+  box.
+* The sign-off's DRC deck runs on a sample of windows (138 of the top's 690),
+  and its LVS traces metal and vias to the cells' pins without device
+  extraction, since the kit has no LVS deck.
+* The IR drop treats every M9 strap as a source, not the DSP's real bumps.
+* The top's slow Liberty is 5 to 14.5 ps off the flat timing at ten of the
+  19 chain inputs, because it holds their long top wires as pin capacitance
+  (run r08). Every other port group agrees within 2.4 ps.
+* Idle power comes from zero-delay activity, so glitch power is not counted.

@@ -19,4 +19,6 @@ r07    top hold, partition outline  6c9a9aa   GDS, sign-off   +30.7   0       +6
        from defined utilization                                +99.9           +5.5                     67,220 top
 r08    hand-off views, SDC read-    2cf00a2   hand-off        +26.7   0       +5.7    -         -      -
        back, make handoff                                      +93.2           +3.4
+r09    make signoff, closure        136316b   GDS, sign-off   +28.6   0       +5.5    0         0      13,997 partition,
+       changes (flat figures)                                                                          67,220 top
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================

@@ -30,28 +30,26 @@ netlist. The 13 exceptions and their text are unchanged. ``signoff run
 --record`` then ran at both levels in the same clone, and the renewed
 ``runs/signoff.csv`` was committed.
 
-=====================================  ==================  ==================
-figure                                 r06                 r09
-=====================================  ==================  ==================
-flat setup WNS, func, SS               +24.5 ps            +28.6 ps
-flat hold WNS, func, SS / FF           +21.5 / +5.8 ps     +19.7 / +5.5 ps
-flat setup WNS, shift, SS              +262.5 ps           +284.0 ps
-partition setup / hold (sign-off)      +26.7 / +5.7 ps     +30.7 / +6.8 ps
-top setup / hold (sign-off)            +93.2 / +3.4 ps     +99.9 / +5.5 ps
-clock skew, both levels, SS / FF       21.3 / 17.2 ps      28.1 / 28.4 ps
-clock insertion from core_clk, SS      380.0 ps            372.0 ps
-hold buffers, partition / top / all    1.64 / 5.32 / 1.84% 1.80 / 1.68 / 1.79%
-SLVT, partition / top / all            20.2 / 4.0 / 19.4%  21.0 / 5.9 / 20.3%
-idle power against full load, TT       1.7%                1.4% (1.67 of 116.9 mW)
-100G mode power, TT                    53.2 mW             53.8 mW
-partition utilization                  56.8% routed        54.01% defined,
-                                                           57.35% routed
-spine, channel, bands                  11.99, 11.88,       11.99, 11.88,
-                                       11.34 um            11.88 um
-static IR drop, partition / top        0.39 / 0.82%        0.37 / 0.86%
-latency, throughput                    13 cycles, 64.0     13 cycles, 64.0
-mutants caught, partition and top      29/30, 19/20        29/30, 19/20
-=====================================  ==================  ==================
+===================================  ======================  =============================
+figure                               r06                     r09
+===================================  ======================  =============================
+flat setup WNS, func, SS             +24.5 ps                +28.6 ps
+flat hold WNS, func, SS / FF         +21.5 / +5.8 ps         +19.7 / +5.5 ps
+flat setup WNS, shift, SS            +262.5 ps               +284.0 ps
+partition setup / hold (sign-off)    +26.7 / +5.7 ps         +30.7 / +6.8 ps
+top setup / hold (sign-off)          +93.2 / +3.4 ps         +99.9 / +5.5 ps
+clock skew, both levels, SS / FF     21.3 / 17.2 ps          28.1 / 28.4 ps
+clock insertion from core_clk, SS    380.0 ps                372.0 ps
+hold buffers, partition / top / all  1.64 / 5.32 / 1.84%     1.80 / 1.68 / 1.79%
+SLVT, partition / top / all          20.2 / 4.0 / 19.4%      21.0 / 5.9 / 20.3%
+idle power against full load, TT     1.7%                    1.4% (1.67 of 116.9 mW)
+100G mode power, TT                  53.2 mW                 53.8 mW
+partition utilization                56.8% routed            54.01% defined, 57.35% routed
+spine, channel, bands                11.99, 11.88, 11.34 um  11.99, 11.88, 11.88 um
+static IR drop, partition / top      0.39 / 0.82%            0.37 / 0.86%
+latency, throughput                  13 cycles, 64.0 Gb/s    13 cycles, 64.0 Gb/s
+mutants caught, partition and top    29/30, 19/20            29/30, 19/20
+===================================  ======================  =============================
 
 The skew over both levels grew from 21 to 28 ps because the input stations
 are now clocked up to 19 ps before the mean on purpose (r07). The worst top
