@@ -219,6 +219,7 @@ carrier-check-selftest: $(CARRIER)/3_2_stitch.odb
 	sed 's/\(fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' $(CARRIER)/3_2_stitch.def \
 	  > $(CARRIER)/selftest/turned.def
 	! python3 scripts/check_floorplan.py carrier $(CARRIER)/selftest/turned.def $(CARRIER)/scan_chains.tsv \
+	  --floorplan $(CARRIER)/2_4_scan.def \
 	  > $(CARRIER)/selftest/check_floorplan.txt
 	grep "FAIL.*orientation" $(CARRIER)/selftest/check_floorplan.txt
 

@@ -66,6 +66,8 @@ def main():
     parser.add_argument("level")
     parser.add_argument("placed")
     parser.add_argument("chains")
+    parser.add_argument("--floorplan", help="the floorplan DEF that placement started from; "
+                        "default 2_4_scan.def beside the placed one")
     args = parser.parse_args()
 
     settings = read_settings(os.path.join(ROOT, "flow", args.level, "settings.tcl"))
@@ -93,7 +95,7 @@ def main():
     # utilization as the specification defines it, on the floorplan that
     # placement starts from
     from utilization import defined_utilization, site_size
-    floorplan = os.path.join(os.path.dirname(args.placed), "2_4_scan.def")
+    floorplan = args.floorplan or os.path.join(os.path.dirname(args.placed), "2_4_scan.def")
     row_height, site_width = site_size(kit_lefs())
     utilization, band, _, (width, height) = defined_utilization(floorplan, cells, row_height, site_width)
     target = float(settings["core_utilization"])
