@@ -18,7 +18,7 @@ LEVEL=$(2) STAGE_DIR=$(1) $(PNR) flow/$(2)/$(3).tcl > $(1)/$(4).log 2>&1 \
   || { tail -30 $(1)/$(4).log; exit 1; }
 endef
 
-.PHONY: help ci test-linked bench-checks carrier carrier-synth carrier-floorplan carrier-place carrier-timing-shift carrier-picture \
+.PHONY: help ci test-linked bench-checks bench-checks-runs carrier carrier-synth carrier-floorplan carrier-place carrier-timing-shift carrier-picture \
   carrier-cts carrier-route carrier-final carrier-gds carrier-views carrier-ci carrier-checks carrier-equivalence \
   carrier-equivalence-final \
   carrier-check-floorplan carrier-check-selftest carrier-ci-selftest clean
@@ -51,10 +51,13 @@ test-linked:
 # every bench run with the bound checks, then each check on the change it
 # was written for, which it must catch
 BENCH_CHECKS := $(BUILD)/bench_checks
-bench-checks:
+bench-checks-runs:
+	mkdir -p $(BUILD)
 	python3 scripts/bench_checks.py --simulator '$(SIM_BENCH)' --random-start '$(SIM_RANDOM_START)' \
-	  --out $(BENCH_CHECKS) > $(BENCH_CHECKS).log 2>&1 || { tail -20 $(BENCH_CHECKS).log; exit 1; }
+	  --out $(BENCH_CHECKS) > $(BENCH_CHECKS).log 2>&1 || { grep -m 3 'FAIL\|ERROR' $(BENCH_CHECKS).log; exit 1; }
 	tail -n 1 $(BENCH_CHECKS).log
+
+bench-checks: bench-checks-runs
 	for mutant in clock_on cfg_ack cfg_rdata; do \
 	  python3 scripts/bench_checks.py --simulator '$(SIM_BENCH)' --random-start '$(SIM_RANDOM_START)' \
 	    --out $(BENCH_CHECKS) --mutant $$mutant > $(BENCH_CHECKS)_$$mutant.log 2>&1 \

@@ -333,7 +333,9 @@ specification*, Carrier controller). The testbench's bound checks test these
 rules in every run and fail on each of the three (*Testbench*, Bound checks).
 The sign-off's bench may not reach inside the design, though, and its rules
 count a ``bind`` as doing so, so the bound checks are not among its files and
-the sign-off still counts the three as survivors. Its mutants of the top are
+the sign-off's mutant check still counts the three as survivors. Its
+``faults`` check plants each of the three in a copy of the project and sees
+the bound checks catch it. Its mutants of the top are
 also simulated as one flattened module, in which the carrier clocks keep no
 names. Only the fourth, survivor 7, keeps the plain argument that it shows
 nowhere.

@@ -73,3 +73,17 @@ names = ["cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]",
   "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "no carrier register field is wider than 12 bits a half (a butterfly tap part), and the interface specification (Carrier registers) ignores the unused bits of a write"
 
+
+# Changes that no top port shows but the bench's bound checks catch
+# (testbench notes, Bound checks)
+[[fault]]
+name = "cfg_ack_reset_high"
+patch = "tests/cases/faults/cfg_ack_reset_high.patch"
+command = "make bench-checks-runs"
+says = "cfg_ack 1 at"
+
+[[fault]]
+name = "cfg_rdata_every_cycle"
+patch = "tests/cases/faults/cfg_rdata_every_cycle.patch"
+command = "make bench-checks-runs"
+says = "outside the acknowledge of a read"

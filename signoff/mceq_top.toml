@@ -56,3 +56,11 @@ scheme = "qualified"
 from = ["u_cfg_bridge.result_data_q", "u_cfg_bridge.result_status_q"]
 reason = "result that the core half holds while the toggles disagree, read by the ring node after its synchronized acknowledge toggle flips"
 
+
+# Changes that no top port shows but the bench's bound checks catch
+# (testbench notes, Bound checks)
+[[fault]]
+name = "clock_on_lost_in_reset"
+patch = "tests/cases/faults/clock_on_lost_in_reset.patch"
+command = "make bench-checks-runs"
+says = "carrier 3 clock gave 0 pulses"
