@@ -20,7 +20,7 @@ HANDOFF_TIMER := openroad -no_splash -threads $(THREADS) -exit
 HANDOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
 # Run-time copies of the kit's sequential Liberty without the condition on
-# the clock gates' clock arc (see scripts/handoff_sdc.tcl). A kit whose gates
+# the clock gates' clock arc (see scripts/handoff_libraries.tcl). A kit whose gates
 # carry no such condition stops the copy.
 SEQUENTIAL_LIBERTY := $(BUILD)/handoff_liberty
 ICG_CONDITION := when : "(ENA) + (!ENA \* SE)";
@@ -48,14 +48,14 @@ $$($(1)_HANDOFF)/$(1)_slow.spef $$($(1)_HANDOFF)/$(1)_typical.spef $$($(1)_HANDO
 	cp $$($(1)_HANDOFF)/$(1)_slow.spef $$($(1)_HANDOFF)/$(1)_typical.spef
 	cp $$($(1)_HANDOFF)/$(1)_slow.spef $$($(1)_HANDOFF)/$(1)_fast.spef
 
-$$($(1)_HANDOFF)/$(1)_%.sdc: $(3)/final.def $$($(1)_HANDOFF)/$(1)_slow.spef scripts/handoff_sdc.tcl $(4) $(7) \
+$$($(1)_HANDOFF)/$(1)_%.sdc: $(3)/final.def $$($(1)_HANDOFF)/$(1)_slow.spef scripts/handoff_sdc.tcl scripts/handoff_libraries.tcl $(4) $(7) \
   $$(SEQUENTIAL_COPIES)
 	SEQUENTIAL_LIBERTY=$$(SEQUENTIAL_LIBERTY) $(6) $(if $(strip $(8)),PARTITION_LIB=$(strip $(8))_$$(call tag_role,$$*).lib) \
 	  LEVEL=$(2) MODE=$$(call tag_mode,$$*) CORNER=$$(call role_corner,$$(call tag_role,$$*)) DEF=$(3)/final.def \
 	  SPEF=$$($(1)_HANDOFF)/$(1)_$$(call tag_role,$$*).spef SDC=$$@ $$(HANDOFF_TIMER) scripts/handoff_sdc.tcl \
 	  > $$($(1)_HANDOFF)/sdc_$$*.log 2>&1 || { tail -5 $$($(1)_HANDOFF)/sdc_$$*.log; exit 1; }
 
-$$($(1)_HANDOFF)/readback_%.log: $$($(1)_HANDOFF)/$(1)_%.sdc $(5)/$(1).v scripts/handoff_readback.tcl
+$$($(1)_HANDOFF)/readback_%.log: $$($(1)_HANDOFF)/$(1)_%.sdc $(5)/$(1).v scripts/handoff_readback.tcl scripts/handoff_libraries.tcl
 	SEQUENTIAL_LIBERTY=$$(SEQUENTIAL_LIBERTY) $(6) $(if $(strip $(8)),PARTITION_LIB=$(strip $(8))_$$(call tag_role,$$*).lib) \
 	  LEVEL=$(2) MODE=$$(call tag_mode,$$*) CORNER=$$(call role_corner,$$(call tag_role,$$*)) NETLIST=$(5)/$(1).v \
 	  SPEF=$$($(1)_HANDOFF)/$(1)_$$(call tag_role,$$*).spef SDC=$$< REPORT=$$($(1)_HANDOFF)/readback_$$*.txt \

@@ -10,25 +10,7 @@ set corner $::env(CORNER)
 set report $::env(REPORT)
 file delete -force $report
 
-foreach lef $kit_lefs {
-  read_lef $lef
-}
-if {$level eq "top"} {
-  read_lef $::env(PARTITION_LEF)
-}
-# The sequential cells come from run-time copies in env(SEQUENTIAL_LIBERTY)
-# whose clock gates pass the clock unconditionally. With the kit's own, the
-# timer passes no edge through a gate whose enable is held at 1, and every
-# register behind one goes untimed in the shift mode.
-foreach lib [kit_liberty $corner] {
-  if {[string match *_SEQ_* [file tail $lib]]} {
-    set lib $::env(SEQUENTIAL_LIBERTY)/[file tail $lib]
-  }
-  read_liberty $lib
-}
-if {$level eq "top"} {
-  read_liberty $::env(PARTITION_LIB)
-}
+source scripts/handoff_libraries.tcl
 read_verilog $::env(NETLIST)
 link_design mceq_$level
 read_spef $::env(SPEF)
