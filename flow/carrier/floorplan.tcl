@@ -114,7 +114,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   puts [format "floorplan pass %d: core %.3f x %.3f um for %.0f um2 of cells, %.0f um2 of macros, %.1f um2 of taps" \
     $pass $width $height $cell_area $macro_area $taps_area]
 }
-if {$next ne $outline} {
+if {[outline_for [expr {$cell_area + $macro_area + $taps_area}]] ne $outline} {
   error "floorplan: the outline did not settle in three passes"
 }
 set stack_width [expr {[[[lindex $stack 0] getMaster] getWidth] / double($dbu)}]
