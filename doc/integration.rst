@@ -5,7 +5,7 @@ These notes are for the chip team that places ``mceq_top`` in the DSP. The
 block is one hard macro of 227.988 x 294.840 um with its four
 ``mceq_carrier`` partitions inside. Its ports and registers are in
 *Corvina-MCEQ interface*, and its function and budgets in *Corvina-MCEQ
-specification*. Figures below come from run r09 unless a row says otherwise.
+specification*. Figures below come from the release run r10 unless a row says otherwise.
 
 Port budgets
 ------------
@@ -65,10 +65,10 @@ pin. ``ring_clk`` is asynchronous to ``core_clk`` and runs at 100 MHz.
 item                                           figure
 =============================================  ==============================
 insertion at the port registers (mean), SS     352 ps
-latest arrival at any core flop or SRAM, SS    see the insertion table
-skew over both levels, every core flop and     run r09's clock table
+latest arrival at any core flop or SRAM, SS    372 ps
+skew over both levels, every core flop and     28.1 ps at SS, 28.4 ps at FF
 SRAM clock pin
-insertion table                                ``runs/r09_insertion_table.rst``
+insertion table                                ``runs/r10_insertion_table.rst``
 =============================================  ==============================
 
 The insertion table gives the early and late arrival at each partition clock
@@ -105,11 +105,13 @@ figure                                     partition         top (with four
 =========================================  ================  =================
 power, workload, TT                        33.6 mW           139.7 mW
   of which SRAMs, from the kit's view      11.0 mW           44.0 mW
-idle standard-cell power against full      1.7%              (run r09's
-load                                                         idle power)
 static IR drop, VDD / VSS                  0.37% / 0.32%     0.86% / 0.66%
 IR-drop share of the 2.5% per rail         1.5%              1.0%
 =========================================  ================  =================
+
+With every carrier off and the ring running, the block's standard cells
+draw 1.67 mW against 116.9 mW at full load (1.4%, SRAMs left out), and the
+100G mode with two carriers draws 53.8 mW.
 
 The IR drop is computed with each SRAM at 3 mW, as the specification asks,
 and at the top with each partition at its own run's power drawn at its
@@ -176,7 +178,7 @@ What rests on an estimate or went unchecked
   and its LVS traces metal and vias to the cells' pins without device
   extraction, since the kit has no LVS deck.
 * The IR drop treats every M9 strap as a source, not the DSP's real bumps.
-* The top's slow Liberty is 5 to 14.5 ps off the flat timing at ten of the
-  19 chain inputs, because it holds their long top wires as pin capacitance
-  (run r08). Every other port group agrees within 2.4 ps.
+* The top's slow Liberty is 5.0 to 6.5 ps off the flat timing at two of the
+  19 chain inputs, because it holds their top wires as pin capacitance (run
+  r10). Every other port group agrees within 4.4 ps.
 * Idle power comes from zero-delay activity, so glitch power is not counted.

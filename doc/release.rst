@@ -82,6 +82,6 @@ Known limits
   sign-off's bench may not hold them, so it still counts them as survivors.
   A fourth changes no defined value (*Reference model and bench vectors*, Mutants
   that no port shows).
-* The top's slow Liberty is up to 14.5 ps off the flat timing at ten of the
-  chain inputs (run r08).
+* The top's slow Liberty is up to 6.5 ps off the flat timing at two of the
+  19 chain inputs (run r10).
 * Idle power comes from zero-delay activity, so glitch power is not counted.

@@ -21,4 +21,6 @@ r08    hand-off views, SDC read-    2cf00a2   hand-off        +26.7   0       +5
        back, make handoff                                      +93.2           +3.4
 r09    make signoff, closure        136316b   GDS, sign-off   +28.6   0       +5.5    0         0      13,997 partition,
        changes (flat figures)                                                                          67,220 top
+r10    release 1.0: make signoff    ebef1b4   GDS, sign-off,  +28.6   0       +5.5    0         0      13,997 partition,
+       and --release                          release                                                  67,220 top
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
