@@ -3,10 +3,14 @@
 of each corner name the same ports, with the same directions and bus ranges."""
 
 import argparse
+import os
 import re
 import sys
 
 from verdict import Unreadable, need, run
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "flow", "common"))
+from layout_files import port_bits, read_ports  # noqa: E402
 
 
 def read_text(path):
@@ -38,21 +42,9 @@ def lef_ports(path, top):
 
 def netlist_ports(path, top):
     """{bit: direction} and {bus: (msb, lsb)} of the module's declarations."""
-    text = read_text(path)
-    found = re.search(rf"^module {re.escape(top)}\b(.*?)^endmodule", text, re.M | re.S)
-    if not found:
-        raise Unreadable(f"{path}: no module {top}")
-    ports = {}
-    buses = {}
-    for direction, msb, lsb, name in re.findall(r"^\s*(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(\S+?)\s*;",
-                                                found.group(1), re.M):
-        if msb:
-            buses[name] = (int(msb), int(lsb))
-            step = 1 if int(lsb) >= int(msb) else -1
-            for bit in range(int(msb), int(lsb) + step, step):
-                ports[f"{name}[{bit}]"] = direction
-        else:
-            ports[name] = direction
+    declared = read_ports(need(path), top)
+    ports = {bit: direction for bit, direction in port_bits(declared)}
+    buses = {name: (msb, lsb) for name, _, msb, lsb in declared if msb is not None}
     if not ports:
         raise Unreadable(f"{path}: module {top} declares no ports")
     return ports, buses
