@@ -17,6 +17,7 @@
     "rtl/mceq_exchange.sv",
     "rtl/mceq_monitor.sv",
     "rtl/mceq_carrier_ctrl.sv",
+    "rtl/mceq_revision_bit.sv",
     "rtl/mceq_top_regs.sv",
     "rtl/mceq_cfg_bridge.sv",
     "rtl/mceq_ring_node.sv",

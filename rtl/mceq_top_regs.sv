@@ -20,11 +20,16 @@ module mceq_top_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h4d43_4551;
 
+  // base layers, then metal
+  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [7:0] METAL_REVISION = 8'd0;
+
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_CARRIER_EN = 12'h001;
   localparam logic [11:0] ADDRESS_CARRIER_STATE = 12'h002;
   localparam logic [11:0] ADDRESS_LINK_EN = 12'h003;
   localparam logic [11:0] ADDRESS_MON_CTRL = 12'h004;
+  localparam logic [11:0] ADDRESS_REVISION = 12'h005;
   localparam logic [11:0] ADDRESS_MON_POWER = 12'h010;
 
   logic [3:0] carrier_en_q;
@@ -32,6 +37,25 @@ module mceq_top_regs (
   logic [4:0] mon_window_q;
   logic       writable;
   logic       readable;
+  logic [7:0] base_revision;
+  logic [7:0] metal_revision;
+
+  // revision, one tie pair a bit
+  for (genvar i = 0; i < 8; i++) begin : g_base_revision
+    mceq_revision_bit #(
+      .VALUE(BASE_REVISION[i])
+    ) u_bit (
+      .value(base_revision[i])
+    );
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_metal_revision
+    mceq_revision_bit #(
+      .VALUE(METAL_REVISION[i])
+    ) u_bit (
+      .value(metal_revision[i])
+    );
+  end
 
   // read and decode
   always_comb begin
@@ -56,6 +80,10 @@ module mceq_top_regs (
       ADDRESS_MON_CTRL: begin
         rdata[4:0] = mon_window_q;
         writable = 1'b1;
+      end
+      ADDRESS_REVISION: begin
+        rdata[15:8] = base_revision;
+        rdata[7:0] = metal_revision;
       end
       ADDRESS_MON_POWER,
       ADDRESS_MON_POWER + 12'd1,

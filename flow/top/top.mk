@@ -4,7 +4,7 @@
 TOP := $(BUILD)/mceq_top
 TOP_RTL := rtl/mceq_clock_gate.sv rtl/mceq_sync.sv rtl/mceq_reset_sync.sv \
   rtl/mceq_in_station.sv rtl/mceq_out_station.sv rtl/mceq_exchange.sv \
-  rtl/mceq_monitor.sv rtl/mceq_carrier_ctrl.sv rtl/mceq_top_regs.sv \
+  rtl/mceq_monitor.sv rtl/mceq_carrier_ctrl.sv rtl/mceq_revision_bit.sv rtl/mceq_top_regs.sv \
   rtl/mceq_cfg_bridge.sv rtl/mceq_ring_node.sv rtl/mceq_top.sv
 TOP_SDC := constraints/mceq_top_func.sdc constraints/mceq_top_shift.sdc \
   constraints/mceq_top_common.sdc
