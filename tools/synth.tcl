@@ -34,6 +34,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Each revision bit's tie pair is kept, unread half too, so that the read
+# logic takes the tie's net and a metal change can swap the pair.
+set ties [get_cells -hierarchical -quiet {*/u_tie_high */u_tie_low}]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 # At the default price of leakage, over 40% of the cells came out SLVT,
 # against the limit of 32%. Pricing the leakiest twin at 7% over its size
 # gave about a quarter.
