@@ -39,11 +39,12 @@ ci:
 
 # two instances joined at their adjacent ports, in the four-state simulator
 LINKED := $(BUILD)/linked
-STDCELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+STDCELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 test-linked:
 	mkdir -p $(LINKED)
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(LINKED)/files.f
-	printf '%s\n' $(STDCELL_MODEL) tb/fakeram_256x64.sv tb/mceq_tb.sv tb/mceq_linked_tb.sv >> $(LINKED)/files.f
+	printf '%s\n' $(STDCELL_MODELS) tb/fakeram_256x64.sv tb/mceq_tb.sv tb/mceq_linked_tb.sv >> $(LINKED)/files.f
 	$(SIM_LINKED) > $(LINKED)/sim.log 2>&1 || { tail -30 $(LINKED)/sim.log; exit 1; }
 	tail -n 1 $(LINKED)/sim.log | grep -qx 'BENCH PASS' || { tail -30 $(LINKED)/sim.log; exit 1; }
 	tail -n 3 $(LINKED)/sim.log
@@ -99,7 +100,8 @@ $(CARRIER)/1_synth.v: $(CARRIER_RTL) $(CARRIER_SDC) tools/synth.tcl flow/common/
 	python3 flow/common/cell_mix.py $@ signoff/mceq_carrier.limits.toml \
 	  | tee $(CARRIER)/reports/1_synth_mix.txt
 
-$(CARRIER)/2_1_floorplan.odb: $(CARRIER)/1_synth.v flow/carrier/floorplan.tcl $(CARRIER_FLOW)
+$(CARRIER)/2_1_floorplan.odb: $(CARRIER)/1_synth.v flow/carrier/floorplan.tcl flow/common/spares.tcl \
+  flow/carrier/spare_sites.tsv $(CARRIER_FLOW)
 	$(call layout,$(CARRIER),carrier,floorplan,2_1_floorplan)
 
 $(CARRIER)/pin_placement.tcl: $(CARRIER)/2_1_floorplan.odb flow/carrier/pins.py flow/common/layout_files.py

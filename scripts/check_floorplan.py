@@ -103,6 +103,21 @@ def main():
                  f"{100 * utilization:.2f}% of a {width:.3f} x {height:.3f} um outline, "
                  f"target {100 * target:.0f}% +- {100 * band:.2f} points of outline rounding")
 
+    # spares: one cluster a site, each of the same cells, all fixed
+    with open(os.path.join(ROOT, settings["spare_sites"])) as handle:
+        sites = [line.split("\t")[0] for line in handle if line[:1].isdigit()]
+    clusters = collections.defaultdict(set)
+    for name, component in layout.components.items():
+        match = re.match(r"spare_(\d+)_(\w+)$", name)
+        if match:
+            clusters[match.group(1)].add((match.group(2), component["master"]))
+    kinds = clusters[sites[0]] if sites else set()
+    report.check("a spare cluster at every site", sorted(clusters) == sorted(sites) and kinds
+                 and all(cluster == kinds for cluster in clusters.values()),
+                 f"{len(clusters)} clusters of {len(kinds)} cells, {len(sites)} sites")
+    loose = [name for name, c in layout.components.items() if name.startswith("spare_") and c["status"] != "FIXED"]
+    report.check("spare cells fixed", not loose, f"{len(loose)} not fixed" + (f", first {loose[0]}" if loose else ""))
+
     # macros: on the outer edge, stacked, pins facing inward
     macros = sorted((name for name, c in layout.components.items() if cells[c["master"]]["class"].startswith("BLOCK")),
                     key=lambda name: layout.components[name]["y"])
@@ -265,8 +280,11 @@ def check_chains(path, layout, cells, settings, report):
             return (inst, pin)
         return None
 
-    flops = {name for name, c in layout.components.items() if c["master"].startswith("SDF")}
+    flops = {name for name, c in layout.components.items()
+             if c["master"].startswith("SDF") and not name.startswith("spare_")}
     listed = [inst for chain in chains.values() for _, inst in chain]
+    spares = [inst for inst in listed if inst.startswith("spare_")]
+    report.check("no spare flop on a chain", not spares, f"{len(spares)} found")
     report.check("every scan flop on one chain", sorted(listed) == sorted(flops),
                  f"{len(flops)} scan flops, {len(listed)} listed, {len(set(listed))} distinct")
     excluded = [inst for inst in listed if any(fnmatch.fnmatchcase(inst, p) for p in settings.get("scan_exclude", []))]

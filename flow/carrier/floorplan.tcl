@@ -1,6 +1,7 @@
 # mceq_carrier floorplan: outline, SRAM stack, rows and taps
 
 source flow/common/stage.tcl
+source flow/common/spares.tcl
 read_verilog $stage_dir/1_synth.v
 link_design $level_top
 read_sdc $level_sdc
@@ -28,6 +29,11 @@ foreach inst [$block getInsts] {
 }
 set dbu [$block getDbUnitsPerMicron]
 set cell_area [expr {$cell_area / $dbu / $dbu}]
+
+# The spare clusters count as cells.
+set spare_area [spare_area $spare_sites]
+puts [format "floorplan: %.1f um2 of logic and %.1f um2 of spare cells" $cell_area $spare_area]
+set cell_area [expr {$cell_area + $spare_area}]
 set macro_area [expr {$macro_area / $dbu / $dbu}]
 
 # Outline at the specification's utilization: cells, taps and SRAMs over the
@@ -138,6 +144,9 @@ set band_left [expr {$row_start + [$tap getWidth]}]
 set band [odb::dbBlockage_create $block $band_left 0 [expr {$band_left + 2 * $halo_dbu}] \
   [expr {round($stack_height * $dbu) + $halo_dbu}]]
 $band setMaxDensity 50
+
+# spare clusters, fixed before the logic is placed
+place_spare_clusters $spare_sites
 
 report_design_area
 save_stage 2_1_floorplan

@@ -16,6 +16,20 @@ set stack_gap 0.288
 set macro_orientation MY
 set macro_edge west
 
+# spare cells: one cluster's mix by name, its tie and the cluster sites.
+# The kit has no two-input multiplexer, so AO22 with a spare inverter on
+# the select stands in for one.
+set spare_cells {
+  inv_0 INVx1_ASAP7_75t_R inv_1 INVx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock clk
+set spare_sites flow/carrier/spare_sites.tsv
+
 # pins, on the spine-facing edge from its inner corner
 set pin_edge east
 set pin_layer M4

@@ -59,6 +59,8 @@ proc scan_flops_of {clock} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+    # Spare flops stay off the chains, with every input tied.
+    if {[string match spare_* [$inst getName]]} continue
     set pin [get_pins -of_objects [get_cells [string map {\\ ""} [$inst getName]]] -filter "name == CLK"]
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {

@@ -2,6 +2,7 @@
 
 source flow/common/stage.tcl
 source flow/top/partition.tcl
+source flow/common/spares.tcl
 read_verilog $stage_dir/1_synth.v
 link_design $level_top
 read_sdc $level_sdc
@@ -170,6 +171,21 @@ if {$partitions != [llength $partition_places] / 3} {
 # rows, end caps and taps in the spine, channel and bands
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $partition_halo_x -halo_width_y $partition_halo_y
+
+# Revision tie pairs, one row for each field, then the spare clusters, all
+# fixed before the logic is placed.
+set taken [row_obstacles]
+lassign $revision_site fx fy
+set revision_x [expr {round($fx * $die_width)}]
+set revision_y [expr {round($fy * $die_height)}]
+foreach pattern $revision_ties {
+  set cells [named_cells [list $pattern]]
+  if {[llength $cells] != 32} {
+    error "floorplan: [expr {[llength $cells] / 2}] cells match $pattern, not the 16 of eight tie pairs"
+  }
+  place_fixed_row $cells $revision_x $revision_y taken
+}
+place_spare_clusters $spare_sites
 
 report_design_area
 save_stage 2_1_floorplan

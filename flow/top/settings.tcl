@@ -16,6 +16,25 @@ set partition_halo_x 1.08
 set partition_halo_y 0.54
 set tap_distance 25
 
+# spare cells: one cluster's mix by name, its tie and the cluster sites.
+# The kit has no two-input multiplexer, so AO22 with a spare inverter on
+# the select stands in for one.
+set spare_cells {
+  inv_0 INVx1_ASAP7_75t_R inv_1 INVx1_ASAP7_75t_R
+  nand2 NAND2x1_ASAP7_75t_R nor2 NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_clock core_clk
+set spare_sites flow/top/spare_sites.tsv
+
+# Revision tie pairs beside the bridge's read-back registers (their centroid
+# in run r10, as fractions of the die), so that the read path stays short.
+set revision_ties {u_top_regs/g_base_revision* u_top_regs/g_metal_revision*}
+set revision_site {0.4186 0.9709}
+
 # placement regions, by instance name
 set north_band_cells {u_in_station/* u_carrier_gate* u_ring_node/* u_cfg_bridge/*}
 set south_band_cells {u_out_station/* u_monitor/*}

@@ -37,7 +37,8 @@ $(TOP)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(PARTITION_LIB) tools/synth.tcl flow/co
 	$(SYNTH) mceq_top $(TOP) constraints/mceq_top_func.sdc $(TOP_RTL) \
 	  > $(TOP)/1_synth.log 2>&1 || { tail -30 $(TOP)/1_synth.log; exit 1; }
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PARTITION_LEF) flow/top/floorplan.tcl $(TOP_FLOW)
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PARTITION_LEF) flow/top/floorplan.tcl flow/common/spares.tcl \
+  flow/top/spare_sites.tsv $(TOP_FLOW)
 	$(call layout,$(TOP),top,floorplan,2_1_floorplan)
 
 $(TOP)/pin_placement.tcl: $(TOP)/2_1_floorplan.odb flow/top/pins.py flow/common/layout_files.py
