@@ -227,6 +227,12 @@ carrier-check-selftest: $(CARRIER)/3_2_stitch.odb
 	  --floorplan $(CARRIER)/2_4_scan.def \
 	  > $(CARRIER)/selftest/check_floorplan.txt
 	grep "FAIL.*orientation" $(CARRIER)/selftest/check_floorplan.txt
+	sed 's/\(- spare_00_inv_0 [A-Za-z0-9_]* + \)FIXED/\1PLACED/' $(CARRIER)/3_2_stitch.def \
+	  > $(CARRIER)/selftest/loose_spare.def
+	! python3 scripts/check_floorplan.py carrier $(CARRIER)/selftest/loose_spare.def $(CARRIER)/scan_chains.tsv \
+	  --floorplan $(CARRIER)/2_4_scan.def \
+	  > $(CARRIER)/selftest/check_floorplan_spare.txt
+	grep "FAIL.*spare cells fixed" $(CARRIER)/selftest/check_floorplan_spare.txt
 
 # The CI checks must fail on functional constraints without the soft
 # symbols' output delays.
