@@ -45,6 +45,14 @@ def outline(args):
     write(os.path.join(args.out, "floorplan.def"), text)
 
 
+def spares(args):
+    """One spare NAND2 of the top moved a site east, as a legalizer would."""
+    text = read(args.top_def)
+    text = replace_once(text, r"(- spare_03_nand2 \S+ \+ FIXED \( )(\d+)",
+                        lambda m: f"{m.group(1)}{int(m.group(2)) + 54}", "spare_03_nand2")
+    write(os.path.join(args.out, "top.def"), text)
+
+
 def cell_mix(args):
     """Every LVT cell of the partition swapped for its SLVT twin."""
     text = read(args.partition_def)
@@ -121,7 +129,7 @@ def clock_table(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("utilization", "outline", "cell_mix", "latency", "scan_shift", "reset_xcheck",
+    parser.add_argument("fault", choices=("utilization", "outline", "spares", "cell_mix", "latency", "scan_shift", "reset_xcheck",
                                           "idle_power", "flat_timing", "clock_table"))
     parser.add_argument("out")
     parser.add_argument("--top-def", default="build/mceq_top/final.def")

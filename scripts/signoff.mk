@@ -28,13 +28,14 @@ RUN_NOTE = make signoff$(if $(RUN), (run $(RUN)),) on commit $(RUN_COMMIT)
 RUN_RECORDS = $(if $(RUN),runs/$(RUN)_,$(REPORTS)/)
 INSERTION_TABLE ?= $(RUN_RECORDS)insertion_table.rst
 FLAT_TIMING_EXCERPT ?= $(RUN_RECORDS)flat_timing.rst
+SPARE_TABLE = $(RUN_RECORDS)spare_clusters_$(1).rst
 
 # targets that build both levels to GDS, with the partition's views for the top
 SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds top-views
 
 comma := ,
 
-SIGNOFF_SCRIPTS := utilization cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
+SIGNOFF_SCRIPTS := utilization spares cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
   reset-xcheck-netlist flat-timing clock-table idle-power equivalence-final bench-checks
 
 .PHONY: signoff signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
@@ -57,7 +58,7 @@ endef
 # sub-makes read the same top makefile as this one
 SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
-SIGNOFF_STEPS := signoff-mceq_carrier signoff-mceq_top utilization cell_mix latency scan_shift_carrier \
+SIGNOFF_STEPS := signoff-mceq_carrier signoff-mceq_top utilization spares_carrier spares_top cell_mix latency scan_shift_carrier \
   scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
   flat_timing_shift_ss flat_timing_shift_ff flat_timing_excerpt clock_table_ss clock_table_ff idle_power \
   equivalence_final bench_checks
@@ -115,6 +116,16 @@ FLAT_FILES := $(FLAT)/mceq_carrier.spef $(FLAT)/mceq_carrier.v $(FLAT)/mceq_top.
 
 script-utilization:
 	$(call signoff_step,utilization,python3 scripts/utilization.py)
+
+# The spare clusters where the floorplan fixed them, as a table for the
+# integration notes
+spare_table_step = $(call signoff_step,spares_$(1),python3 scripts/spare_table.py $(BUILD)/mceq_$(2)/final.def \
+  flow/$(1)/spare_sites.tsv --floorplan $(BUILD)/mceq_$(2)/2_1_floorplan.def --source '$(RUN_NOTE)' \
+  --out $(call SPARE_TABLE,$(1)))
+
+script-spares:
+	$(call spare_table_step,carrier,carrier)
+	$(call spare_table_step,top,top)
 
 script-cell-mix:
 	$(call signoff_step,cell_mix,python3 scripts/cell_mix.py)
@@ -189,6 +200,9 @@ scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	$(call selftest_step,utilization,python3 scripts/utilization.py --top $(SELFTEST)/utilization/top.def,^FAIL  spine width)
 	python3 scripts/plant_faults.py outline $(SELFTEST)/outline
 	$(call selftest_step,outline,python3 scripts/utilization.py --floorplan $(SELFTEST)/outline/floorplan.def,^FAIL  partition utilization)
+	python3 scripts/plant_faults.py spares $(SELFTEST)/spares
+	$(call selftest_step,spares,python3 scripts/spare_table.py $(SELFTEST)/spares/top.def flow/top/spare_sites.tsv \
+	  --floorplan $(TOP_DIR)/2_1_floorplan.def --source selftest,^FAIL  spare cells in place)
 	python3 scripts/plant_faults.py cell_mix $(SELFTEST)/cell_mix
 	$(call selftest_step,cell_mix,python3 scripts/cell_mix.py --partition $(SELFTEST)/cell_mix/partition.def,^FAIL  SLVT share$(comma) partition)
 	python3 scripts/plant_faults.py latency $(SELFTEST)/latency
