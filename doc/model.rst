@@ -101,11 +101,22 @@ Each kind of check was seen to fail on a copy of the model with a fault put in
 on purpose. The register and tap read-backs and the read in the ring reset that
 were added for the surviving mutants were seen to fail on model results altered
 on purpose (a ``STEP`` changed by a read, a lost tap write, and the read in the
-reset answered or never made). Those of ``reset_bridge`` failed on a sweep of
+reset answered or never made). The ``REVISION`` reads of ``ring_burst`` failed
+on a model without the register (``packet at ring cycle 116 has status 2,
+expected 1``). Those of ``reset_bridge`` failed on a sweep of
 late falls alone (no timeout), on a carrier acknowledge delayed in the model
 (a request made late), on a model that keeps carrier 0's taps through its
 resets (a read-back of fff4000c) and, before the core reset's ``cfg_req`` case
 was allowed, on that case.
+
+The value that ``REVISION`` reads is ``REVISION_VALUE`` in
+``model/mceq_model.py``, made of ``BASE_REVISION`` and ``METAL_REVISION`` as
+*Corvina-MCEQ interface* (Top registers) defines it. A change made in metal
+alone steps ``METAL_REVISION`` together with the RTL's value, and the vectors
+are then regenerated. ``eco/top_metal_revision/bench.patch`` makes this step
+for the first metal change (``REVISION`` then reads 0x0101). It changes the
+model only, because the vectors are generated files: the change's flow applies
+it to its copy and runs the generator there.
 
 Vector format
 -------------
@@ -153,8 +164,8 @@ testbench's phases every synchronizer and reset edge count is fixed.
 Runs
 ----
 
-Each run but ``workload`` and ``reset_bridge`` has 4,000 core cycles (400 ring
-cycles). Together they take 9.9 MB.
+Each run but ``workload``, ``reset_bridge`` and ``ring_burst`` has 4,000 core
+cycles (400 ring cycles). Together they take 10.0 MB.
 
 The four reset runs (``reset_core``, ``reset_ring``, ``reset_sweep`` and
 ``reset_bridge``) start from a random state: their entries in the bench's run
@@ -233,13 +244,15 @@ run               cycles  contents                                              
                           meets its update in the same cycle (read back as
                           written) and one comes a cycle before an update (read
                           back with the update added).
-``ring_burst``    4,000   Back-to-back packets for this node and others, unknown  R5, R9
-                          operations, a status byte sent nonzero, errors (read-
+``ring_burst``    4,400   Back-to-back packets for this node and others, unknown  R5, R9,
+                          operations, a status byte sent nonzero, errors (read-   Top registers
                           only and unlisted top addresses, targets 5 and 15, a
                           carrier that is off), carrier registers and ignored
                           address bits, packets cut short by a new ``sop`` or a
                           valid gap before and after they are ready, and stray
-                          bytes.
+                          bytes. ``REVISION`` is read, written (error), read
+                          again, and followed by reads of ``MON_CTRL`` and of
+                          the unlisted address 0x0006 (error).
 ``valid_gaps``    4,000   Single-cycle gaps on every carrier and adjacent input,  Capture, Adapt
                           and gaps placed from the model's own capture timing:
                           before a capture starts, on rows 1, 253 and 255 and
@@ -378,7 +391,10 @@ The interface defines no answer inside a ring reset, so no rule covers this
 change. ``reset_sweep`` makes exactly this request, a read made in the first
 cycle of the ring reset while the core is down. A copy of the RTL with the
 change and a print at that point showed the change acting there, and no top
-port differed in any run.
+port differed in any run. In the sign-off's mutant check on the release 1.1
+RTL, its own proof showed that this change alters no output, and the check drew
+another mutant in its place. On the release 1.0 RTL that proof had not
+finished.
 
 The core reset lost on carrier 3's ``clock_on`` in ``mceq_carrier_ctrl`` (top,
 survivor 106). In a core reset carrier 3's root clock gate then closes from the

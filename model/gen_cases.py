@@ -9,7 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel  # noqa: E402
-from mceq_model import STATUS_OK, STATUS_ERROR  # noqa: E402
+from mceq_model import REVISION_VALUE, STATUS_OK, STATUS_ERROR  # noqa: E402
 from ring_packets import read, write, packet, carrier_address  # noqa: E402
 from stimulus import Run, simulate, write_vectors, symbol_errors  # noqa: E402
 
@@ -21,6 +21,7 @@ CARRIER_EN = 0x0001
 CARRIER_STATE = 0x0002
 LINK_EN = 0x0003
 MON_CTRL = 0x0004
+REVISION = 0x0005
 MON_POWER = 0x0010
 CTRL = 0x00
 STEP = 0x01
@@ -29,6 +30,11 @@ INFO = 0x03
 TAP = 0x40
 
 WORKLOAD_STEP = (9 << 8) | (9 << 4) | 3
+
+# Bits 15:2 of the write are REVISION's inverted, and bits 4:0 differ from what
+# CARRIER_EN, LINK_EN and MON_CTRL hold at the time, so a write that lands
+# anywhere shows.
+REVISION_WRITE = 0xFFFFFEFC
 
 
 def tap_word(value):
@@ -825,7 +831,7 @@ def check_lms_dfe(results):
 
 # ring_burst: back-to-back packets, other nodes, unknown operations, cut packets
 def make_ring_burst(K):
-    N = 4000
+    N = 4400
     run = Run('ring_burst', N, node_id=4, channel=Channel(seed=808, cycles=N), cancel_taps=K)
     me = run.node_id
     ring = run.ring
@@ -849,7 +855,15 @@ def make_ring_burst(K):
     m = ring.put(m, packet(1, 2, 0x0000, 0xDEADBEEF, status=0x01))
     m = mine(write(me, ID, 0x1), status=STATUS_ERROR)
     m = mine(write(me, CARRIER_STATE, 0x1), status=STATUS_ERROR)
-    m = mine(read(me, 0x0005), status=STATUS_ERROR, data=0)
+
+    # REVISION is read-only, and 0x0006 is the first unlisted address after it
+    m = mine(read(me, REVISION), data=REVISION_VALUE)
+    m = mine(write(me, REVISION, REVISION_WRITE), status=STATUS_ERROR)
+    m = mine(read(me, REVISION), data=REVISION_VALUE)
+    m = mine(read(me, MON_CTRL), data=10)
+    m = mine(read(me, 0x0006), status=STATUS_ERROR, data=0)
+
+    # other errors, then a status byte sent nonzero
     m = mine(read(me, 0x5000), status=STATUS_ERROR, data=0)
     m = mine(write(me, 0xF001, 0x1), status=STATUS_ERROR)
     m = mine(read(me, carrier_address(0, INFO)), status=STATUS_ERROR, data=0)

@@ -14,6 +14,13 @@ DRAIN_CYCLES = 24
 LATENCY = 13
 
 ID_VALUE = 0x4D434551
+
+# REVISION reads the base revision in bits 15:8 and the metal revision in 7:0.
+# A change made in metal alone steps METAL_REVISION here and in the RTL.
+BASE_REVISION = 1
+METAL_REVISION = 0
+REVISION_VALUE = (BASE_REVISION << 8) | METAL_REVISION
+
 STATUS_OK = 1
 STATUS_ERROR = 2
 STATUS_TIMEOUT = 3
@@ -664,6 +671,8 @@ class Top:
             return STATUS_OK, self.link_en
         if address == 0x0004:
             return STATUS_OK, self.mon_ctrl
+        if address == 0x0005:
+            return STATUS_OK, REVISION_VALUE
         if 0x0010 <= address <= 0x0013:
             return STATUS_OK, self.mon_power(address - 0x0010, cycle)
         return STATUS_ERROR, 0

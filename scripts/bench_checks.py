@@ -15,7 +15,9 @@ from verdict import Unreadable, need, run  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECKS = "tb/mceq_checks.sv"
-CLOCK_GATE_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+# the kit's models of the cells that the RTL instantiates: the clock gate and the revision ties
+CELL_MODELS = ("platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+               "platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 
 # Changes that no top port shows, each with the message its check gives.
 MUTANTS = {
@@ -32,7 +34,7 @@ def file_list(rtl):
         design = json.load(handle)
     files = [os.path.join(rtl, os.path.relpath(path, "rtl")) if path.startswith("rtl/") else path
              for path in design["files"]]
-    files.append(os.path.join(os.environ["FLOW_HOME"], CLOCK_GATE_MODEL))
+    files += [os.path.join(os.environ["FLOW_HOME"], model) for model in CELL_MODELS]
     bench = design["bench"]["files"]
     if CHECKS in bench or bench[-1] != "tb/mceq_tb.sv":
         raise Unreadable("design.json: the bench files should end with tb/mceq_tb.sv and leave out the bound checks")

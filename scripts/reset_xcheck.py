@@ -10,8 +10,9 @@ import subprocess
 from verdict import Unreadable, fill, need, run
 
 BENCH = "tests/reset_xcheck_tb.sv"
-# The RTL's clock gate wrapper instantiates the kit's gate cell.
-GATE_MODEL = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+# The RTL instantiates the kit's clock gate and, for REVISION, its tie cells.
+CELL_MODELS = ("platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+               "platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 SIGNALS = ("soft_valid", "adjw_dec_out_valid", "adje_dec_out_valid", "carrier soft_valid",
            "carrier dec_valid", "carrier cfg_ack", "ring_out_valid", "ring_out_sop")
 
@@ -34,7 +35,8 @@ def main(verdict):
             files = json.load(handle)["files"]
         if args.rtl:
             files = [os.path.join(args.rtl, os.path.relpath(path, "rtl")) for path in files]
-        files += [os.path.join(os.environ["FLOW_HOME"], GATE_MODEL), "tb/fakeram_256x64.sv"]
+        files += [os.path.join(os.environ["FLOW_HOME"], model) for model in CELL_MODELS]
+        files.append("tb/fakeram_256x64.sv")
     else:
         files = [args.models, args.partition_netlist, args.top_netlist]
     files = [need(path) for path in files + [BENCH]]
