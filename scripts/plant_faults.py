@@ -53,6 +53,15 @@ def spares(args):
     write(os.path.join(args.out, "top.def"), text)
 
 
+def revision(args):
+    """Metal revision bit 3 read from a tie of its own, as the layout's tie
+    repair would leave it: the pair's tie drives nothing."""
+    text = read(args.top_netlist)
+    text = replace_once(text, r"(g_metal_revision\[3\]\.u_bit/u_tie_low\s*\(\s*)\.L\([^)]*\)",
+                        r"\1", "metal revision bit 3")
+    write(os.path.join(args.out, "top.v"), text)
+
+
 def cell_mix(args):
     """Every LVT cell of the partition swapped for its SLVT twin."""
     text = read(args.partition_def)
@@ -129,13 +138,14 @@ def clock_table(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("utilization", "outline", "spares", "cell_mix", "latency", "scan_shift", "reset_xcheck",
+    parser.add_argument("fault", choices=("utilization", "outline", "spares", "revision", "cell_mix", "latency", "scan_shift", "reset_xcheck",
                                           "idle_power", "flat_timing", "clock_table"))
     parser.add_argument("out")
     parser.add_argument("--top-def", default="build/mceq_top/final.def")
     parser.add_argument("--partition-def", default="build/mceq_carrier/final.def")
     parser.add_argument("--floorplan-def", default="build/mceq_carrier/2_4_scan.def")
     parser.add_argument("--partition-netlist", default="build/mceq_carrier/final.v")
+    parser.add_argument("--top-netlist", default="build/mceq_top/final.v")
     parser.add_argument("--partition-chains", default="build/mceq_carrier/scan_chains.tsv")
     parser.add_argument("--cases", default="tests/cases/workload")
     parser.add_argument("--rtl", default="rtl")

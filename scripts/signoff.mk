@@ -35,7 +35,7 @@ SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds top-v
 
 comma := ,
 
-SIGNOFF_SCRIPTS := utilization spares cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
+SIGNOFF_SCRIPTS := utilization spares revision-ties cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
   reset-xcheck-netlist flat-timing clock-table idle-power equivalence-final bench-checks
 
 .PHONY: signoff signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
@@ -58,7 +58,7 @@ endef
 # sub-makes read the same top makefile as this one
 SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
-SIGNOFF_STEPS := signoff-mceq_carrier signoff-mceq_top utilization spares_carrier spares_top cell_mix latency scan_shift_carrier \
+SIGNOFF_STEPS := signoff-mceq_carrier signoff-mceq_top utilization spares_carrier spares_top revision_ties cell_mix latency scan_shift_carrier \
   scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
   flat_timing_shift_ss flat_timing_shift_ff flat_timing_excerpt clock_table_ss clock_table_ff idle_power \
   equivalence_final bench_checks
@@ -126,6 +126,9 @@ spare_table_step = $(call signoff_step,spares_$(1),python3 scripts/spare_table.p
 script-spares:
 	$(call spare_table_step,carrier,carrier)
 	$(call spare_table_step,top,top)
+
+script-revision-ties:
+	$(call signoff_step,revision_ties,python3 scripts/revision_ties.py $(TOP_DIR)/final.v)
 
 script-cell-mix:
 	$(call signoff_step,cell_mix,python3 scripts/cell_mix.py)
@@ -203,6 +206,8 @@ scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	python3 scripts/plant_faults.py spares $(SELFTEST)/spares
 	$(call selftest_step,spares,python3 scripts/spare_table.py $(SELFTEST)/spares/top.def flow/top/spare_sites.tsv \
 	  --floorplan $(TOP_DIR)/2_1_floorplan.def --source selftest,^FAIL  spare cells in place)
+	python3 scripts/plant_faults.py revision $(SELFTEST)/revision
+	$(call selftest_step,revision,python3 scripts/revision_ties.py $(SELFTEST)/revision/top.v,^FAIL  metal revision bit 3)
 	python3 scripts/plant_faults.py cell_mix $(SELFTEST)/cell_mix
 	$(call selftest_step,cell_mix,python3 scripts/cell_mix.py --partition $(SELFTEST)/cell_mix/partition.def,^FAIL  SLVT share$(comma) partition)
 	python3 scripts/plant_faults.py latency $(SELFTEST)/latency

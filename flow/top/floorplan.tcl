@@ -185,6 +185,18 @@ foreach pattern $revision_ties {
   }
   place_fixed_row $cells $revision_x $revision_y taken
 }
+
+# Repair gives each far load of a tie a tie of its own, which would take
+# the read logic off the pair, so the pairs and their nets are kept.
+foreach {name master} [named_cells $revision_ties] {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      [$term getNet] setDoNotTouch 1
+    }
+  }
+}
 place_spare_clusters $spare_sites
 
 report_design_area
