@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Each REVISION bit of a top netlist read from its own tie pair: the tie of
-the bit's value drives a net that logic reads, and the other tie is open."""
+the bit's value drives a net that logic reads, and the other tie is open.
+In layout the tie feeds the bit's buffer u_drive alone, which the logic reads."""
 
 import argparse
 import os
@@ -31,14 +32,19 @@ def main():
     values = rtl_values(args.rtl)
     text = open(args.netlist).read()
     cells = {}
-    for match in re.finditer(r"\n\s*(TIE(?:HI|LO)\w*)\s+\\?(\S+)\s*\((.*?)\);", text, re.S):
+    drives = {}
+    for match in re.finditer(r"\n\s*(TIE(?:HI|LO)\w*|BUF\w*)\s+\\?(\S+)\s*\((.*?)\);", text, re.S):
         master, name, body = match.groups()
-        pin = re.search(r"\.[HL]\(\s*([^)\s]*)\s*\)", body)
-        cells[name] = pin.group(1) if pin else ""
-    loads = {}
-    for net in set(cells.values()):
-        if net:
-            loads[net] = len(re.findall(r"\.\w+\(\s*\\?%s\s*\)" % re.escape(net), text)) - 1
+        if master.startswith("TIE"):
+            pin = re.search(r"\.[HL]\(\s*\\?([^)\s]*)\s*\)", body)
+            cells[name] = pin.group(1) if pin else ""
+        elif name.endswith(".u_bit/u_drive"):
+            pin_a = re.search(r"\.A\(\s*\\?([^)\s]*)\s*\)", body)
+            pin_y = re.search(r"\.Y\(\s*\\?([^)\s]*)\s*\)", body)
+            drives[name] = (pin_a.group(1) if pin_a else "", pin_y.group(1) if pin_y else "")
+
+    def loads(net):
+        return len(re.findall(r"\.\w+\(\s*\\?%s\s*\)" % re.escape(net), text)) - 1 if net else 0
 
     faults = 0
     for field in FIELDS:
@@ -51,11 +57,16 @@ def main():
                 faults += 1
                 continue
             net = cells[driver]
-            read = loads.get(net, 0) if net else 0
-            spare = loads.get(cells[other], 0) if cells[other] else 0
+            spare = loads(cells[other])
+            drive = drives.get(prefix[:-len("u_tie_")] + "u_drive")
+            if drive is None:
+                read, through = loads(net), ""
+            else:
+                read = loads(drive[1]) if net and drive[0] == net and loads(net) == 1 else 0
+                through = f" through u_drive to {drive[1] or 'nothing'}"
             good = read > 0 and spare == 0
             print(f"{'pass' if good else 'FAIL'}  {field} revision bit {bit} = {value}: "
-                  f"{driver.rsplit('/', 1)[1]} drives {net or 'nothing'} with {read} loads, "
+                  f"{driver.rsplit('/', 1)[1]} drives {net or 'nothing'}{through} with {read} loads, "
                   f"the other tie {spare}")
             faults += not good
     print(f"{faults} faults")
