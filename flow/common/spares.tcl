@@ -25,13 +25,14 @@ proc spare_area {path} {
   return [expr {[llength [spare_sites $path]] * $area / $dbu / $dbu}]
 }
 
-# Spans of each row already taken by instances and placement blockages,
-# keyed by the row's y
+# Spans of each row already taken by fixed instances and placement
+# blockages, keyed by the row's y. Placed logic may still move, so it
+# does not count.
 proc row_obstacles {} {
   set block [ord::get_db_block]
   set boxes {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {![$inst isFixed]} continue
     lappend boxes [$inst getBBox]
   }
   foreach blockage [$block getBlockages] {

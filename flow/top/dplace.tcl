@@ -3,6 +3,7 @@
 source flow/common/stage.tcl
 source flow/common/timing_report.tcl
 source flow/top/partition.tcl
+source flow/common/spares.tcl
 open_stage 3_2_stitch
 
 # The scan enable and test mode are timed as data here, so that repair
@@ -12,6 +13,85 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
+
+# The read logic of a revision bit at 0 carries a constant, which repair
+# leaves alone, and some of it runs from the bridge's corner to the
+# monitor's in the other band (over 270 um). Each long net of that logic,
+# up to three gates from the ties, gets a chain of buffers instead.
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      return $term
+    }
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [$box xCenter] [$box yCenter]
+}
+
+set block [ord::get_db_block]
+set um [expr {double([$block getDbUnitsPerMicron])}]
+set front {}
+foreach {name master} [named_cells $revision_ties] {
+  set term [output_term [$block findInst $name]]
+  if {$term ne ""} {
+    lappend front [$term getNet]
+  }
+}
+set chains 0
+set added 0
+for {set level 1} {$level <= 3} {incr level} {
+  set next {}
+  foreach net $front {
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {![$load isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      set term [output_term $inst]
+      if {$term ne ""} {
+        lappend next [$term getNet]
+      }
+    }
+  }
+  set front [lsort -unique $next]
+  foreach net $front {
+    set driver [output_term [lindex [lmap term [$net getITerms] {
+      if {[$term isOutputSignal]} { $term getInst } else { continue }
+    }] 0]]
+    if {$driver eq "" || [$net isDoNotTouch]} continue
+    lassign [centre [$driver getInst]] x0 y0
+    set pins {}
+    set far 0
+    set sum_x 0
+    set sum_y 0
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [centre [$load getInst]] x y
+      set far [expr {max($far, abs($x - $x0) + abs($y - $y0))}]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    }
+    set count [expr {int($far / $um / $revision_buffer_step)}]
+    if {$count < 1} continue
+    set x1 [expr {$sum_x / double([llength $pins])}]
+    set y1 [expr {$sum_y / double([llength $pins])}]
+    set base revision_chain_$chains
+    for {set stop $count} {$stop >= 1} {incr stop -1} {
+      set fraction [expr {double($stop) / ($count + 1)}]
+      set x [expr {($x0 + ($x1 - $x0) * $fraction) / $um}]
+      set y [expr {($y0 + ($y1 - $y0) * $fraction) / $um}]
+      set buffer [insert_buffer -buffer_cell $revision_buffer -load_pins $pins -location [list $x $y] \
+        -buffer_name ${base}_$stop -net_name ${base}_$stop]
+      set pins [list [get_full_name $buffer]/A]
+      incr added
+    }
+    incr chains
+  }
+}
+puts "dplace: $added buffers on $chains long nets of the revision read logic"
 
 # setup repair on the placed wires, with ideal clocks
 estimate_parasitics -placement

@@ -172,56 +172,18 @@ if {$partitions != [llength $partition_places] / 3} {
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $partition_halo_x -halo_width_y $partition_halo_y
 
-# Revision bits. Repair gives each far load of a tie a tie of its own,
-# which would take the read logic off the pair, and a tie alone cannot
-# drive the wire to the read logic. So each bit's driving tie feeds a
-# buffer of its own beside the pair, and the pair, the buffer and the net
-# between them are kept. A bit then changes by moving that net from one
-# tie to the other. One row a field, fixed before the logic is placed.
-set taken [row_obstacles]
-lassign $revision_site fx fy
-set revision_x [expr {round($fx * $die_width)}]
-set revision_y [expr {round($fy * $die_height)}]
-set buffer_master [[ord::get_db] findMaster $revision_buffer]
-foreach pattern $revision_ties {
-  set ties [named_cells [list $pattern]]
-  if {[llength $ties] != 32} {
-    error "floorplan: [expr {[llength $ties] / 2}] cells match $pattern, not the 16 of eight tie pairs"
+# Revision tie pairs. Repair gives each far load of a tie a tie of its
+# own, which would take the read logic off the pair, so the pairs and the
+# nets that they drive are kept. Global placement then puts each pair
+# beside the logic that reads it.
+foreach {name master} [named_cells $revision_ties] {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 1
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      [$term getNet] setDoNotTouch 1
+    }
   }
-  set cells {}
-  foreach {high high_master low low_master} $ties {
-    set driver_net ""
-    foreach tie [list $high $low] {
-      set inst [$block findInst $tie]
-      $inst setDoNotTouch 1
-      foreach term [$inst getITerms] {
-        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-        foreach load [[$term getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            set driver_net [$term getNet]
-          }
-        }
-      }
-    }
-    if {$driver_net eq ""} {
-      error "floorplan: neither tie of $high drives logic"
-    }
-    set buffer_name [string map {u_tie_high u_drive} $high]
-    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-    set read_net [odb::dbNet_create $block [string map {u_tie_high read} $high]]
-    foreach term [$driver_net getITerms] {
-      if {[$term isInputSignal]} {
-        $term disconnect
-        $term connect $read_net
-      }
-    }
-    [$buffer findITerm A] connect $driver_net
-    [$buffer findITerm Y] connect $read_net
-    $buffer setDoNotTouch 1
-    $driver_net setDoNotTouch 1
-    lappend cells $high $high_master $low $low_master $buffer_name $revision_buffer
-  }
-  place_fixed_row $cells $revision_x $revision_y taken
 }
 place_spare_clusters $spare_sites
 

@@ -30,12 +30,10 @@ set spare_tie TIELOx1_ASAP7_75t_R
 set spare_clock core_clk
 set spare_sites flow/top/spare_sites.tsv
 
-# Revision tie pairs and their buffers beside the bridge's read-back
-# registers (their centroid in run r10, as fractions of the die), so that
-# the read path stays short.
+# revision tie pairs, by instance name
 set revision_ties {u_top_regs/g_base_revision* u_top_regs/g_metal_revision*}
-set revision_site {0.4186 0.9709}
-set revision_buffer BUFx2_ASAP7_75t_R
+set revision_buffer BUFx4_ASAP7_75t_R
+set revision_buffer_step 60.0
 
 # placement regions, by instance name
 set north_band_cells {u_in_station/* u_carrier_gate* u_ring_node/* u_cfg_bridge/*}

@@ -53,13 +53,13 @@ $(TOP)/2_3_pdn.odb: $(TOP)/2_2_pins.odb flow/top/pdn.tcl
 $(TOP)/2_4_scan.odb: $(TOP)/2_3_pdn.odb flow/top/scan_swap.tcl flow/top/regions.tcl flow/common/scan.tcl
 	$(call layout,$(TOP),top,scan_swap,2_4_scan)
 
-$(TOP)/3_1_gplace.odb: $(TOP)/2_4_scan.odb flow/top/gplace.tcl
+$(TOP)/3_1_gplace.odb: $(TOP)/2_4_scan.odb flow/top/gplace.tcl flow/common/spares.tcl
 	$(call layout,$(TOP),top,gplace,3_1_gplace)
 
 $(TOP)/3_2_stitch.odb: $(TOP)/3_1_gplace.odb flow/top/stitch.tcl flow/common/scan.tcl
 	$(call layout,$(TOP),top,stitch,3_2_stitch)
 
-$(TOP)/3_3_dplace.odb: $(TOP)/3_2_stitch.odb flow/top/dplace.tcl flow/common/timing_report.tcl
+$(TOP)/3_3_dplace.odb: $(TOP)/3_2_stitch.odb flow/top/dplace.tcl flow/common/timing_report.tcl flow/common/spares.tcl
 	$(call layout,$(TOP),top,dplace,3_3_dplace)
 
 # From the clock tree on, each step times the slow and the fast corner.
