@@ -156,6 +156,55 @@ node's ``ring_in_*``, each with its own ``ring_node_id``. Every node forwards
 every byte 16 ring cycles later, so a chain of n nodes delays the ring by
 16n cycles.
 
+Metal fixes
+-----------
+
+Release 1.1 can be changed in metal alone, and software can tell which
+metal revision it talks to. ``REVISION`` (top register ``0x0005``) reads
+the base revision in bits 15:8 and the metal revision in bits 7:0, 0x0100
+in release 1.1. Each of its 16 bits is a pair of tie cells,
+``u_top_regs/g_base_revision[i].u_bit`` and
+``u_top_regs/g_metal_revision[i].u_bit``, each with ``u_tie_high`` and
+``u_tie_low``. The tie of the bit's value drives the net that the read
+logic takes, and its twin's output is open, so a bit changes by moving that
+net from one tie's output to the other's. Each pair is placed after global
+placement beside the logic that reads it, then fixed, with the pair and its
+net under dont_touch. The read logic of a bit at 0 is constant, which
+repair leaves alone, so the flow buffers its long nets every 60 um itself
+(run r11).
+
+Spare cells lie in clusters, each in one row, fixed before placement and
+spread by the logic's density (*Corvina-MCEQ specification*, Spare cells).
+
+=======  =======================  =====  ======================================================
+name     cell                     count  use
+=======  =======================  =====  ======================================================
+inv_0/1  ``INVx1_ASAP7_75t_R``    2      inversion, a buffer pair, a mux select
+nand2    ``NAND2x1_ASAP7_75t_R``  1
+nor2     ``NOR2x1_ASAP7_75t_R``   1
+aoi21    ``AOI21x1_ASAP7_75t_R``  1
+oai21    ``OAI21x1_ASAP7_75t_R``  1
+ao22     ``AO22x1_ASAP7_75t_R``   1      a two-input mux with an inverter
+buf      ``BUFx2_ASAP7_75t_R``    1
+flop     ``SDFHx1_ASAP7_75t_R``   1      clocked by the level's core clock, off the scan chains
+tie      ``TIELOx1_ASAP7_75t_R``  1      ties every other input of the cluster
+=======  =======================  =====  ======================================================
+
+A cell is named ``spare_<cluster>_<name>``, and the cluster's tie net
+``spare_<cluster>_tie_lo``. A spare is free while each of its inputs is on
+that net and each output is open. The partition holds 17 clusters, in its
+own coordinates (each copy at the top is placed R0, MX, R180 or MY as the
+floorplan gives), and the top 16.
+
+.. include:: ../runs/r11_spare_clusters_carrier.rst
+
+.. include:: ../runs/r11_spare_clusters_top.rst
+
+A metal-only change is an ECO on the level's routed database: a change
+list, the edits made by a script, and the touched nets routed again, with
+a sign-off configuration that holds the base layers, pins and outline to
+the start (``eco/README.rst``).
+
 Hand-off set
 ------------
 

@@ -521,6 +521,41 @@ The first outline at RTL freeze, 108.270 x 130.140 um, came from a tap
 estimate of 88 um2 where 51.7 um2 were placed, and held only 53.65%. The
 outline was derived again when utilization was defined as above.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.1 makes both levels ready for fixes in metal alone. Each level
+holds clusters of spare cells, and the top's REVISION register (interface
+specification, Top registers) tells one metal revision from another. A
+cluster lies in one row and holds two INVx1, a NAND2x1, NOR2x1, AOI21x1,
+OAI21x1, AO22x1, BUFx2 and SDFHx1, all RVT, with a TIELOx1 that ties every
+input. The kit has no two-input multiplexer, so the AO22 with one of the
+inverters on its select serves as one. Outputs are open. The flop takes the
+level's clock, so that a fix that uses it needs no new branch of the tree,
+and stays off the scan chains. A cluster is 1.108 um2 (10 cells, 51 sites
+of flops and gates plus the tie).
+
+The clusters are placed and fixed on the floorplan, before the logic, and
+count as cells in the utilization above. They are spread by the logic's
+density: each level's die is cut into bins, a bin gets clusters in
+proportion to its cell area on run r10's placement, and they sit at the
+centres of that area. In the partition, 10 of the 17 clusters lie in bins
+where most registers belong to the LMS, canceller or butterfly and 7 where
+they belong to the DFE, and none lies over the SRAM stack.
+
+* Partition: the die's outline goal binds first. At the partition's height
+  the die may widen by ten sites, so each partition by five, and the outline
+  must still hold 54% within its rounding, which leaves about 19 um2 of
+  cells. Seventeen clusters (18.8 um2, 0.3% of the partition's cells) widen
+  the outline by three sites to 108.162 x 129.600 um (14,018 um2, 54.06%),
+  and the die to 228.312 x 294.840 um (67,315 um2).
+* Top: the spine, channel and bands keep their widths, and placement fills
+  them to 45% density, so room is not the limit there. Sixteen clusters
+  (17.7 um2, 1.2% of the top's cells), by the same density rule, lie in the
+  two bands near the stations, the monitor, the ring node and the bridge.
+  Each of the revision register's 16 tie pairs is fixed beside the logic
+  that reads it once global placement has placed that logic.
+
 The RTL is frozen from here on. A change to it needs a reason from a report,
 a review or a failing test.
 
