@@ -23,4 +23,7 @@ r09    make signoff, closure        136316b   GDS, sign-off   +28.6   0       +5
        changes (flat figures)                                                                          67,220 top
 r10    release 1.0: make signoff    ebef1b4   GDS, sign-off,  +28.6   0       +5.5    0         0      13,997 partition,
        and --release                          release                                                  67,220 top
+r11    spares and REVISION, 1.1     6e49574   GDS; partition  +28.1   0       +6.1    0         0      14,018 partition,
+       layout (flow figures at             sign-off        +58.8           +7.4                     67,315 top
+       the top)
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
