@@ -1,0 +1,248 @@
+# Metal-only ECOs on the routed levels. Each takes its level's final layout
+# as the start, applies the change list eco/NAME/changes.toml, routes the
+# touched nets again and writes its own final database, GDS and views into
+# $(BUILD)/eco/NAME. Included from the Makefile after the levels' rules and
+# the sign-off's include.
+
+ECO := $(BUILD)/eco
+ECO_BUILD := $(abspath $(BUILD))
+ECO_LEF := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+  fakeram_256x64,$(KIT)/lef/$(lef).lef)
+ECO_CHECKS := frozen,equiv,rtl,bench,placement,macros,grid,routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,sdc,constrained,goals
+ECO_FLAT_RUNS := func:SS func:FF shift:SS shift:FF
+
+# One ECO's stage from its start to the final database, DEF and netlist:
+# $(call eco_stage,NAME,LEVEL,LEVEL FOLDER,LEVEL TIMING REPORT,PREREQUISITES,MORE LEF)
+define eco_stage
+$(1)_ECO := $(ECO)/$(1)
+
+# the level's final layout and its last timing report, copied as the start
+$$($(1)_ECO)/start.odb $$($(1)_ECO)/start.def $$($(1)_ECO)/start.v $$($(1)_ECO)/start_timing.txt &: \
+  $(3)/final.odb $(3)/final.def $(3)/final.v
+	mkdir -p $$($(1)_ECO)/reports
+	cp $(3)/final.odb $$($(1)_ECO)/start.odb
+	cp $(3)/final.def $$($(1)_ECO)/start.def
+	cp $(3)/final.v $$($(1)_ECO)/start.v
+	cp $(3)/reports/$(4) $$($(1)_ECO)/start_timing.txt
+
+$$($(1)_ECO)/edited.v $$($(1)_ECO)/edits.tcl $$($(1)_ECO)/touched_nets.txt &: $$($(1)_ECO)/start.v \
+  eco/$(1)/changes.toml scripts/eco_edit.py $(6)
+	python3 scripts/eco_edit.py edit eco/$(1)/changes.toml --netlist $$($(1)_ECO)/start.v \
+	  $$(foreach lef,$$(ECO_LEF) $(6),--lef $$(lef)) --netlist-out $$($(1)_ECO)/edited.v \
+	  --tcl $$($(1)_ECO)/edits.tcl --nets $$($(1)_ECO)/touched_nets.txt
+
+# The stage's netlist must hold exactly the edited connections.
+$$($(1)_ECO)/final.odb $$($(1)_ECO)/final.def $$($(1)_ECO)/final.v &: $$($(1)_ECO)/start.odb \
+  $$($(1)_ECO)/edits.tcl flow/common/eco_route.tcl $(5)
+	LEVEL=$(2) STAGE_DIR=$$($(1)_ECO) EDITS=$$($(1)_ECO)/edits.tcl TOUCHED=$$($(1)_ECO)/touched_nets.txt \
+	  $$(PNR) flow/common/eco_route.tcl > $$($(1)_ECO)/eco_route.log 2>&1 \
+	  || { tail -30 $$($(1)_ECO)/eco_route.log; exit 1; }
+	python3 scripts/eco_edit.py compare $$($(1)_ECO)/edited.v $$($(1)_ECO)/final.v \
+	  | tee $$($(1)_ECO)/reports/eco_netlist.txt
+	python3 scripts/eco_edit.py figures $$($(1)_ECO)/start.def $$($(1)_ECO)/final.def \
+	  --nets $$($(1)_ECO)/touched_nets.txt --timing $$($(1)_ECO)/start_timing.txt $$($(1)_ECO)/reports/eco_final_timing.txt \
+	  | tee $$($(1)_ECO)/reports/eco_figures.txt
+endef
+
+# Flat timing with the changed level, four runs as make signoff runs them:
+# $(call eco_flat,NAME,PARTITION FOLDER,TOP FOLDER)
+define eco_flat
+$(1)_FLAT := $(ECO)/$(1)/flat
+$(1)_FLAT_INPUTS := PARTITION_NETLIST=$$($(1)_FLAT)/mceq_carrier.v TOP_NETLIST=$$($(1)_FLAT)/mceq_top.v \
+  PARTITION_SPEF=$$($(1)_FLAT)/mceq_carrier.spef TOP_SPEF=$$($(1)_FLAT)/mceq_top.spef
+
+$$($(1)_FLAT)/mceq_carrier.spef $$($(1)_FLAT)/mceq_carrier.v &: $(2)/final.odb scripts/level_parasitics.tcl
+	mkdir -p $$($(1)_FLAT)
+	LEVEL=carrier STAGE_DIR=$(2) STAGE=final SPEF=$$($(1)_FLAT)/mceq_carrier.spef \
+	  NETLIST=$$($(1)_FLAT)/mceq_carrier.v $$(PNR) scripts/level_parasitics.tcl > $$($(1)_FLAT)/mceq_carrier.log 2>&1 \
+	  || { tail -5 $$($(1)_FLAT)/mceq_carrier.log; exit 1; }
+
+$$($(1)_FLAT)/mceq_top.spef $$($(1)_FLAT)/mceq_top.v &: $(3)/final.odb scripts/level_parasitics.tcl
+	mkdir -p $$($(1)_FLAT)
+	LEVEL=top STAGE_DIR=$(3) STAGE=final SPEF=$$($(1)_FLAT)/mceq_top.spef NETLIST=$$($(1)_FLAT)/mceq_top.v \
+	  PARTITION_LEF=$$(PARTITION_LEF) PARTITION_LIB=$$(PARTITION_LIB) \
+	  $$(PNR) scripts/level_parasitics.tcl > $$($(1)_FLAT)/mceq_top.log 2>&1 \
+	  || { tail -5 $$($(1)_FLAT)/mceq_top.log; exit 1; }
+
+.PHONY: eco-flat-$(1)
+eco-flat-$(1): $$($(1)_FLAT)/mceq_carrier.spef $$($(1)_FLAT)/mceq_top.spef scripts/flat_timing.tcl
+	failed=0; \
+	for run in $$(ECO_FLAT_RUNS); do \
+	  mode=$$$${run%%:*}; corner=$$$${run#*:}; tag=$$$${mode}_$$$${corner,,}; \
+	  if MODE=$$$$mode CORNER=$$$$corner REPORT=$$($(1)_FLAT)/flat_timing_$$$$tag.txt $$($(1)_FLAT_INPUTS) \
+	    $$(PNR) scripts/flat_timing.tcl > $$($(1)_FLAT)/flat_timing_$$$$tag.log 2>&1; then \
+	    echo "PASS  flat timing $$$$mode $$$$corner"; \
+	  else \
+	    echo "FAIL  flat timing $$$$mode $$$$corner: see $$($(1)_FLAT)/flat_timing_$$$$tag.log"; failed=1; \
+	  fi; \
+	  grep '^flat timing' $$($(1)_FLAT)/flat_timing_$$$$tag.log || true; \
+	done; \
+	exit $$$$failed
+endef
+
+# trial (a): bit 0 of the metal revision, at the top
+
+ECO_REVISION := $(ECO)/top_metal_revision
+ECO_SOURCES := $(ECO_REVISION)/src
+$(ECO_REVISION)/%: export PARTITION_LEF := $(PARTITION_LEF)
+$(ECO_REVISION)/%: export PARTITION_LIB := $(PARTITION_LIB)
+$(ECO_REVISION)/%: export PARTITION_FAST_LIB := $(PARTITION_FAST_LIB)
+$(ECO_REVISION)/%: export MACRO_LIBERTY := $(PARTITION_LIB)
+
+$(eval $(call eco_stage,top_metal_revision,top,$(TOP),5_2_route_timing.txt,$(TOP_CORNERS) $(TOP_SDC),$(PARTITION_LEF)))
+
+# The RTL and bench patches go into a copy of the checkout's sources, whose
+# vectors are then generated again. The copy's own sign-off reads it.
+ECO_SOURCE_FILES := $(TOP_RTL) $(CARRIER_RTL) design.json signoff/mceq_top_eco_revision.toml signoff/mceq_top.limits.toml \
+  $(wildcard model/*.py tb/*.sv constraints/*.sdc)
+$(ECO_SOURCES)/patched: eco/top_metal_revision/rtl.patch eco/top_metal_revision/bench.patch $(ECO_SOURCE_FILES)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	git ls-files -z --cached --others --exclude-standard | while IFS= read -r -d '' file; do \
+	  if [ -e "$$file" ]; then cp --parents "$$file" $(ECO_SOURCES); fi; \
+	done
+	cd $(ECO_SOURCES) && patch -p1 --batch < $(CURDIR)/eco/top_metal_revision/rtl.patch \
+	  && patch -p1 --batch < $(CURDIR)/eco/top_metal_revision/bench.patch
+	cd $(ECO_SOURCES) && python3 model/gen_cases.py > $(ECO_REVISION)/gen_cases.log 2>&1 \
+	  || { tail -5 $(ECO_REVISION)/gen_cases.log; exit 1; }
+	touch $@
+
+# the patched RTL synthesized as flow/top/top.mk synthesizes the top
+$(ECO_REVISION)/synth/1_synth.v: $(ECO_SOURCES)/patched $(TOP_SDC) $(PARTITION_LIB) tools/synth.tcl \
+  flow/common/kit.tcl
+	mkdir -p $(ECO_REVISION)/synth/reports
+	rm -rf $(ECO_REVISION)/synth/1_synth_stages
+	$(SYNTH) mceq_top $(ECO_REVISION)/synth constraints/mceq_top_func.sdc $(addprefix $(ECO_SOURCES)/,$(TOP_RTL)) \
+	  > $(ECO_REVISION)/synth/1_synth.log 2>&1 || { tail -30 $(ECO_REVISION)/synth/1_synth.log; exit 1; }
+
+$(ECO_REVISION)/final.gds: $(ECO_REVISION)/final.def $(CARRIER)/final.gds $(PARTITION_LEF) flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py $< $@ --tech $(KIT)/KLayout/asap7.lyt \
+	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+	    asap7sc7p5t_28_SL_1x_220121a,--lef $(KIT)/lef/$(lef).lef) --lef $(PARTITION_LEF) \
+	  $(foreach vt,L R SL,--cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --cells $(CARRIER)/final.gds > $(ECO_REVISION)/final_gds.log 2>&1 \
+	  || { tail -5 $(ECO_REVISION)/final_gds.log; exit 1; }
+
+ECO_REVISION_VIEWS := $(ECO_REVISION)/views
+ECO_REVISION_VIEW_INPUTS := $(ECO_REVISION)/final.odb flow/top/views.tcl $(TOP_SDC) $(PARTITION_LEF)
+$(ECO_REVISION_VIEWS)/mceq_top.lef $(ECO_REVISION_VIEWS)/mceq_top_slow.lib &: $(ECO_REVISION_VIEW_INPUTS) \
+  $(CARRIER_VIEWS)/mceq_carrier_slow.lib
+	PARTITION_VIEWS=$(CARRIER_VIEWS) $(call layout,$(ECO_REVISION),top,views,6_views_slow)
+
+$(ECO_REVISION_VIEWS)/mceq_top_typical.lib: $(ECO_REVISION_VIEW_INPUTS) $(CARRIER_VIEWS)/mceq_carrier_typical.lib
+	CORNER=TT PARTITION_VIEWS=$(CARRIER_VIEWS) $(call layout,$(ECO_REVISION),top,views,6_views_typical)
+
+$(ECO_REVISION_VIEWS)/mceq_top_fast.lib: $(ECO_REVISION_VIEW_INPUTS) $(CARRIER_VIEWS)/mceq_carrier_fast.lib
+	CORNER=FF PARTITION_VIEWS=$(CARRIER_VIEWS) $(call layout,$(ECO_REVISION),top,views,6_views_fast)
+
+$(ECO_REVISION_VIEWS)/mceq_top.v: $(ECO_REVISION)/final.v
+	mkdir -p $(ECO_REVISION_VIEWS)
+	cp $< $@
+
+$(eval $(call eco_flat,top_metal_revision,$(CARRIER),$(ECO_REVISION)))
+
+# trial (b): one partition net through two spare inverters
+
+ECO_INVERTERS := $(ECO)/carrier_inverters
+
+$(eval $(call eco_stage,carrier_inverters,carrier,$(CARRIER),final_timing.txt,$(CARRIER_REPORTS) $(CARRIER_SDC)))
+
+$(ECO_INVERTERS)/final.gds: $(ECO_INVERTERS)/final.def flow/common/gds.py
+	$(KLAYOUT_PYTHON) flow/common/gds.py $< $@ --tech $(KIT)/KLayout/asap7.lyt \
+	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64,--lef $(KIT)/lef/$(lef).lef) \
+	  $(foreach vt,L R SL,--cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --black-box 'fakeram_*' > $(ECO_INVERTERS)/final_gds.log 2>&1 \
+	  || { tail -5 $(ECO_INVERTERS)/final_gds.log; exit 1; }
+
+ECO_INVERTERS_VIEWS := $(ECO_INVERTERS)/views
+$(ECO_INVERTERS_VIEWS)/mceq_carrier.lef $(ECO_INVERTERS_VIEWS)/mceq_carrier_slow.lib &: $(ECO_INVERTERS)/final.odb \
+  flow/carrier/views.tcl
+	$(call layout,$(ECO_INVERTERS),carrier,views,6_views_slow)
+
+$(ECO_INVERTERS_VIEWS)/mceq_carrier_typical.lib: $(ECO_INVERTERS)/final.odb flow/carrier/views.tcl
+	CORNER=TT $(call layout,$(ECO_INVERTERS),carrier,views,6_views_typical)
+
+$(ECO_INVERTERS_VIEWS)/mceq_carrier_fast.lib: $(ECO_INVERTERS)/final.odb flow/carrier/views.tcl
+	CORNER=FF $(call layout,$(ECO_INVERTERS),carrier,views,6_views_fast)
+
+$(ECO_INVERTERS_VIEWS)/mceq_carrier.v: $(ECO_INVERTERS)/final.v
+	mkdir -p $(ECO_INVERTERS_VIEWS)
+	cp $< $@
+
+$(eval $(call eco_flat,carrier_inverters,$(ECO_INVERTERS),$(TOP)))
+
+# targets
+
+.PHONY: eco-top-revision eco-carrier-inverters eco-trials eco-signoff-top-revision eco-signoff-top-revision-start \
+  eco-signoff-carrier-inverters eco-signoff-carrier-inverters-start eco-selftest eco-candidates
+
+eco-top-revision: $(ECO_REVISION)/final.gds $(ECO_REVISION)/synth/1_synth.v \
+  $(foreach view,mceq_top.lef mceq_top.v mceq_top_slow.lib mceq_top_typical.lib mceq_top_fast.lib,$(ECO_REVISION_VIEWS)/$(view))
+
+eco-carrier-inverters: $(ECO_INVERTERS)/final.gds \
+  $(foreach view,mceq_carrier.lef mceq_carrier.v mceq_carrier_slow.lib mceq_carrier_typical.lib \
+    mceq_carrier_fast.lib,$(ECO_INVERTERS_VIEWS)/$(view))
+
+# One sign-off run of an ECO, from FOLDER, into OUT and OUT.log:
+# $(call eco_signoff,FOLDER,CONFIG,CHECKS,OUT,MORE OPTIONS)
+define eco_signoff
+status=0; cd $(1) && signoff run $(2) --only $(3) -j $(THREADS) -D build=$(ECO_BUILD) $(5) --out $(abspath $(4)) \
+  > $(abspath $(4)).log 2>&1 || status=$$?; tail -n 40 $(abspath $(4)).log; exit $$status
+endef
+
+# The trial at the top runs its sign-off from the patched copy, whose
+# design, bench and vectors are those of the changed RTL. The start
+# layout's slack comes from the same configuration with -D layout=start.
+eco-signoff-top-revision: eco-top-revision
+	$(call eco_signoff,$(ECO_SOURCES),signoff/mceq_top_eco_revision.toml,$(ECO_CHECKS),$(ECO_REVISION)/signoff)
+
+eco-signoff-top-revision-start: $(ECO_REVISION)/start.def $(ECO_SOURCES)/patched
+	$(call eco_signoff,$(ECO_SOURCES),signoff/mceq_top_eco_revision.toml,slack,$(ECO_REVISION)/signoff_start,\
+	  -D layout=start)
+
+eco-signoff-carrier-inverters: eco-carrier-inverters
+	$(call eco_signoff,$(CURDIR),signoff/mceq_carrier_eco_inverters.toml,$(ECO_CHECKS),$(ECO_INVERTERS)/signoff)
+
+eco-signoff-carrier-inverters-start: $(ECO_INVERTERS)/start.def
+	$(call eco_signoff,$(CURDIR),signoff/mceq_carrier_eco_inverters.toml,slack,$(ECO_INVERTERS)/signoff_start,\
+	  -D layout=start)
+
+# Both trials with their sign-off, the start's slack and the flat timing.
+# Every step runs, and the target fails at the end if one of them failed.
+ECO_TRIAL_STEPS := eco-signoff-top-revision eco-signoff-top-revision-start eco-flat-top_metal_revision \
+  eco-signoff-carrier-inverters eco-signoff-carrier-inverters-start eco-flat-carrier_inverters
+eco-trials:
+	failed=0; \
+	for step in $(ECO_TRIAL_STEPS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$step || { echo "eco-trials: $$step failed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# partition nets that each spare cluster can take, with their slack
+eco-candidates: $(CARRIER)/final.odb flow/common/eco_candidates.tcl
+	mkdir -p $(ECO)
+	LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=final $(PNR) flow/common/eco_candidates.tcl \
+	  > $(ECO)/carrier_candidates.log 2>&1 || { tail -5 $(ECO)/carrier_candidates.log; exit 1; }
+	sed -n '/^cluster /,$$p' $(ECO)/carrier_candidates.log | tee $(ECO)/carrier_candidates.txt
+
+# eco_edit.py must refuse a spare that is already in use and a pin that
+# the cell lacks (the first pin of a change list, renamed), and the netlist
+# comparison must fail on the unedited netlist.
+ECO_SELFTEST := $(ECO)/selftest
+eco-selftest: $(ECO_INVERTERS)/edited.v $(ECO_REVISION)/edited.v
+	mkdir -p $(ECO_SELFTEST)
+	sed 's/_inv_1"/_inv_0"/' eco/carrier_inverters/changes.toml > $(ECO_SELFTEST)/used_spare.toml
+	! python3 scripts/eco_edit.py edit $(ECO_SELFTEST)/used_spare.toml --netlist $(ECO_INVERTERS)/start.v \
+	  $(foreach lef,$(ECO_LEF),--lef $(lef)) --netlist-out $(ECO_SELFTEST)/used_spare.v \
+	  --tcl $(ECO_SELFTEST)/used_spare.tcl --nets $(ECO_SELFTEST)/used_spare.txt 2> $(ECO_SELFTEST)/used_spare.log
+	grep "eco_edit: change 2 (use_spare): use_spare: spare_[0-9]*_inv_0 is in use" $(ECO_SELFTEST)/used_spare.log
+	sed '0,/^\(pin\|from\|to\) = "\(.*\)"/s//\1 = "\2x"/' eco/top_metal_revision/changes.toml \
+	  > $(ECO_SELFTEST)/missing_pin.toml
+	! python3 scripts/eco_edit.py edit $(ECO_SELFTEST)/missing_pin.toml --netlist $(ECO_REVISION)/start.v \
+	  $(foreach lef,$(ECO_LEF) $(PARTITION_LEF),--lef $(lef)) --netlist-out $(ECO_SELFTEST)/missing_pin.v \
+	  --tcl $(ECO_SELFTEST)/missing_pin.tcl --nets $(ECO_SELFTEST)/missing_pin.txt 2> $(ECO_SELFTEST)/missing_pin.log
+	grep "eco_edit: change [0-9]* ([a-z_]*): .* has no pin [A-Z0-9]*x$$" $(ECO_SELFTEST)/missing_pin.log
+	! python3 scripts/eco_edit.py compare $(ECO_INVERTERS)/edited.v $(ECO_INVERTERS)/start.v \
+	  > $(ECO_SELFTEST)/compare.log
+	grep "^FAIL  eco netlist: [0-9]* differences" $(ECO_SELFTEST)/compare.log
