@@ -80,10 +80,17 @@ cause; the count follows the partition clock pins' arrivals, which moved
 by up to 15 ps between these builds. It stays far under the limit of 8%,
 but the cause was not pinned down and is listed as open.
 
+Whole sign-off
+--------------
+
+A whole ``signoff run --record`` of each level on this layout, in the
+lead's build folder, gave SIGNOFF PASS for ``mceq_carrier`` (29 checks) and
+``mceq_top`` (30 checks, ``levels`` included) and renewed their rows of
+``signoff.csv``. Top setup +64.1 ps, hold +7.4 ps, clock skew 29.8 ps,
+power 139.0 mW, IR drop 0.88%, die 67,316 um2.
+
 Not done in this run
 --------------------
 
-The whole sign-off of the final top layout, the make signoff of release
-1.1 on a fresh clone, the renewal of ``signoff.csv`` and the release runs
-were not reached. The top's last ``--only`` sign-off ran on the layout
-with kept buffers, where it failed ``electrical`` on the slew above.
+``make signoff`` on a fresh clone, with the project's own scripts and the
+flat timing, and the release runs of 1.1 were not reached.
