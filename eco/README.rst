@@ -10,14 +10,14 @@ sources. ``flow/eco.mk`` has the rules, and each ECO has its own sign-off
 configuration ``signoff/LEVEL_eco_*.toml`` with the level's locked limits,
 goals and a ``[frozen]`` table against the start layout.
 
-======================  ===========  ==============================================
-folder                  level        change
-======================  ===========  ==============================================
-``top_metal_revision``  mceq_top     metal revision 0 to 1 (REVISION reads 0x0101),
-                                     with ``rtl.patch`` and ``bench.patch``
-``carrier_inverters``   mceq_carrier one net through two spare inverters, logic
-                                     unchanged (a trial of the spare path)
-======================  ===========  ==============================================
+======================  ============  ==============================================
+folder                  level         change
+======================  ============  ==============================================
+``top_metal_revision``  mceq_top      metal revision 0 to 1 (REVISION reads 0x0101),
+                                      with ``rtl.patch`` and ``bench.patch``
+``carrier_inverters``   mceq_carrier  one net through two spare inverters, logic
+                                      unchanged (a trial of the spare path)
+======================  ============  ==============================================
 
 Change lists
 ------------
@@ -36,6 +36,8 @@ the changes in the order they are made:
    new_nets = ["eco_14333_inverted"]
    pins = { A = "_14333_", Y = "eco_14333_inverted" }
 
+   # the second inverter, onto the new net eco_14333_restored, goes here
+
    [[change]]
    do = "disconnect"
    pin = "_61393_/A"
@@ -46,17 +48,17 @@ the changes in the order they are made:
    pin = "_61393_/A"
    net = "eco_14333_restored"
 
-=============  ====================================  ==================================================
-``do``         keys                                  what it does
-=============  ====================================  ==================================================
-``disconnect`` ``pin``, ``net``                      takes the pin off the net it is on now
-``connect``    ``pin``, ``net``                      puts an open pin on an existing net
-``move_tie``   ``net``, ``from``, ``to``             moves the net from one tie cell's output to
-                                                     another's; a net of the target with no load goes
-``use_spare``  ``spare``, ``pins``, ``new_nets``     takes an unused spare, clears its dont_touch and
-                                                     puts the listed pins on the listed nets; inputs
-                                                     not listed stay on the cluster's tie net
-=============  ====================================  ==================================================
+==============  ====================================  ==================================================
+``do``          keys                                  what it does
+==============  ====================================  ==================================================
+``disconnect``  ``pin``, ``net``                      takes the pin off the net it is on now
+``connect``     ``pin``, ``net``                      puts an open pin on an existing net
+``move_tie``    ``net``, ``from``, ``to``             moves the net from one tie cell's output to
+                                                      another's; a net of the target with no load goes
+``use_spare``   ``spare``, ``pins``, ``new_nets``     takes an unused spare, clears its dont_touch and
+                                                      puts the listed pins on the listed nets; inputs
+                                                      not listed stay on the cluster's tie net
+==============  ====================================  ==================================================
 
 Pins are written ``INSTANCE/PIN`` with the instance's name as the final
 netlist has it, without the escape (``u_top_regs/g_metal_revision[0].u_bit/u_tie_low/L``).

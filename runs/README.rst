@@ -26,4 +26,6 @@ r10    release 1.0: make signoff    ebef1b4   GDS, sign-off,  +28.6   0       +5
 r11    spares and REVISION, 1.1     6e49574   GDS; partition  +28.1   0       +6.1    0         0      14,018 partition,
        layout (flow figures at             sign-off        +58.8           +7.4                     67,315 top
        the top)
+r12    ECO stage, two trials on     0fa1ae7   metal ECO,      +64.1   0       +7.4    0         0      unchanged
+       the r11 layout                         --only checks   +28.1           +6.1
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
