@@ -260,5 +260,8 @@ include scripts/signoff.mk
 # the hand-off to chip integration, after the sign-off
 include flow/handoff.mk
 
+# metal-only ECOs on the routed levels
+include flow/eco.mk
+
 clean:
 	rm -rf $(CARRIER)
