@@ -49,7 +49,9 @@ script                       reads                                           lim
 ``latency.py``               the workload run's log and vectors              13 cycles, at most 17   the first taken block of carrier 0
                                                                                                      unmarked
 ``scan_shift.py``            final netlists, ``scan_chains.tsv`` of each     every chain flushed     scan input of the middle flop of
-                             level                                           without a mismatch      partition chain 2 tied low
+                             level                                           without a mismatch;     partition chain 2 tied low; a spare
+                                                                             every scan flop but     flop listed on chain 1 in place of
+                                                                             the spares on a chain   its middle flop
 ``reset_xcheck.py``          RTL or final netlists,                          no control output       ring node's ``line_sop`` left out of
                              ``tests/reset_xcheck_tb.sv``                    unknown after reset     the reset, in a copy of the RTL
 ``flat_timing.tcl``          flat netlists and parasitics, the top's         no negative slack       a setup margin of 700 ps on the core
@@ -91,7 +93,10 @@ clocks at 10 ns and shifts a random pattern, starting 0011, into every chain
 for its length plus 256 cycles. Each scan output must show the pattern
 delayed by the chain's length, inverted where the length is odd, since every
 ASAP7 scan flop stores its input inverted behind QN. At the top the partition
-chains run through the partitions' own netlists.
+chains run through the partitions' own netlists. Before it simulates, the
+script matches the scan flops of each netlist by name against the order
+file. The spare flops (``spare_<cluster>_flop``) must be on no chain, and
+every other scan flop on one.
 
 ``tests/reset_xcheck_tb.sv`` runs ``mceq_top`` in four states from unknown
 registers. Both resets are applied at their minimum length, then every

@@ -99,6 +99,16 @@ def scan_shift(args):
     write(os.path.join(args.out, "partition.v"), text)
 
 
+def scan_order(args):
+    """A spare flop listed on chain 1 in place of the chain's middle flop."""
+    lines = read(args.partition_chains).splitlines()
+    rows = [number for number, line in enumerate(lines) if line.split()[:1] == ["1"]]
+    fields = lines[rows[len(rows) // 2]].split("\t")
+    fields[3] = "spare_03_flop"
+    lines[rows[len(rows) // 2]] = "\t".join(fields)
+    write(os.path.join(args.out, "scan_chains.tsv"), "\n".join(lines) + "\n")
+
+
 def reset_xcheck(args):
     """The ring node's line of sop bits left out of the ring reset."""
     folder = os.path.join(args.out, "rtl")
@@ -138,7 +148,8 @@ def clock_table(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("fault", choices=("utilization", "outline", "spares", "revision", "cell_mix", "latency", "scan_shift", "reset_xcheck",
+    parser.add_argument("fault", choices=("utilization", "outline", "spares", "revision", "cell_mix", "latency", "scan_shift", "scan_order",
+                                          "reset_xcheck",
                                           "idle_power", "flat_timing", "clock_table"))
     parser.add_argument("out")
     parser.add_argument("--top-def", default="build/mceq_top/final.def")

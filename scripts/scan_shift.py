@@ -23,8 +23,9 @@ PRINT_LIMIT = 5
 
 
 def read_chains(path):
-    """{chain: (clock, length, polarity of the last flop)} from the flow's order file."""
+    """{chain: (clock, length, polarity of the last flop)} and the instances, from the flow's order file."""
     rows = collections.defaultdict(list)
+    instances = set()
     with open(need(path)) as handle:
         for number, line in enumerate(handle, 1):
             if line.startswith("#") or not line.strip():
@@ -33,6 +34,7 @@ def read_chains(path):
             if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit() or fields[4] not in ("0", "1"):
                 raise Unreadable(f"{path}:{number}: not a chain row")
             rows[int(fields[0])].append((int(fields[2]), fields[1], fields[3], int(fields[4])))
+            instances.add(fields[3])
     chains = {}
     for chain, flops in rows.items():
         flops.sort()
@@ -46,17 +48,36 @@ def read_chains(path):
         chains[chain] = (clocks.pop(), len(flops), 1 - flops[-1][3])
     if not chains:
         raise Unreadable(f"{path}: no chains")
-    return chains
+    return chains, instances
 
 
-def count_scan_flops(netlist, module):
+# Spare flops stay off the chains, so they are counted apart.
+SPARE_FLOP = re.compile(r"spare_\d+_flop")
+
+
+def scan_flops(netlist, module):
+    """Names of the scan flops in a module, as the order file writes them."""
     with open(need(netlist)) as handle:
         text = handle.read()
     start = re.search(r"\bmodule\s+" + re.escape(module) + r"\b", text)
     if not start:
         raise Unreadable(f"{netlist}: no module {module}")
     body = text[start.end():text.index("endmodule", start.end())]
-    return len(re.findall(r"^\s*SDF\w+_ASAP7_75t_\w+\s", body, re.M))
+    return {name.lstrip("\\") for name in re.findall(r"^\s*SDF\w+_ASAP7_75t_\w+\s+(\S+)", body, re.M)}
+
+
+def check_on_chains(verdict, what, netlist, module, listed):
+    flops = scan_flops(netlist, module)
+    spares = {name for name in flops if SPARE_FLOP.fullmatch(name)}
+    missing = sorted(flops - spares - listed)
+    unknown = sorted(listed - flops)
+    chained_spares = sorted(spares & listed)
+    verdict.check(f"every {what} scan flop on a chain", not missing and not unknown and not chained_spares,
+                  f"{len(flops) - len(spares)} scan flops and {len(spares)} spare flops in the netlist, "
+                  f"{len(listed)} in the order file"
+                  + (f"; not on a chain: {', '.join(missing[:PRINT_LIMIT])}" if missing else "")
+                  + (f"; not in the netlist: {', '.join(unknown[:PRINT_LIMIT])}" if unknown else "")
+                  + (f"; spares on a chain: {', '.join(chained_spares[:PRINT_LIMIT])}" if chained_spares else ""))
 
 
 def bench(module, ports, chains, clock_ports, cycles, seed):
@@ -132,13 +153,10 @@ def main(verdict):
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    partition_chains = read_chains(args.partition_chains)
+    partition_chains, partition_listed = read_chains(args.partition_chains)
     verdict.check("partition chains", sorted(partition_chains) == list(range(CHAINS_PER_PARTITION)),
                   f"chains {sorted(partition_chains)}")
-    flops = count_scan_flops(args.partition_netlist, "mceq_carrier")
-    listed = sum(length for _, length, _ in partition_chains.values())
-    verdict.check("every partition scan flop on a chain", flops == listed,
-                  f"{flops} scan flops in the netlist, {listed} in the order file")
+    check_on_chains(verdict, "partition", args.partition_netlist, "mceq_carrier", partition_listed)
     files = [need(args.models), args.partition_netlist]
     if args.level == "carrier":
         module = "mceq_carrier"
@@ -147,11 +165,8 @@ def main(verdict):
         ports = read_ports(args.partition_netlist, module)
     else:
         module = "mceq_top"
-        top_chains = read_chains(args.top_chains)
-        top_flops = count_scan_flops(args.top_netlist, module)
-        top_listed = sum(length for _, length, _ in top_chains.values())
-        verdict.check("every top scan flop on a chain", top_flops == top_listed,
-                      f"{top_flops} scan flops in the netlist, {top_listed} in the order file")
+        top_chains, top_listed = read_chains(args.top_chains)
+        check_on_chains(verdict, "top", args.top_netlist, module, top_listed)
         chains = dict(top_chains)
         for carrier in range(PARTITIONS):
             for index, chain in partition_chains.items():

@@ -215,6 +215,9 @@ scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	python3 scripts/plant_faults.py scan_shift $(SELFTEST)/scan_shift
 	$(call selftest_step,scan_shift,python3 scripts/scan_shift.py carrier --simulator '$(SIM_BENCH)' \
 	  --partition-netlist $(SELFTEST)/scan_shift/partition.v --out $(SELFTEST)/scan_shift,^FAIL  chain 2)
+	python3 scripts/plant_faults.py scan_order $(SELFTEST)/scan_order
+	$(call selftest_step,scan_order,python3 scripts/scan_shift.py carrier --simulator '$(SIM_BENCH)' \
+	  --partition-chains $(SELFTEST)/scan_order/scan_chains.tsv --out $(SELFTEST)/scan_order,^FAIL  every partition scan flop on a chain)
 	python3 scripts/plant_faults.py reset_xcheck $(SELFTEST)/reset_xcheck
 	$(call selftest_step,reset_xcheck,python3 scripts/reset_xcheck.py rtl --simulator '$(SIM_BENCH)' \
 	  --rtl $(SELFTEST)/reset_xcheck/rtl --out $(SELFTEST)/reset_xcheck,^FAIL  ring_out_sop known after reset)
