@@ -2,10 +2,10 @@ Corvina-MCEQ integration notes
 ==============================
 
 These notes are for the chip team that places ``mceq_top`` in the DSP. The
-block is one hard macro of 227.988 x 294.840 um with its four
+block is one hard macro of 228.312 x 294.840 um with its four
 ``mceq_carrier`` partitions inside. Its ports and registers are in
 *Corvina-MCEQ interface*, and its function and budgets in *Corvina-MCEQ
-specification*. Figures below come from the release run r10 unless a row says otherwise.
+specification*. Figures below come from the release run r13 unless a row says otherwise.
 
 Port budgets
 ------------
@@ -40,15 +40,16 @@ Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driving them and outputs with
 ========  ==================  ==================
 corner    core_clk (ps)       ring_clk (ps)
 ========  ==================  ==================
-SS        352.2               114.4
-TT        265.9               84.5
-FF        216.5               67.7
+SS        362.6               118.9
+TT        273.6               88.0
+FF        222.2               70.6
 ========  ==================  ==================
 
-The registers behind the ports sit within 19.2 ps of that mean at every
-corner, against the specification's 50 ps. The input stations are clocked
-on purpose up to 19 ps before the mean, which leaves one hold buffer a
-sample bit (run r07).
+The registers behind the ports sit within 12.2 ps of that mean at every
+corner, against the specification's 50 ps. The input stations' clock gates
+hang one level nearer the root on purpose, so their flops are clocked up to
+11.4 ps before the mean at SS and 10.0 ps at FF, and hold repair puts 412
+hold buffers on their 260 data and valid inputs.
 
 Clocks
 ------
@@ -64,11 +65,11 @@ pin. ``ring_clk`` is asynchronous to ``core_clk`` and runs at 100 MHz.
 =============================================  ==============================
 item                                           figure
 =============================================  ==============================
-insertion at the port registers (mean), SS     352 ps
-latest arrival at any core flop or SRAM, SS    372 ps
-skew over both levels, every core flop and     28.1 ps at SS, 28.4 ps at FF
+insertion at the port registers (mean), SS     363 ps
+latest arrival at any core flop or SRAM, SS    392 ps
+skew over both levels, every core flop and     33.6 ps at SS, 25.9 ps at FF
 SRAM clock pin
-insertion table                                ``runs/r10_insertion_table.rst``
+insertion table                                ``runs/r13_insertion_table.rst``
 =============================================  ==============================
 
 The insertion table gives the early and late arrival at each partition clock
@@ -103,15 +104,15 @@ SRAM's typical view, so every figure here is an estimate.
 figure                                     partition         top (with four
                                                              partitions)
 =========================================  ================  =================
-power, workload, TT                        33.6 mW           139.7 mW
-  of which SRAMs, from the kit's view      11.0 mW           44.0 mW
-static IR drop, VDD / VSS                  0.37% / 0.32%     0.86% / 0.66%
+power, workload, TT                        33.4 mW           139.0 mW
+  of which SRAMs, from the kit's view      11.0 mW           43.9 mW
+static IR drop, VDD / VSS                  0.32% / 0.35%     0.88% / 0.86%
 IR-drop share of the 2.5% per rail         1.5%              1.0%
 =========================================  ================  =================
 
 With every carrier off and the ring running, the block's standard cells
-draw 1.67 mW against 116.9 mW at full load (1.4%, SRAMs left out), and the
-100G mode with two carriers draws 53.8 mW.
+draw 1.64 mW against 116.0 mW at full load (1.4%, SRAMs left out), and the
+100G mode with two carriers draws 53.3 mW.
 
 The IR drop is computed with each SRAM at 3 mW, as the specification asks,
 and at the top with each partition at its own run's power drawn at its
@@ -196,14 +197,14 @@ that net and each output is open. The partition holds 17 clusters, in its
 own coordinates (each copy at the top is placed R0, MX, R180 or MY as the
 floorplan gives), and the top 16.
 
-.. include:: ../runs/r11_spare_clusters_carrier.rst
+.. include:: ../runs/r13_spare_clusters_carrier.rst
 
-.. include:: ../runs/r11_spare_clusters_top.rst
+.. include:: ../runs/r13_spare_clusters_top.rst
 
 A metal-only change is an ECO on the level's routed database: a change
 list, the edits made by a script, and the touched nets routed again, with
 a sign-off configuration that holds the base layers, pins and outline to
-the start (``eco/README.rst``).
+the start (*Metal-only ECOs*, The stage).
 
 Hand-off set
 ------------
@@ -213,7 +214,8 @@ each level's GDS, LEF, Liberty at the slow, typical and fast corners,
 netlist, SPEF per corner and SDC per mode and corner, the insertion table and
 the flat timing excerpt, with a manifest of sizes, SHA-256 sums and the
 commit. The SDC files stand alone, and each read back on the hand-off netlist
-and SPEF gives the sign-off's worst slack within 1 ps (run r08).
+and SPEF gives the sign-off's worst slack at every mode, corner and check,
+to 0.001 ps (run r13).
 
 What rests on an estimate or went unchecked
 -------------------------------------------
@@ -227,7 +229,7 @@ What rests on an estimate or went unchecked
   and its LVS traces metal and vias to the cells' pins without device
   extraction, since the kit has no LVS deck.
 * The IR drop treats every M9 strap as a source, not the DSP's real bumps.
-* The top's slow Liberty is 5.0 to 6.5 ps off the flat timing at two of the
-  19 chain inputs, because it holds their top wires as pin capacitance (run
-  r10). Every other port group agrees within 4.4 ps.
+* The top's slow Liberty is 5.2 to 6.2 ps off the flat timing at four of
+  the 19 chain inputs, because it holds their top wires as pin capacitance
+  (run r13). Every other port group agrees within 2.5 ps.
 * Idle power comes from zero-delay activity, so glitch power is not counted.

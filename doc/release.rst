@@ -1,42 +1,148 @@
-Corvina-MCEQ release 1.0
-========================
+Corvina-MCEQ releases
+=====================
 
-Release 1.0 is the first hand-off of Corvina-MCEQ to chip integration: the
-four-subcarrier joint equalizer in ASAP7 at 1.0 GHz, one hard macro
-``mceq_top`` of 227.988 x 294.840 um with four mirrored copies of the
-hardened partition ``mceq_carrier`` (108.000 x 129.600 um, two
-``fakeram_256x64`` each). Both levels are signed off: ``make signoff`` and
-``signoff run --release`` gave SIGNOFF PASS for ``mceq_carrier`` and
-``mceq_top``, and every one of the project's own sign-off scripts passed, on
-a fresh clone of the release commit (run r10). The figures of that run are
-in the README's target table.
+Corvina-MCEQ is handed to chip integration as one hard macro, ``mceq_top``,
+with four mirrored copies of the hardened partition ``mceq_carrier`` (two
+``fakeram_256x64`` each), in ASAP7 at 1.0 GHz. A release is a commit on
+which ``make signoff`` on a fresh clone gave SIGNOFF PASS at both levels
+with every one of the project's own sign-off scripts passing, and on which
+``signoff run --release`` passed at both levels with nothing open.
 
-What 1.0 contains
------------------
+=======  ========  ===  ===================================================
+release  commit    run  what it adds
+=======  ========  ===  ===================================================
+1.1      b79c66c   r13  REVISION register, spare-cell clusters, metal-only
+                        ECO stage
+1.0      ebef1b4   r10  first hand-off
+=======  ========  ===  ===================================================
 
-* The RTL of both levels (``rtl/``), frozen since the outlines were first
-  derived, with ``CANCEL_TAPS`` at 2.
-* The specification, interface, design review and integration notes
-  (``doc/``), the reference model (``model/``) and the self-checking bench
-  with eleven runs, its bound checks and the linked-instance test (``tb/``,
-  ``tests/``).
-* The constraints of both levels by mode (``constraints/``), the flow of
-  both levels from synthesis to GDS (``flow/``, ``tools/``), the sign-off
-  configuration with the specification's locked limits (``signoff/``) and
-  the project's own sign-off scripts (``scripts/``).
-* The run records (``runs/``), among them the insertion table and the flat
-  timing excerpt of the release run.
+Release 1.1
+-----------
 
-Rebuilding it
--------------
+Release 1.1 makes the block ready for fixes in metal alone after tape-out.
+Both levels were rebuilt, and the partition's RTL is unchanged. Every
+target of the requirements and both locked outline goals hold as in 1.0,
+and the figures of run r13 stand in the README's target table.
 
-From a clone of the release commit, with the installed tools that
-``tools/README.rst`` lists and the machine's ``signoff`` command:
+What changed
+~~~~~~~~~~~~
+
+* ``REVISION``, a read-only top register at ``0x0005``, reads the base
+  revision in bits 15:8 and the metal revision in bits 7:0: 0x0100 in 1.1.
+  Each bit is a pair of tie cells kept through synthesis, and the read
+  logic takes the net of the tie of the bit's value, so a bit changes by
+  moving that net to its twin (*Corvina-MCEQ interface*, Top registers;
+  *Corvina-MCEQ integration notes*, Metal fixes). A write to it changes
+  nothing and answers the error status, which the bench checks.
+* Spare cells: 17 clusters in the partition and 16 at the top, each two
+  INVx1, a NAND2x1, NOR2x1, AOI21x1, OAI21x1, AO22x1, BUFx2 and SDFHx1 with
+  a TIELOx1 on every input, fixed on the floorplan before placement. The
+  flops take the level's clock and stay off the scan chains. The cluster
+  tables are in the integration notes.
+* The partition is three sites wider, 108.162 x 129.600 um, and the die
+  228.312 x 294.840 um (67,315.5 um2, under its goal of 67,379.2 um2).
+* A metal-only ECO stage for either level (below), tried twice in run r12
+  and not part of the release's databases.
+* The scan shift step of ``make signoff`` now matches scan flops to the
+  chain order by name and needs every spare flop off the chains.
+
+Spare budget
+~~~~~~~~~~~~
+
+The die's outline goal binds first. At the partition's height the die may
+widen by ten sites, so each partition by five, and the partition must still
+hold 54% utilization within its rounding. Seventeen clusters (18.8 um2,
+0.3% of the partition's cell area) took three of those sites, and the
+partition reads 54.06% on the floorplan. The top's spine, channel and bands
+keep their widths and are filled to about 45%, so room does not limit the
+top's 16 clusters (17.7 um2, 1.2% of its cell area), which are spread by
+the logic's density as the partition's are (*Corvina-MCEQ specification*,
+Spare cells).
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+A fix in metal is replayed on top of the level's routed database, which
+make rebuilds unchanged from the frozen RTL and flow:
+
+#. Pick the spare and the nets. ``make eco-candidates`` lists the partition
+   nets nearest each cluster with their slack.
+#. Write the change list ``eco/NAME/changes.toml`` (disconnect, connect,
+   move a tie, use a spare), and where the function changes, patches of the
+   RTL and the bench.
+#. Run the stage. ``scripts/eco_edit.py`` checks every change against the
+   final netlist and writes the edited netlist and the database edits, and
+   the router takes only the touched nets again, into ``$(BUILD)/eco/NAME``
+   with the level's GDS and views.
+#. Sign off the result with a configuration of its own that includes the
+   level's locked limits and a ``[frozen]`` table against the start
+   layout, so that base layers, pins and outline must be unchanged.
+
+*Metal-only ECOs* gives the change-list format and the make targets. In run
+r12 the stage moved the net of metal revision bit 0 to its twin tie at the
+top (REVISION then reads 0x0101) and ran one partition net through two spare
+inverters. Both moved and added no cell, rerouted one and four nets, left
+the level's worst slack unchanged, and passed ``frozen``, ``equiv``,
+``rtl``, ``bench`` and the checks of layout and timing. The top's changed
+netlist fails ``rtl`` against the unchanged RTL at exactly the register
+that takes the bit.
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+* The partition holds about 42,000 cells (41,820 logic cells after
+  synthesis) against the 30,000 that the requirements estimate, so its
+  outline is 108.162 x 129.600 um rather than the plan's 100 x 120 um
+  (runs r01, r13).
+* Every figure that rests on the SRAM is an estimate, since
+  ``fakeram_256x64`` has a typical view only and no layout. Its timing is
+  derated at the slow and fast corners, its power comes from that view
+  (11.0 mW of the partition's 33.4 mW), and the IR drop counts 3 mW an SRAM.
+* The sign-off's DRC runs on a sample of windows (138 of the top's 690),
+  and its LVS traces metal to the cells' pins without device extraction.
+* The IR drop (0.35% in a partition, 0.88% at the top, run r13) treats every
+  M9 strap of the top as a source, not the DSP's bumps.
+* The top has 472 hold buffers (2.69% of its cell area, against 275 and
+  1.68% in 1.0, under the limit of 8%). The routed clock-tree repair kept a
+  retune of ``core_clk`` in 1.1 that it undid in 1.0, which moved the
+  reference register of the sample inputs' budget 5.5 ps earlier at FF.
+  Every sample end still met the hold margin, yet hold repair padded all
+  256 by about 14 ps, for a reason that was not pinned down. Repairing only
+  the ends below the margin gave 277 buffers and +5.4 ps of hold in the
+  flow's own timing, in a replay that was not taken into the release (run
+  r13).
+* The read logic of a REVISION bit at 0 is constant, and the layout tool's
+  repair leaves constant nets alone, so the flow buffers those nets itself
+  every 60 um (51 buffers on 15 nets). The sign-off's slew check is what
+  holds them.
+* The ECO change lists name synthesis-numbered nets and cells, which a new
+  synthesis can rename (the edit script then stops with the change's
+  number). ``make signoff`` does not rebuild the ECO trials, and
+  ``structure``, ``crossings``, ``gatesim``, ``power`` and ``ir`` were not
+  run on them. In the top trial, the sign-off's ``frozen`` counts the tie
+  left open as one removed cell, while the DEF comparison finds it placed.
+* The sign-off's mutant check counts three survivors that only the bench's
+  bound checks catch, and a fourth that changes no defined value
+  (*Reference model and bench vectors*, Mutants that no port shows).
+* The top's slow Liberty is up to 6.2 ps off the flat timing at four of
+  the 19 chain inputs (run r13), so ``make handoff-view-timing`` fails on
+  that port group. Every other group agrees within 2.5 ps.
+* Idle power comes from zero-delay activity, so glitch power is not counted.
+
+Rebuilding a release
+--------------------
+
+From a clone of the release's commit, with the installed tools that
+*Tools* lists and the machine's ``signoff`` command:
 
 .. code-block:: sh
 
-   make signoff RUN=r10     # both levels to GDS, their sign-off, the own scripts
+   make signoff RUN=r13     # both levels to GDS, their sign-off, the own scripts
    make handoff             # the hand-off set into build/handoff/
+
+The same two commands on ``ebef1b4`` (with ``RUN=r10``) rebuild release
+1.0. ``make eco-trials`` then replays the two ECO trials of 1.1 on its
+layout.
 
 ``make signoff`` rebuilds every database from the committed files and fails
 at the end if any step failed. ``make handoff`` builds only missing views,
@@ -60,8 +166,34 @@ flat timing excerpt                    ``flat_timing_excerpt.rst``
 manifest                               ``manifest.tsv`` (size, SHA-256, commit)
 =====================================  =============================================
 
-Known limits
-------------
+Release 1.0
+-----------
+
+Release 1.0 was the first hand-off: ``mceq_top`` of 227.988 x 294.840 um
+with partitions of 108.000 x 129.600 um, no spare cells and no REVISION
+register. ``make signoff`` and ``signoff run --release`` gave SIGNOFF PASS
+for both levels, and every one of the project's own sign-off scripts
+passed, on a fresh clone of ``ebef1b4`` (run r10, whose record holds its
+figures).
+
+What 1.0 contains
+~~~~~~~~~~~~~~~~~
+
+* The RTL of both levels (``rtl/``), frozen since the outlines were first
+  derived, with ``CANCEL_TAPS`` at 2.
+* The specification, interface, design review and integration notes
+  (``doc/``), the reference model (``model/``) and the self-checking bench
+  with eleven runs, its bound checks and the linked-instance test (``tb/``,
+  ``tests/``).
+* The constraints of both levels by mode (``constraints/``), the flow of
+  both levels from synthesis to GDS (``flow/``, ``tools/``), the sign-off
+  configuration with the specification's locked limits (``signoff/``) and
+  the project's own sign-off scripts (``scripts/``).
+* The run records (``runs/``), among them the insertion table and the flat
+  timing excerpt of the release run.
+
+Known limits of 1.0
+~~~~~~~~~~~~~~~~~~~
 
 * The partition holds about 42,000 cells (41,820 logic cells after
   synthesis, 45,900 routed) against the 30,000 that the requirements

@@ -24,8 +24,10 @@ r09    make signoff, closure        136316b   GDS, sign-off   +28.6   0       +5
 r10    release 1.0: make signoff    ebef1b4   GDS, sign-off,  +28.6   0       +5.5    0         0      13,997 partition,
        and --release                          release                                                  67,220 top
 r11    spares and REVISION, 1.1     6e49574   GDS; partition  +28.1   0       +6.1    0         0      14,018 partition,
-       layout (flow figures at             sign-off        +58.8           +7.4                     67,315 top
+       layout (flow figures at                sign-off        +58.8           +7.4                     67,315 top
        the top)
 r12    ECO stage, two trials on     0fa1ae7   metal ECO,      +64.1   0       +7.4    0         0      unchanged
        the r11 layout                         --only checks   +28.1           +6.1
+r13    release 1.1: make signoff    b79c66c   GDS, sign-off,  +25.1   0       +6.3    0         0      14,018 partition,
+       and --release                          release                                                  67,315 top
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
