@@ -7,7 +7,16 @@ signoff RUN=r13`` at eight threads, then ``make scripts-selftest``, then
 ``make handoff``. ``make signoff`` took 37 minutes. Both levels came out
 byte for byte as the r11 layout (SHA-256 of the final DEFs ``0666882e...``
 for the top and ``76acddb4...`` for the partition), so the ECO trials of
-r12 start from the released databases.
+r12 start from the released databases, and the pictures of r11 show the
+released layouts.
+
+.. image:: r11_top_routed.png
+   :width: 320
+   :alt: mceq_top of release 1.1, routed (drawn in r11)
+
+.. image:: r11_carrier_routed.png
+   :width: 240
+   :alt: mceq_carrier of release 1.1, routed (drawn in r11)
 
 A first ``make signoff`` on a fresh clone of 1be8676 gave SIGNOFF PASS at
 both levels but failed the scan shift step at both: it counted every scan
