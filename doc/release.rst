@@ -83,7 +83,9 @@ r12 the stage moved the net of metal revision bit 0 to its twin tie at the
 top (REVISION then reads 0x0101) and ran one partition net through two spare
 inverters. Both moved and added no cell, rerouted one and four nets, left
 the level's worst slack unchanged, and passed ``frozen``, ``equiv``,
-``rtl``, ``bench`` and the checks of layout and timing. The top's changed
+``rtl``, ``bench`` and the checks of layout and timing, and in run r14 on
+the released layouts ``gatesim``, ``structure``, ``crossings``, ``power``
+and ``ir`` as well. The top's changed
 netlist fails ``rtl`` against the unchanged RTL at exactly the register
 that takes the bit.
 
@@ -117,9 +119,9 @@ Known limits of 1.1
   holds them.
 * The ECO change lists name synthesis-numbered nets and cells, which a new
   synthesis can rename (the edit script then stops with the change's
-  number). ``make signoff`` does not rebuild the ECO trials, and
-  ``structure``, ``crossings``, ``gatesim``, ``power`` and ``ir`` were not
-  run on them. In the top trial, the sign-off's ``frozen`` counts the tie
+  number). ``make signoff`` does not rebuild the ECO trials. Their
+  checks ran in two parts (runs r12 and r14), and ``coverage``,
+  ``mutants`` and ``levels`` were not run on them. In the top trial, the sign-off's ``frozen`` counts the tie
   left open as one removed cell, while the DEF comparison finds it placed.
 * The sign-off's mutant check counts three survivors that only the bench's
   bound checks catch, and a fourth that changes no defined value

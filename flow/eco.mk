@@ -8,7 +8,7 @@ ECO := $(BUILD)/eco
 ECO_BUILD := $(abspath $(BUILD))
 ECO_LEF := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
   fakeram_256x64,$(KIT)/lef/$(lef).lef)
-ECO_CHECKS := frozen,equiv,rtl,bench,placement,macros,grid,routing,antenna,drc,lvs,parasitics,slack,clocks,electrical,sdc,constrained,goals
+ECO_CHECKS := frozen,equiv,rtl,bench,gatesim,structure,crossings,placement,macros,grid,routing,antenna,drc,lvs,parasitics,power,ir,corners,slack,clocks,electrical,sdc,constrained,exceptions,goals
 ECO_FLAT_RUNS := func:SS func:FF shift:SS shift:FF
 
 # One ECO's stage from its start to the final database, DEF and netlist:

@@ -30,4 +30,6 @@ r12    ECO stage, two trials on     0fa1ae7   metal ECO,      +64.1   0       +7
        the r11 layout                         --only checks   +28.1           +6.1
 r13    release 1.1: make signoff    b79c66c   GDS, sign-off,  +25.1   0       +6.3    0         0      14,018 partition,
        and --release                          release                                                  67,315 top
+r14    ECO trials, the checks       51a2b22   metal ECO,      -       -       -       -         -      unchanged
+       that r12 left out                      --only checks
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
