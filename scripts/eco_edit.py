@@ -591,16 +591,8 @@ def compare(args):
 
 
 def net_wiring(layout):
-    """{net: (connections, wiring)} of the signal nets of a DEF."""
-    nets = {}
-    for entry in layout._section("NETS").split(";"):
-        match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
-        if not match:
-            continue
-        name, rest = match.groups()
-        connections, _, wiring = rest.partition("+")
-        nets[name] = (" ".join(connections.split()), " ".join(wiring.split()))
-    return nets
+    """{net: wiring} of the signal nets of a DEF, spaces collapsed."""
+    return {name: " ".join(wiring.split()) for name, _, wiring in layout.net_entries()}
 
 
 def figures(args):
@@ -624,7 +616,7 @@ def figures(args):
 
     before = net_wiring(start)
     after = net_wiring(final)
-    rerouted = sorted(name for name in after if before.get(name, (None, None))[1] != after[name][1])
+    rerouted = sorted(name for name in after if before.get(name) != after[name])
     plain = {name.replace("\\", "") for name in rerouted}
     others = sorted(name for name in rerouted if name.replace("\\", "") not in touched)
     unrouted = sorted(name for name in touched if name not in plain)

@@ -118,17 +118,20 @@ class Def:
             })
         return rows
 
-    def nets(self):
-        """Signal nets as {name: [(instance, pin), ..]}; PIN for a port."""
-        nets = {}
+    def net_entries(self):
+        """Each signal net as (name as written, connection text, wiring text)."""
         for entry in self._section("NETS").split(";"):
             match = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
             if not match:
                 continue
             name, rest = match.groups()
-            rest = rest.split("+")[0]
-            nets[unescape(name)] = [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest)]
-        return nets
+            connections, _, wiring = rest.partition("+")
+            yield name, connections, wiring
+
+    def nets(self):
+        """Signal nets as {name: [(instance, pin), ..]}; PIN for a port."""
+        return {unescape(name): [(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+                for name, connections, _ in self.net_entries()}
 
     def special_layers(self):
         """Layers of every special wire (the supply grid)."""
