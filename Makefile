@@ -147,12 +147,17 @@ $(CARRIER)/final.odb $(CARRIER)/final.def $(CARRIER)/final.v &: $(CARRIER)/5_2_d
 # layout of its SRAM, which stays an empty black box.
 KIT := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+# $(call carrier_gds,FOLDER) streams FOLDER/final.def to FOLDER/final.gds
+define carrier_gds
+$(KLAYOUT_PYTHON) flow/common/gds.py $(1)/final.def $(1)/final.gds --tech $(KIT)/KLayout/asap7.lyt \
+  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
+    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64,--lef $(KIT)/lef/$(lef).lef) \
+  $(foreach vt,L R SL,--cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+  --black-box 'fakeram_*' > $(1)/final_gds.log 2>&1 || { tail -5 $(1)/final_gds.log; exit 1; }
+endef
+
 $(CARRIER)/final.gds: $(CARRIER)/final.def flow/common/gds.py
-	$(KLAYOUT_PYTHON) flow/common/gds.py $< $@ --tech $(KIT)/KLayout/asap7.lyt \
-	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
-	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64,--lef $(KIT)/lef/$(lef).lef) \
-	  $(foreach vt,L R SL,--cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --black-box 'fakeram_*' > $(CARRIER)/final_gds.log 2>&1 || { tail -5 $(CARRIER)/final_gds.log; exit 1; }
+	$(call carrier_gds,$(CARRIER))
 
 # Hand-off views for the top, from the routed database. Each corner's
 # timing view is written in a session of its own, since with several

@@ -116,12 +116,7 @@ $(ECO_REVISION)/synth/1_synth.v: $(ECO_SOURCES)/patched $(TOP_SDC) $(PARTITION_L
 	  > $(ECO_REVISION)/synth/1_synth.log 2>&1 || { tail -30 $(ECO_REVISION)/synth/1_synth.log; exit 1; }
 
 $(ECO_REVISION)/final.gds: $(ECO_REVISION)/final.def $(CARRIER)/final.gds $(PARTITION_LEF) flow/common/gds.py
-	$(KLAYOUT_PYTHON) flow/common/gds.py $< $@ --tech $(KIT)/KLayout/asap7.lyt \
-	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
-	    asap7sc7p5t_28_SL_1x_220121a,--lef $(KIT)/lef/$(lef).lef) --lef $(PARTITION_LEF) \
-	  $(foreach vt,L R SL,--cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --cells $(CARRIER)/final.gds > $(ECO_REVISION)/final_gds.log 2>&1 \
-	  || { tail -5 $(ECO_REVISION)/final_gds.log; exit 1; }
+	$(call top_gds,$(ECO_REVISION))
 
 ECO_REVISION_VIEWS := $(ECO_REVISION)/views
 ECO_REVISION_VIEW_INPUTS := $(ECO_REVISION)/final.odb flow/top/views.tcl $(TOP_SDC) $(PARTITION_LEF)
@@ -148,12 +143,7 @@ ECO_INVERTERS := $(ECO)/carrier_inverters
 $(eval $(call eco_stage,carrier_inverters,carrier,$(CARRIER),final_timing.txt,$(CARRIER_REPORTS) $(CARRIER_SDC)))
 
 $(ECO_INVERTERS)/final.gds: $(ECO_INVERTERS)/final.def flow/common/gds.py
-	$(KLAYOUT_PYTHON) flow/common/gds.py $< $@ --tech $(KIT)/KLayout/asap7.lyt \
-	  $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
-	    asap7sc7p5t_28_SL_1x_220121a fakeram_256x64,--lef $(KIT)/lef/$(lef).lef) \
-	  $(foreach vt,L R SL,--cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	  --black-box 'fakeram_*' > $(ECO_INVERTERS)/final_gds.log 2>&1 \
-	  || { tail -5 $(ECO_INVERTERS)/final_gds.log; exit 1; }
+	$(call carrier_gds,$(ECO_INVERTERS))
 
 ECO_INVERTERS_VIEWS := $(ECO_INVERTERS)/views
 $(ECO_INVERTERS_VIEWS)/mceq_carrier.lef $(ECO_INVERTERS_VIEWS)/mceq_carrier_slow.lib &: $(ECO_INVERTERS)/final.odb \
