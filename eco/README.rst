@@ -74,8 +74,9 @@ starts with ``eco_edit:`` and names the change, for example::
 
   eco_edit: change 2 (use_spare): use_spare: spare_01_inv_0 is in use, its input A is on _14333_, not on spare_01_tie_lo
 
-It writes the edited netlist, the database edits as OpenROAD Tcl and the
-list of touched nets. ``make eco-selftest`` shows it failing on a spare used
+It writes the edited netlist, the database edits as OpenROAD Tcl (calls
+of the procedures in ``flow/common/eco_edits.tcl``, each of which checks
+the pin's net in the database first) and the list of touched nets. ``make eco-selftest`` shows it failing on a spare used
 twice and on a pin that the cell lacks.
 
 The stage

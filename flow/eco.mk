@@ -33,7 +33,7 @@ $$($(1)_ECO)/edited.v $$($(1)_ECO)/edits.tcl $$($(1)_ECO)/touched_nets.txt &: $$
 
 # The stage's netlist must hold exactly the edited connections.
 $$($(1)_ECO)/final.odb $$($(1)_ECO)/final.def $$($(1)_ECO)/final.v &: $$($(1)_ECO)/start.odb \
-  $$($(1)_ECO)/edits.tcl flow/common/eco_route.tcl $(5)
+  $$($(1)_ECO)/edits.tcl flow/common/eco_route.tcl flow/common/eco_edits.tcl $(5)
 	LEVEL=$(2) STAGE_DIR=$$($(1)_ECO) EDITS=$$($(1)_ECO)/edits.tcl TOUCHED=$$($(1)_ECO)/touched_nets.txt \
 	  $$(PNR) flow/common/eco_route.tcl > $$($(1)_ECO)/eco_route.log 2>&1 \
 	  || { tail -30 $$($(1)_ECO)/eco_route.log; exit 1; }

@@ -44,6 +44,7 @@ touched_slack start
 
 # edits, then the touched nets lose their wires
 global_route -start_incremental
+source flow/common/eco_edits.tcl
 source $::env(EDITS)
 foreach name $touched {
   set net [$block findNet $name]
