@@ -160,10 +160,10 @@ every byte 16 ring cycles later, so a chain of n nodes delays the ring by
 Metal fixes
 -----------
 
-Release 1.1 can be changed in metal alone, and software can tell which
-metal revision it talks to. ``REVISION`` (top register ``0x0005``) reads
-the base revision in bits 15:8 and the metal revision in bits 7:0, 0x0100
-in release 1.1. Each of its 16 bits is a pair of tie cells,
+Releases from 1.1 on can be changed in metal alone, and software can tell
+which metal revision it talks to. ``REVISION`` (top register ``0x0005``)
+reads the base revision in bits 15:8 and the metal revision in bits 7:0,
+0x0200 in release 1.2 and 0x0100 in release 1.1. Each of its 16 bits is a pair of tie cells,
 ``u_top_regs/g_base_revision[i].u_bit`` and
 ``u_top_regs/g_metal_revision[i].u_bit``, each with ``u_tie_high`` and
 ``u_tie_low``. The tie of the bit's value drives the net that the read

@@ -123,7 +123,7 @@ address           name             access    reset         fields
 ``0x0002``        CARRIER_STATE    R         0             carrier c in bits 2c+1:2c, 0 OFF, 1 RESET, 2 RUN, 3 DRAIN
 ``0x0003``        LINK_EN          RW        0             bit 0 the west link, bit 1 the east link
 ``0x0004``        MON_CTRL         RW        10            bits 4:0, the window W
-``0x0005``        REVISION         R         0x0100        bits 15:8 base revision, 7:0 metal revision
+``0x0005``        REVISION         R         0x0200        bits 15:8 base revision, 7:0 metal revision
 ``0x0010 + c``    MON_POWER        R         0             carrier c, bits 30:0 the last window's sum, bit 31 saturated
 ================  ===============  ========  ============  ==============================================================
 
@@ -131,7 +131,8 @@ Unused bits of a read are 0, and unused bits of a write are ignored.
 
 REVISION names the layout that answers. The base revision changes with the
 base layers and the metal revision with each change made in metal alone, so
-release 1.1 reads base revision 1 and metal revision 0 (0x0100). A write to
+release 1.2 reads base revision 2 and metal revision 0 (0x0200), and
+release 1.1 read 0x0100. A write to
 REVISION gives the error status and changes nothing.
 
 Carrier registers

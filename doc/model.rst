@@ -114,7 +114,7 @@ The value that ``REVISION`` reads is ``REVISION_VALUE`` in
 *Corvina-MCEQ interface* (Top registers) defines it. A change made in metal
 alone steps ``METAL_REVISION`` together with the RTL's value, and the vectors
 are then regenerated. ``eco/top_metal_revision/bench.patch`` makes this step
-for the first metal change (``REVISION`` then reads 0x0101). It changes the
+for the first metal change (``REVISION`` then reads 0x0201). It changes the
 model only, because the vectors are generated files: the change's flow applies
 it to its copy and runs the generator there.
 

@@ -17,7 +17,7 @@ ID_VALUE = 0x4D434551
 
 # REVISION reads the base revision in bits 15:8 and the metal revision in 7:0.
 # A change made in metal alone steps METAL_REVISION here and in the RTL.
-BASE_REVISION = 1
+BASE_REVISION = 2
 METAL_REVISION = 0
 REVISION_VALUE = (BASE_REVISION << 8) | METAL_REVISION
 

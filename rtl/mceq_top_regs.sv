@@ -21,7 +21,7 @@ module mceq_top_regs (
   localparam logic [31:0] ID_VALUE = 32'h4d43_4551;
 
   // base layers, then metal
-  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [7:0] BASE_REVISION = 8'd2;
   localparam logic [7:0] METAL_REVISION = 8'd0;
 
   localparam logic [11:0] ADDRESS_ID = 12'h000;
