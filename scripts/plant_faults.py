@@ -53,6 +53,14 @@ def spares(args):
     write(os.path.join(args.out, "top.def"), text)
 
 
+def footprint(args):
+    """The top's core_clk pin moved one M5 track (48 nm) east."""
+    text = read(args.top_def)
+    text = replace_once(text, r"(- core_clk \+ NET core_clk [^;]*?\+ FIXED \( )(\d+)",
+                        lambda m: f"{m.group(1)}{int(m.group(2)) + 48}", "the core_clk pin")
+    write(os.path.join(args.out, "top.def"), text)
+
+
 def revision(args):
     """Metal revision bit 3 read from a tie of its own, as the layout's tie
     repair would leave it: the pair's tie drives nothing."""
@@ -149,7 +157,7 @@ def clock_table(args):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=("utilization", "outline", "spares", "revision", "cell_mix", "latency", "scan_shift", "scan_order",
-                                          "reset_xcheck",
+                                          "reset_xcheck", "footprint",
                                           "idle_power", "flat_timing", "clock_table"))
     parser.add_argument("out")
     parser.add_argument("--top-def", default="build/mceq_top/final.def")
