@@ -137,6 +137,16 @@ def idle_power(args):
     write(os.path.join(folder, "meta.hex"), "\n".join(values) + "\n")
 
 
+def power_breakdown(args):
+    """The LMS engine's cells renamed u_lmx/, a unit that the breakdown
+    does not know."""
+    text = read(args.partition_netlist)
+    text, count = re.subn(r"^(\s*\w+ \\)u_lms/", r"\1u_lmx/", text, flags=re.M)
+    if not count:
+        sys.exit("plant: no cell of u_lms")
+    write(os.path.join(args.out, "partition.v"), text)
+
+
 def flat_timing(args):
     """A setup margin of 700 ps on the core clock, after every other setting."""
     folder = os.path.join(args.out, "constraints")
@@ -158,7 +168,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("fault", choices=("utilization", "outline", "spares", "revision", "cell_mix", "latency", "scan_shift", "scan_order",
                                           "reset_xcheck", "footprint",
-                                          "idle_power", "flat_timing", "clock_table"))
+                                          "idle_power", "power_breakdown", "flat_timing", "clock_table"))
     parser.add_argument("out")
     parser.add_argument("--top-def", default="build/mceq_top/final.def")
     parser.add_argument("--partition-def", default="build/mceq_carrier/final.def")
