@@ -268,5 +268,8 @@ include flow/handoff.mk
 # metal-only ECOs on the routed levels
 include flow/eco.mk
 
+# the footprint of both levels against release 1.1
+include flow/footprint.mk
+
 clean:
 	rm -rf $(CARRIER)

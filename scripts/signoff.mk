@@ -36,7 +36,7 @@ SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds top-v
 comma := ,
 
 SIGNOFF_SCRIPTS := utilization spares revision-ties cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
-  reset-xcheck-netlist flat-timing clock-table idle-power equivalence-final bench-checks
+  reset-xcheck-netlist flat-timing clock-table idle-power power-breakdown footprint equivalence-final bench-checks
 
 .PHONY: signoff signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
   signoff-simulator signoff-always
@@ -61,7 +61,7 @@ SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF_STEPS := signoff-mceq_carrier signoff-mceq_top utilization spares_carrier spares_top revision_ties cell_mix latency scan_shift_carrier \
   scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
   flat_timing_shift_ss flat_timing_shift_ff flat_timing_excerpt clock_table_ss clock_table_ff idle_power \
-  equivalence_final bench_checks
+  power_breakdown footprint_carrier footprint_top equivalence_final bench_checks
 
 signoff:
 	rm -rf $(REPORTS)
@@ -183,6 +183,22 @@ script-idle-power: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	  --partition-netlist $(FLAT)/mceq_carrier.v --top-netlist $(FLAT)/mceq_top.v \
 	  --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef)
 
+# Where the standard-cell power goes, by group and unit, on the idle-power
+# step's activity, against release 1.2's full-load target
+POWER_TARGET_MW ?= 104.4
+
+script-power-breakdown: $(FLAT_FILES) script-idle-power
+	$(call signoff_step,power_breakdown,python3 scripts/power_breakdown.py --pnr '$(PNR)' \
+	  --activity $(SCRIPTS_OUT)/idle_power --target-mw $(POWER_TARGET_MW) \
+	  --partition-netlist $(FLAT)/mceq_carrier.v --top-netlist $(FLAT)/mceq_top.v \
+	  --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef \
+	  --out $(SCRIPTS_OUT)/power_breakdown)
+
+# outlines, pins, clock entry, grid and spares of both levels against 1.1
+script-footprint:
+	$(call signoff_step,footprint_carrier,$(call footprint_compare,mceq_carrier))
+	$(call signoff_step,footprint_top,$(call footprint_compare,mceq_top))
+
 # Each script must fail on a copy of a real input with one fault planted.
 # A step passes here when its script fails with the expected FAIL line.
 define selftest_step
@@ -232,4 +248,11 @@ scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	  --activity '$(SIM_ACTIVITY)' --until '$(SIM_UNTIL)' --pnr '$(PNR)' --cases $(SELFTEST)/idle_power/workload \
 	  --partition-netlist $(FLAT)/mceq_carrier.v --top-netlist $(FLAT)/mceq_top.v \
 	  --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef --out $(SELFTEST)/idle_power,^FAIL  idle power)
+	python3 scripts/plant_faults.py power_breakdown $(SELFTEST)/power_breakdown --partition-netlist $(FLAT)/mceq_carrier.v
+	$(call selftest_step,power_breakdown,python3 scripts/power_breakdown.py --pnr '$(PNR)' \
+	  --activity $(SCRIPTS_OUT)/idle_power --partition-netlist $(SELFTEST)/power_breakdown/partition.v \
+	  --top-netlist $(FLAT)/mceq_top.v --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef \
+	  --out $(SELFTEST)/power_breakdown,^FAIL  every named instance in a known unit)
+	python3 scripts/plant_faults.py footprint $(SELFTEST)/footprint --top-def $(TOP_DIR)/final.def
+	$(call selftest_step,footprint,$(call footprint_compare,mceq_top,$(SELFTEST)/footprint/top.def),^FAIL  pins: 1 difference$(comma) first pin core_clk)
 	! grep -q '^FAIL' $(SELFTEST)/results.txt
