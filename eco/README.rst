@@ -13,97 +13,149 @@ goals and a ``[frozen]`` table against the start layout.
 ======================  ============  ==============================================
 folder                  level         change
 ======================  ============  ==============================================
-``top_metal_revision``  mceq_top      metal revision 0 to 1 (REVISION reads 0x0101),
-                                      with ``rtl.patch`` and ``bench.patch``
-``carrier_inverters``   mceq_carrier  one net through two spare inverters, logic
-                                      unchanged (a trial of the spare path)
+``top_metal_revision``  mceq_top      metal revision 0 to 1 (REVISION reads 0x0201
+                                      on base revision 2), with ``rtl.patch`` and
+                                      ``bench.patch``
+``carrier_inverters``   mceq_carrier  one register's output through two spare
+                                      inverters, logic unchanged (a trial of the
+                                      spare path)
 ======================  ============  ==============================================
 
 Change lists
 ------------
 
 A change list is a TOML file with the level's module name, one reason, and
-the changes in the order they are made:
+the changes in the order they are made. It names only objects that a new
+synthesis of the same RTL keeps: registers, the cells that the RTL
+instantiates by name, spare cells and ports. Gates and nets that synthesis
+or the layout numbers (``_14333_``, ``net3144``, ``hold6981``) change with
+every rebuild, so the script finds them from the kept objects and refuses
+them in a list. The same list then applies to any rebuild of the level in
+which its objects exist. This is the partition's trial:
 
 .. code-block:: toml
 
    level = "mceq_carrier"
-   reason = "net _14333_ through the inverter pair of cluster 01"
+   reason = "the output of register u_canceller/y_stage6[89] runs through ..."
 
    [[change]]
    do = "use_spare"
-   spare = "spare_01_inv_0"
-   new_nets = ["eco_14333_inverted"]
-   pins = { A = "_14333_", Y = "eco_14333_inverted" }
+   spare = "inv_0"
+   near = "u_canceller/y_stage6[89]"
+   new_nets = ["eco_y_stage6_89_inverted"]
+   pins = { A = "u_canceller/y_stage6[89]/QN", Y = "eco_y_stage6_89_inverted" }
 
-   # the second inverter, onto the new net eco_14333_restored, goes here
-
-   [[change]]
-   do = "disconnect"
-   pin = "_61393_/A"
-   net = "_14333_"
+   # the second inverter, inv_1, from eco_y_stage6_89_inverted onto the new
+   # net eco_y_stage6_89_restored, goes here
 
    [[change]]
-   do = "connect"
-   pin = "_61393_/A"
-   net = "eco_14333_restored"
+   do = "move_loads"
+   net = "u_canceller/y_stage6[89]/QN"
+   to = "eco_y_stage6_89_restored"
+   loads = "all"
 
-==============  ====================================  ==================================================
-``do``          keys                                  what it does
-==============  ====================================  ==================================================
-``disconnect``  ``pin``, ``net``                      takes the pin off the net it is on now
-``connect``     ``pin``, ``net``                      puts an open pin on an existing net
-``move_tie``    ``net``, ``from``, ``to``             moves the net from one tie cell's output to
-                                                      another's; a net of the target with no load goes
-``use_spare``   ``spare``, ``pins``, ``new_nets``     takes an unused spare, clears its dont_touch and
-                                                      puts the listed pins on the listed nets; inputs
-                                                      not listed stay on the cluster's tie net
-==============  ====================================  ==================================================
+Objects are written as follows:
 
-Pins are written ``INSTANCE/PIN`` with the instance's name as the final
-netlist has it, without the escape (``u_top_regs/g_metal_revision[0].u_bit/u_tie_low/L``).
-Any change may carry a ``note``. Spares are the cells ``spare_<cluster>_<kind>``
-placed with each level, and a spare counts as unused only while each input
-is on its cluster's ``spare_<cluster>_tie_lo`` and each output is open.
+==========  ==============================================  ==============================================
+object      written as                                      found in the final netlist as
+==========  ==============================================  ==============================================
+register    its RTL name, ``u_dfe/first[3]``                the flop of that name with the synthesis
+                                                            suffix, ``u_dfe/first[3]$_DFF_P_``
+RTL cell    its instance path, ``u_sample_ram/u_ram``       the same instance: a tie, clock gate, SRAM or
+                                                            partition that the RTL instantiates (``u_*``)
+spare       ``spare_<cluster>_<kind>``, ``spare_05_inv_0``  the same instance
+pin         ``OBJECT/PIN``, ``u_dfe/first[3]/QN``           that pin of the object
+net         a pin on it, a port (``soft_valid``) or a new   the net on that pin or port, or the new net
+            net that an earlier change created
+==========  ==============================================  ==============================================
 
-``scripts/eco_edit.py`` reads the list and the level's final netlist and
-checks every change before it writes anything: the instance, pin and net
-exist, a spare is unused, no output joins a driven net, and every touched
-net is left with exactly one driver. A fault stops it with a line that
-starts with ``eco_edit:`` and names the change, for example::
+The changes are:
 
-  eco_edit: change 2 (use_spare): use_spare: spare_01_inv_0 is in use, its input A is on _14333_, not on spare_01_tie_lo
+==============  ===============================  ==================================================
+``do``          keys                             what it does
+==============  ===============================  ==================================================
+``disconnect``  ``pin``                          takes the pin off its net
+``connect``     ``pin``, ``net``                 puts an open pin on an existing net
+``move_tie``    ``from``, ``to``                 moves the net of one tie pin to another tie pin;
+                                                 a net of the target with no load goes
+``use_spare``   ``spare``, ``pins``,             takes an unused spare, clears its dont_touch and
+                ``new_nets``, ``near``           puts the listed pins on the listed nets; inputs
+                                                 not listed stay on the cluster's tie net
+``move_loads``  ``net``, ``to``, ``loads``       moves loads of a net onto another: ``"all"`` that
+                                                 the net had in the start netlist, or a list of pins
+==============  ===============================  ==================================================
+
+``spare`` is either a spare cell or a kind (``inv_0``, ``nand2``). A kind
+takes that spare of the cluster nearest to the cell named by ``near``, so
+the cluster follows the register when a rebuild places it elsewhere. The
+distance is measured between cell centres in the start DEF, from the
+cluster's ``spare_<cluster>_tie``, as ``make eco-candidates`` measures it.
+With a named spare, ``near`` is a check that its cluster is the nearest.
+Any change may carry a ``note``. A spare counts as unused only while each
+input is on its cluster's ``spare_<cluster>_tie_lo`` and each output is
+open.
+
+``scripts/eco_edit.py`` reads the list, the level's final netlist and the
+start DEF, and checks every change before it writes anything: each named
+object is a register, RTL cell, spare or port of the netlist, each
+instance has the pin, a register name matches exactly one flop, a spare is
+unused, no output joins a driven net, and every touched net is left with
+exactly one driver. A fault stops it with a line that starts with
+``eco_edit:`` and names the change, for example::
+
+  eco_edit: change 1 (use_spare): no register u_canceller_renamed/y_stage6[89] in .../start.v
+  eco_edit: change 2 (use_spare): use_spare: spare_05_inv_0 is in use, its input A is on _03203_, not on spare_05_tie_lo
+
+Each change prints the nets and cells that its names resolve to, into
+``$(BUILD)/eco/NAME/eco_edit.log``, for example::
+
+  eco_edit: change 3 (move_loads): the net at u_canceller/y_stage6[89]/QN is _03203_; 2 loads to eco_y_stage6_89_restored: _50252_/A hold6981/A
 
 It writes the edited netlist, the database edits as OpenROAD Tcl (calls
 of the procedures in ``flow/common/eco_edits.tcl``, each of which checks
-the pin's net in the database first) and the list of touched nets. ``make eco-selftest`` shows it failing on a spare used
-twice and on a pin that the cell lacks.
+the pin's net in the database first, with the resolved names as comments)
+and the list of touched nets. ``make eco-selftest`` shows it failing on a
+spare used twice, a register that the netlist lacks, a pin that the cell
+lacks and a gate that synthesis numbered, and the netlist comparison
+failing on the unedited netlist.
 
 The stage
 ---------
 
 ``flow/common/eco_route.tcl`` opens the level's start database as the
-level's own routing step does, sources the edits inside an incremental
-global route, removes the wires of the touched nets and routes them again
-in detail. It adds no cell, so the fill is left alone. It writes
-``final.odb``, ``final.def`` and ``final.v`` under ``$(BUILD)/eco/NAME``,
-and make then checks that the written netlist holds exactly the edited
-connections, counts moved cells and changed wires against the start DEF,
-and writes the GDS and the level's views there.
+level's own routing step does, prints the resolved edits into
+``eco_route.log``, sources them inside an incremental global route,
+removes the wires of the touched nets and routes them again in detail. It
+adds no cell, so the fill is left alone. It writes ``final.odb``,
+``final.def`` and ``final.v`` under ``$(BUILD)/eco/NAME``, and make then
+checks that the written netlist holds exactly the edited connections,
+counts moved cells and changed wires against the start DEF, and writes the
+GDS and the level's views there. The slack at every pin of the touched
+nets, before and after, is in ``reports/eco_touched_slack.txt``.
 
-==============================  ==========================================================
-command                         what it does
-==============================  ==========================================================
-``make eco-top-revision``       the top's ECO, its patched sources and their synthesis,
-                                GDS and views
-``make eco-carrier-inverters``  the partition's ECO, GDS and views
-``make eco-trials``             both, each with its sign-off (``--only``), the sign-off's
-                                slack of the start layout and the flat timing
-``make eco-selftest``           the change-list checks on two bad lists
-``make eco-candidates``         partition nets near each spare cluster, with their slack
-==============================  ==========================================================
+=======================================  ==========================================================
+command                                  what it does
+=======================================  ==========================================================
+``make eco-candidates``                  register outputs near each spare cluster, with their slack
+``make eco-top-revision``                the top's ECO, its patched sources and their synthesis,
+                                         GDS and views
+``make eco-carrier-inverters``           the partition's ECO, GDS and views
+``make eco-signoff-top-revision``        the top's ECO and its whole sign-off
+``make eco-signoff-carrier-inverters``   the partition's ECO and its whole sign-off
+``make eco-trials``                      both ECOs with their whole sign-off, the sign-off's slack
+                                         of each start layout and the flat timing
+``make eco-selftest``                    the change-list checks on four bad lists
+=======================================  ==========================================================
 
-To pick a partition net for a spare, ``make eco-candidates`` lists the nets
-whose driver lies nearest to each cluster, with their worst setup and hold
-slack over both corners (``flow/common/eco_candidates.tcl``), into
-``$(BUILD)/eco/carrier_candidates.txt``.
+``ECO_ONLY=CHECKS`` narrows either sign-off to those checks while a list
+is tried. The top's runs from the patched copy of the sources, whose
+design, bench and vectors are those of the changed RTL, and its
+``levels`` check reads the partition's whole run of ``make signoff``.
+
+To pick a register for a spare, ``make eco-candidates`` lists the register
+outputs whose flop lies nearest to each cluster, with one to three loads
+and no scan, clock or port on the net, and their worst setup and hold slack
+over both corners (``flow/common/eco_candidates.tcl``), into
+``$(BUILD)/eco/carrier_candidates.txt``. After a rebuild the list should be
+read again for the register of a change list, since its slack moves with
+the layout, while the list itself still applies.

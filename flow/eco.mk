@@ -8,7 +8,6 @@ ECO := $(BUILD)/eco
 ECO_BUILD := $(abspath $(BUILD))
 ECO_LEF := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
   fakeram_256x64,$(KIT)/lef/$(lef).lef)
-ECO_CHECKS := frozen,equiv,rtl,bench,gatesim,structure,crossings,placement,macros,grid,routing,antenna,drc,lvs,parasitics,power,ir,corners,slack,clocks,electrical,sdc,constrained,exceptions,goals
 ECO_FLAT_RUNS := func:SS func:FF shift:SS shift:FF
 
 # One ECO's stage from its start to the final database, DEF and netlist:
@@ -25,11 +24,13 @@ $$($(1)_ECO)/start.odb $$($(1)_ECO)/start.def $$($(1)_ECO)/start.v $$($(1)_ECO)/
 	cp $(3)/final.v $$($(1)_ECO)/start.v
 	cp $(3)/reports/$(4) $$($(1)_ECO)/start_timing.txt
 
+# The change list names registers, spares, ties and ports. Its log gives
+# the nets and cells of this netlist that they resolve to.
 $$($(1)_ECO)/edited.v $$($(1)_ECO)/edits.tcl $$($(1)_ECO)/touched_nets.txt &: $$($(1)_ECO)/start.v \
-  eco/$(1)/changes.toml scripts/eco_edit.py $(6)
+  $$($(1)_ECO)/start.def eco/$(1)/changes.toml scripts/eco_edit.py flow/common/layout_files.py $(6)
 	python3 scripts/eco_edit.py edit eco/$(1)/changes.toml --netlist $$($(1)_ECO)/start.v \
-	  $$(foreach lef,$$(ECO_LEF) $(6),--lef $$(lef)) --netlist-out $$($(1)_ECO)/edited.v \
-	  --tcl $$($(1)_ECO)/edits.tcl --nets $$($(1)_ECO)/touched_nets.txt
+	  --def $$($(1)_ECO)/start.def $$(foreach lef,$$(ECO_LEF) $(6),--lef $$(lef)) --netlist-out $$($(1)_ECO)/edited.v \
+	  --tcl $$($(1)_ECO)/edits.tcl --nets $$($(1)_ECO)/touched_nets.txt | tee $$($(1)_ECO)/eco_edit.log
 
 # The stage's netlist must hold exactly the edited connections.
 $$($(1)_ECO)/final.odb $$($(1)_ECO)/final.def $$($(1)_ECO)/final.v &: $$($(1)_ECO)/start.odb \
@@ -174,32 +175,42 @@ eco-carrier-inverters: $(ECO_INVERTERS)/final.gds \
   $(foreach view,mceq_carrier.lef mceq_carrier.v mceq_carrier_slow.lib mceq_carrier_typical.lib \
     mceq_carrier_fast.lib,$(ECO_INVERTERS_VIEWS)/$(view))
 
-# One sign-off run of an ECO, from FOLDER, into OUT and OUT.log:
+# Each ECO's sign-off runs whole. ECO_ONLY=CHECKS narrows it to those checks
+# while a change list is tried. The record check fails until
+# runs/signoff.csv holds the configuration's rows, which ECO_RECORD=1
+# writes; the top's run writes them into its patched copy of the sources.
+ECO_ONLY ?=
+ECO_RECORD ?=
+
+# One sign-off run of an ECO, from FOLDER, into OUT and OUT.log, whole
+# unless CHECKS are given, and only a whole run records:
 # $(call eco_signoff,FOLDER,CONFIG,CHECKS,OUT,MORE OPTIONS)
 define eco_signoff
-status=0; cd $(1) && signoff run $(2) --only $(3) -j $(THREADS) -D build=$(ECO_BUILD) $(5) --out $(abspath $(4)) \
-  > $(abspath $(4)).log 2>&1 || status=$$?; tail -n 40 $(abspath $(4)).log; exit $$status
+status=0; cd $(1) && signoff run $(2) $(if $(3),--only $(3),$(if $(ECO_RECORD),--record)) -j $(THREADS) \
+  -D build=$(ECO_BUILD) $(5) \
+  --out $(abspath $(4)) > $(abspath $(4)).log 2>&1 || status=$$?; tail -n 40 $(abspath $(4)).log; exit $$status
 endef
 
 # The trial at the top runs its sign-off from the patched copy, whose
 # design, bench and vectors are those of the changed RTL. The start
 # layout's slack comes from the same configuration with -D layout=start.
 eco-signoff-top-revision: eco-top-revision
-	$(call eco_signoff,$(ECO_SOURCES),signoff/mceq_top_eco_revision.toml,$(ECO_CHECKS),$(ECO_REVISION)/signoff)
+	$(call eco_signoff,$(ECO_SOURCES),signoff/mceq_top_eco_revision.toml,$(ECO_ONLY),$(ECO_REVISION)/signoff)
 
 eco-signoff-top-revision-start: $(ECO_REVISION)/start.def $(ECO_SOURCES)/patched
 	$(call eco_signoff,$(ECO_SOURCES),signoff/mceq_top_eco_revision.toml,slack,$(ECO_REVISION)/signoff_start,\
 	  -D layout=start)
 
 eco-signoff-carrier-inverters: eco-carrier-inverters
-	$(call eco_signoff,$(CURDIR),signoff/mceq_carrier_eco_inverters.toml,$(ECO_CHECKS),$(ECO_INVERTERS)/signoff)
+	$(call eco_signoff,$(CURDIR),signoff/mceq_carrier_eco_inverters.toml,$(ECO_ONLY),$(ECO_INVERTERS)/signoff)
 
 eco-signoff-carrier-inverters-start: $(ECO_INVERTERS)/start.def
 	$(call eco_signoff,$(CURDIR),signoff/mceq_carrier_eco_inverters.toml,slack,$(ECO_INVERTERS)/signoff_start,\
 	  -D layout=start)
 
-# Both trials with their sign-off, the start's slack and the flat timing.
-# Every step runs, and the target fails at the end if one of them failed.
+# Both trials with their whole sign-off, the start's slack and the flat
+# timing. Every step runs, and the target fails at the end if one of them
+# failed.
 ECO_TRIAL_STEPS := eco-signoff-top-revision eco-signoff-top-revision-start eco-flat-top_metal_revision \
   eco-signoff-carrier-inverters eco-signoff-carrier-inverters-start eco-flat-carrier_inverters
 eco-trials:
@@ -216,23 +227,39 @@ eco-candidates: $(CARRIER)/final.odb flow/common/eco_candidates.tcl
 	  > $(ECO)/carrier_candidates.log 2>&1 || { tail -5 $(ECO)/carrier_candidates.log; exit 1; }
 	sed -n '/^cluster /,$$p' $(ECO)/carrier_candidates.log | tee $(ECO)/carrier_candidates.txt
 
-# eco_edit.py must refuse a spare that is already in use and a pin that
-# the cell lacks (the first pin of a change list, renamed), and the netlist
-# comparison must fail on the unedited netlist.
+# eco_edit.py must refuse, each with its own message, a spare that is
+# already in use, a register that the netlist lacks (the list's registers
+# with their first hierarchy level renamed), a pin that the cell lacks (the
+# first pin of a change list, renamed) and a cell that synthesis numbered
+# (a gate of the start netlist in place of the register's pin), and the
+# netlist comparison must fail on the unedited netlist.
 ECO_SELFTEST := $(ECO)/selftest
+
+# $(call eco_refused,NAME,ECO FOLDER,MORE LEF) runs eco_edit.py on
+# $(ECO_SELFTEST)/NAME.toml and fails unless the script refuses it.
+define eco_refused
+! python3 scripts/eco_edit.py edit $(ECO_SELFTEST)/$(1).toml --netlist $(2)/start.v --def $(2)/start.def \
+  $(foreach lef,$(ECO_LEF) $(3),--lef $(lef)) --netlist-out $(ECO_SELFTEST)/$(1).v --tcl $(ECO_SELFTEST)/$(1).tcl \
+  --nets $(ECO_SELFTEST)/$(1).txt > $(ECO_SELFTEST)/$(1).log 2>&1
+endef
+
 eco-selftest: $(ECO_INVERTERS)/edited.v $(ECO_REVISION)/edited.v
 	mkdir -p $(ECO_SELFTEST)
-	sed 's/_inv_1"/_inv_0"/' eco/carrier_inverters/changes.toml > $(ECO_SELFTEST)/used_spare.toml
-	! python3 scripts/eco_edit.py edit $(ECO_SELFTEST)/used_spare.toml --netlist $(ECO_INVERTERS)/start.v \
-	  $(foreach lef,$(ECO_LEF),--lef $(lef)) --netlist-out $(ECO_SELFTEST)/used_spare.v \
-	  --tcl $(ECO_SELFTEST)/used_spare.tcl --nets $(ECO_SELFTEST)/used_spare.txt 2> $(ECO_SELFTEST)/used_spare.log
+	sed 's/"inv_1"/"inv_0"/' eco/carrier_inverters/changes.toml > $(ECO_SELFTEST)/used_spare.toml
+	$(call eco_refused,used_spare,$(ECO_INVERTERS))
 	grep "eco_edit: change 2 (use_spare): use_spare: spare_[0-9]*_inv_0 is in use" $(ECO_SELFTEST)/used_spare.log
+	sed 's/"\(u_[a-z0-9_]*\)\//"\1_renamed\//g' eco/carrier_inverters/changes.toml > $(ECO_SELFTEST)/missing_register.toml
+	$(call eco_refused,missing_register,$(ECO_INVERTERS))
+	grep "eco_edit: change 1 (use_spare): no register u_[a-z0-9_]*_renamed/" $(ECO_SELFTEST)/missing_register.log
 	sed '0,/^\(pin\|from\|to\) = "\(.*\)"/s//\1 = "\2x"/' eco/top_metal_revision/changes.toml \
 	  > $(ECO_SELFTEST)/missing_pin.toml
-	! python3 scripts/eco_edit.py edit $(ECO_SELFTEST)/missing_pin.toml --netlist $(ECO_REVISION)/start.v \
-	  $(foreach lef,$(ECO_LEF) $(PARTITION_LEF),--lef $(lef)) --netlist-out $(ECO_SELFTEST)/missing_pin.v \
-	  --tcl $(ECO_SELFTEST)/missing_pin.tcl --nets $(ECO_SELFTEST)/missing_pin.txt 2> $(ECO_SELFTEST)/missing_pin.log
+	$(call eco_refused,missing_pin,$(ECO_REVISION),$(PARTITION_LEF))
 	grep "eco_edit: change [0-9]* ([a-z_]*): .* has no pin [A-Z0-9]*x$$" $(ECO_SELFTEST)/missing_pin.log
+	gate=$$(grep -m 1 -o '^ INVx1_ASAP7_75t_[A-Z]* _[0-9]*_ ' $(ECO_INVERTERS)/start.v | cut -d ' ' -f 3); \
+	  sed "s|^net = \".*\"|net = \"$$gate/A\"|" eco/carrier_inverters/changes.toml > $(ECO_SELFTEST)/numbered_cell.toml
+	$(call eco_refused,numbered_cell,$(ECO_INVERTERS))
+	grep "eco_edit: change 3 (move_loads): _[0-9]*_ (INVx1_ASAP7_75t_[A-Z]*) is named by synthesis" \
+	  $(ECO_SELFTEST)/numbered_cell.log
 	! python3 scripts/eco_edit.py compare $(ECO_INVERTERS)/edited.v $(ECO_INVERTERS)/start.v \
 	  > $(ECO_SELFTEST)/compare.log
 	grep "^FAIL  eco netlist: [0-9]* differences" $(ECO_SELFTEST)/compare.log

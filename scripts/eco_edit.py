@@ -221,20 +221,26 @@ def bus_pins(cell_pins, pin):
     return [pin]
 
 
-def read_lef_pins(paths):
-    """{macro: {pin: direction}} of the signal pins."""
+def read_lef(paths):
+    """Signal pins {macro: {pin: direction}}, with each macro's size in um and class."""
     macros = {}
+    sizes = {}
+    classes = {}
     for path in paths:
         macro = None
         pin = None
         with open(path) as handle:
             for line in handle:
-                words = line.split()
+                words = line.replace(";", " ").split()
                 if not words:
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
                     macros[macro] = {}
+                elif words[0] == "SIZE" and macro and not pin:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and macro and not pin:
+                    classes[macro] = words[1]
                 elif words[0] == "PIN" and macro:
                     pin = words[1]
                     macros[macro][pin] = "INPUT"
@@ -245,7 +251,7 @@ def read_lef_pins(paths):
                     pin = None
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
-    return macros
+    return macros, sizes, classes
 
 
 def verilog_name(name, buses):
@@ -263,23 +269,94 @@ def tcl_word(name):
     return "{" + name + "}"
 
 
-# edits
+# names that a new synthesis keeps
+
+REGISTER = re.compile(r"(.+)\$_[A-Z]+_[A-Z0-9]+_")
+SPARE = re.compile(r"spare_(\d+)_(\w+)")
+SPARE_KIND = re.compile(r"[a-z]+\d*_\d+|[a-z]+\d*")
+KEPT_CELLS = ("TIEHI", "TIELO", "ICG")
+
+# keys of each change
+KEYS = {
+    "disconnect": {"pin"},
+    "connect": {"pin", "net"},
+    "move_tie": {"from", "to"},
+    "use_spare": {"spare", "pins", "new_nets", "near"},
+    "move_loads": {"net", "to", "loads"},
+}
+
 
 class Editor:
-    def __init__(self, netlist, pins):
+    def __init__(self, netlist, library, layout=None):
         self.netlist = netlist
-        self.pins = pins
+        self.pins, self.sizes, self.classes = library
+        self.layout_path = layout
+        self.layout = None
         self.nets = netlist.connections()
+        self.start_nets = {net: set(entries) for net, entries in self.nets.items()}
+        self.registers = {}
+        for name in netlist.instances:
+            match = REGISTER.fullmatch(name)
+            if match:
+                self.registers.setdefault(match.group(1), []).append(name)
         self.new_nets = []
         self.touched = []
         self.edited = set()
         self.tcl = []
+        self.resolved = []
 
-    def split_pin(self, text):
+    # objects
+
+    def kept_instance(self, name):
+        """The netlist's instance of a register, spare or cell that the RTL
+        instantiates, as the change list names it."""
+        if "$" in name:
+            raise ChangeError(f"{name}: name the register as the RTL does, without the synthesis suffix")
+        if SPARE.fullmatch(name):
+            self.instance(name)
+            return name
+        if name in self.netlist.instances:
+            cell = self.netlist.instances[name]["cell"]
+            leaf = name.rsplit("/", 1)[-1]
+            held = cell.startswith(KEPT_CELLS) or self.classes.get(cell) == "BLOCK"
+            if held and leaf.startswith("u_") and not re.search(r"_\d+$", leaf):
+                return name
+            raise ChangeError(f"{name} ({cell}) is named by synthesis or the layout, which a new synthesis "
+                              "can rename: name a register, a spare, a tie, clock gate or macro of the RTL, or a port")
+        found = self.registers.get(name, [])
+        if not found:
+            raise ChangeError(f"no register {name} in {self.netlist.path}")
+        if len(found) > 1:
+            raise ChangeError(f"register {name} matches {len(found)} flops: {', '.join(found)}")
+        if "CLK" not in self.pins.get(self.netlist.instances[found[0]]["cell"], {}):
+            raise ChangeError(f"{found[0]} is not a flop")
+        return found[0]
+
+    def kept_pin(self, text):
         if "/" not in text:
             raise ChangeError(f"pin {text!r} is not written INSTANCE/PIN")
-        instance, pin = text.rsplit("/", 1)
+        name, pin = text.rsplit("/", 1)
+        instance = self.kept_instance(name)
+        self.direction(instance, pin)
         return instance, pin
+
+    def net_ref(self, text):
+        """A net, named by a kept pin on it, a port or a new net of the list."""
+        if text in self.new_nets:
+            return text
+        if "/" in text:
+            instance, pin = self.kept_pin(text)
+            net = self.net_of(instance, pin)
+            if net is None:
+                raise ChangeError(f"{text} is open, so it names no net")
+            return net
+        if text in self.netlist.ports:
+            return text
+        raise ChangeError(f"{text!r} is neither a port nor a new net of this list: name a net by a pin of "
+                          "a register, spare or tie on it")
+
+    def note(self, text):
+        self.resolved.append(text)
 
     def instance(self, name):
         if name not in self.netlist.instances:
@@ -310,6 +387,35 @@ class Editor:
         if net not in self.touched:
             self.touched.append(net)
 
+    # placement, for the spare nearest a cell
+
+    def centre(self, name):
+        if self.layout_path is None:
+            raise ChangeError("near needs the start layout (--def)")
+        if self.layout is None:
+            self.layout = Def(self.layout_path)
+        place = self.layout.components.get(name)
+        if place is None or place["x"] is None:
+            raise ChangeError(f"{name} is not placed in {self.layout_path}")
+        width, height = self.sizes.get(place["master"], (0.0, 0.0))
+        if place["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return place["x"] + width / 2, place["y"] + height / 2
+
+    def clusters_by_distance(self, name):
+        x, y = self.centre(name)
+        distances = []
+        for instance in self.netlist.instances:
+            match = re.fullmatch(r"spare_(\d+)_tie", instance)
+            if match:
+                cx, cy = self.centre(instance)
+                distances.append((round(abs(x - cx) + abs(y - cy), 3), match.group(1)))
+        if not distances:
+            raise ChangeError("no spare_<cluster>_tie cell in the netlist")
+        return sorted(distances)
+
+    # edits
+
     def disconnect(self, instance, pin, net):
         self.direction(instance, pin)
         current = self.net_of(instance, pin)
@@ -329,7 +435,7 @@ class Editor:
         if current is not None:
             raise ChangeError(f"{instance}/{pin} is on {current}; disconnect it first")
         if net not in self.nets:
-            raise ChangeError(f"no net {net}: name it under new_nets of a use_spare, or check the name")
+            raise ChangeError(f"no net {net}")
         if direction in ("OUTPUT", "INOUT"):
             drivers = self.drivers(net)
             if drivers:
@@ -341,21 +447,38 @@ class Editor:
         self.tcl.append(f"eco_connect {tcl_word(instance)} {pin} {tcl_word(net)}")
 
     def create(self, net):
-        if net in self.nets or net in self.netlist.wires:
+        if net in self.nets or net in self.netlist.wires or net in self.netlist.ports:
             raise ChangeError(f"the new net {net} exists already")
         self.nets[net] = []
         self.new_nets.append(net)
         self.touch(net)
         self.tcl.append(f"eco_create_net {tcl_word(net)}")
 
+    def change_disconnect(self, change):
+        instance, pin = self.kept_pin(need(change, "pin"))
+        net = self.net_of(instance, pin)
+        if net is None:
+            raise ChangeError(f"{instance}/{pin} is open already")
+        self.note(f"{change['pin']} leaves {net}")
+        self.disconnect(instance, pin, net)
+
+    def change_connect(self, change):
+        instance, pin = self.kept_pin(need(change, "pin"))
+        net = self.net_ref(need(change, "net"))
+        self.note(f"{change['pin']} onto {net}" + ("" if net == change["net"] else f" (the net {change['net']})"))
+        self.connect(instance, pin, net)
+
     def move_tie(self, change):
-        net = need(change, "net")
-        source, source_pin = self.split_pin(need(change, "from"))
-        target, target_pin = self.split_pin(need(change, "to"))
+        source, source_pin = self.kept_pin(need(change, "from"))
+        target, target_pin = self.kept_pin(need(change, "to"))
         for name in (source, target):
             cell = self.instance(name)["cell"]
             if not cell.startswith(("TIEHI", "TIELO")):
                 raise ChangeError(f"move_tie: {name} is a {cell}, not a tie cell")
+        net = self.net_of(source, source_pin)
+        if net is None:
+            raise ChangeError(f"{source}/{source_pin} is open, so it has no net to move")
+        self.note(f"the net at {change['from']} is {net}")
         self.disconnect(source, source_pin, net)
 
         # The unused tie of a pair may drive a net of its own with no load,
@@ -364,16 +487,41 @@ class Editor:
         if unused is not None:
             if self.nets[unused] != [(target, target_pin)]:
                 raise ChangeError(f"move_tie: {target}/{target_pin} drives {unused}, which has loads")
+            self.note(f"{change['to']} leaves its own unloaded net {unused}")
             self.disconnect(target, target_pin, unused)
         self.connect(target, target_pin, net)
 
-    def use_spare(self, change):
+    def spare_of(self, change):
         spare = need(change, "spare")
+        near = change.get("near")
+        if SPARE.fullmatch(spare):
+            if near is not None:
+                cluster = SPARE.fullmatch(spare).group(1)
+                order = self.clusters_by_distance(self.kept_instance(near))
+                distance = dict((number, value) for value, number in order)
+                if cluster not in distance:
+                    raise ChangeError(f"use_spare: {spare} has no cluster tie spare_{cluster}_tie")
+                if distance[cluster] > order[0][0]:
+                    raise ChangeError(f"use_spare: cluster {cluster} lies {distance[cluster]} um from {near}, and "
+                                      f"cluster {order[0][1]} is nearer, {order[0][0]} um")
+            return spare
+        if not SPARE_KIND.fullmatch(spare):
+            raise ChangeError(f"use_spare: {spare!r} is neither a spare (spare_<cluster>_<kind>) nor a kind (inv_0)")
+        if near is None:
+            raise ChangeError(f"use_spare: the kind {spare} needs near, the cell whose nearest cluster it is taken from")
+        order = self.clusters_by_distance(self.kept_instance(near))
+        cluster = order[0][1]
+        following = f", next cluster {order[1][1]} at {order[1][0]} um" if len(order) > 1 else ""
+        self.note(f"nearest cluster to {near}: {cluster}, {order[0][0]} um{following}")
+        return f"spare_{cluster}_{spare}"
+
+    def use_spare(self, change):
+        spare = self.spare_of(change)
         cell = self.instance(spare)["cell"]
-        match = re.fullmatch(r"(spare_\d+)_(\w+)", spare)
-        if not match or match.group(2) == "tie":
-            raise ChangeError(f"use_spare: {spare} is not a spare cell (spare_<cluster>_<kind>)")
-        tie_net = match.group(1) + "_tie_lo"
+        match = SPARE.fullmatch(spare)
+        if match.group(2) == "tie":
+            raise ChangeError(f"use_spare: {spare} is its cluster's tie, not a spare cell")
+        tie_net = f"spare_{match.group(1)}_tie_lo"
         for pin, direction in self.pins[cell].items():
             net = self.net_of(spare, pin)
             if direction == "OUTPUT" and net is not None:
@@ -385,29 +533,62 @@ class Editor:
             self.create(net)
         self.tcl.append(f"eco_release {tcl_word(spare)}")
         connections = need(change, "pins")
-        for pin, net in connections.items():
+        for pin, text in connections.items():
+            self.direction(spare, pin)
+            net = self.net_ref(text)
+            self.note(f"{spare}/{pin} onto {net}" + ("" if net == text else f" (the net {text})"))
             if self.pins[cell].get(pin) == "INPUT":
                 self.disconnect(spare, pin, tie_net)
             self.connect(spare, pin, net)
+
+    def move_loads(self, change):
+        source = self.net_ref(need(change, "net"))
+        target = self.net_ref(need(change, "to"))
+        if source == target:
+            raise ChangeError(f"move_loads: {change['net']} and {change['to']} are one net, {source}")
+        loads = need(change, "loads")
+        if loads == "all":
+            # every load that the net had in the start netlist, not the pins
+            # that earlier changes of the list put on it
+            pins = [entry for entry in self.nets[source]
+                    if entry in self.start_nets.get(source, set()) and not self.drives(*entry)]
+            if not pins:
+                raise ChangeError(f"move_loads: {source} has no load to move")
+        elif isinstance(loads, list) and loads:
+            pins = [self.kept_pin(text) for text in loads]
+        else:
+            raise ChangeError('move_loads: loads is "all" or a list of pins')
+        for instance, pin in pins:
+            if instance == "PIN":
+                raise ChangeError(f"move_loads: port {pin} is a load of {source}, and a port cannot move")
+            if self.net_of(instance, pin) != source:
+                raise ChangeError(f"move_loads: {instance}/{pin} is not on {source}")
+        names = " ".join(f"{instance}/{pin}" for instance, pin in pins)
+        self.note(f"the net at {change['net']} is {source}; {len(pins)} loads to {target}: {names}")
+        for instance, pin in pins:
+            self.disconnect(instance, pin, source)
+            self.connect(instance, pin, target)
 
     def apply(self, changes):
         for number, change in enumerate(changes, 1):
             kind = need(change, "do")
             self.tcl.append("")
             self.tcl.append(f"# {number}: {kind}" + (f", {change['note']}" if "note" in change else ""))
+            header = len(self.tcl)
+            self.resolved = []
             try:
-                if kind == "disconnect":
-                    self.disconnect(*self.split_pin(need(change, "pin")), need(change, "net"))
-                elif kind == "connect":
-                    self.connect(*self.split_pin(need(change, "pin")), need(change, "net"))
-                elif kind == "move_tie":
-                    self.move_tie(change)
-                elif kind == "use_spare":
-                    self.use_spare(change)
-                else:
+                if kind not in KEYS:
                     raise ChangeError(f"unknown change {kind!r}")
+                unknown = set(change) - KEYS[kind] - {"do", "note"}
+                if unknown:
+                    raise ChangeError(f"unknown keys {', '.join(sorted(unknown))}")
+                {"disconnect": self.change_disconnect, "connect": self.change_connect, "move_tie": self.move_tie,
+                 "use_spare": self.use_spare, "move_loads": self.move_loads}[kind](change)
             except ChangeError as error:
                 raise ChangeError(f"change {number} ({kind}): {error}")
+            for line in self.resolved:
+                print(f"eco_edit: change {number} ({kind}): {line}")
+            self.tcl[header:header] = [f"# {line}" for line in self.resolved]
 
         # every touched net that still has loads keeps exactly one driver
         for net in self.touched:
@@ -475,11 +656,14 @@ def edit(args):
     for key in ("level", "reason", "change"):
         if key not in changes:
             raise ChangeError(f"{args.changes} has no {key}")
-    pins = read_lef_pins(args.lef)
-    netlist = Netlist(args.netlist, pins)
+    unknown = set(changes) - {"level", "reason", "change"}
+    if unknown:
+        raise ChangeError(f"{args.changes}: unknown keys {', '.join(sorted(unknown))}")
+    library = read_lef(args.lef)
+    netlist = Netlist(args.netlist, library[0])
     if netlist.name != changes["level"]:
         raise ChangeError(f"{args.changes} is for {changes['level']}, the netlist is {netlist.name}")
-    editor = Editor(netlist, pins)
+    editor = Editor(netlist, library, args.layout)
     editor.apply(changes["change"])
 
     editor.write_netlist(args.netlist_out)
@@ -584,6 +768,7 @@ def main():
     run.add_argument("changes")
     run.add_argument("--netlist", required=True)
     run.add_argument("--lef", action="append", required=True)
+    run.add_argument("--def", dest="layout", help="the start layout, for a spare taken near a cell")
     run.add_argument("--netlist-out", required=True)
     run.add_argument("--tcl", required=True)
     run.add_argument("--nets", required=True)

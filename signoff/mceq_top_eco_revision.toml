@@ -36,6 +36,9 @@ name = "mceq_carrier"
 lef = "$build/mceq_carrier/views/mceq_carrier.lef"
 gds = "$build/mceq_carrier/final.gds"
 lib = { slow = "$build/mceq_carrier/views/mceq_carrier_slow.lib", typical = "$build/mceq_carrier/views/mceq_carrier_typical.lib", fast = "$build/mceq_carrier/views/mceq_carrier_fast.lib" }
+# The run from the patched copy has no build folder of its own, so levels
+# reads the partition's whole run of make signoff here.
+report = "$build/signoff/mceq_carrier/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,35 +1,23 @@
 # Trial of the spare path in the partition: the logic is unchanged.
 level = "mceq_carrier"
-reason = "net _14333_ (driver _56084_/Y, loads _61393_/A and _61395_/A) runs through the two inverters of its nearest cluster, 01, 0.5 um from the driver, with 182 ps of setup and 120 ps of hold slack to spare on the 1.1 layout"
+reason = "the output of register u_canceller/y_stage6[89] runs through the two inverters of the cluster nearest the register, and every load of that net moves behind them. On the 1.1 layout this was cluster 05, 0.7 um away, with 806 ps of setup and 22 ps of hold slack to spare at the register's pin."
 
 [[change]]
 do = "use_spare"
-spare = "spare_01_inv_0"
-new_nets = ["eco_14333_inverted"]
-pins = { A = "_14333_", Y = "eco_14333_inverted" }
+spare = "inv_0"
+near = "u_canceller/y_stage6[89]"
+new_nets = ["eco_y_stage6_89_inverted"]
+pins = { A = "u_canceller/y_stage6[89]/QN", Y = "eco_y_stage6_89_inverted" }
 
 [[change]]
 do = "use_spare"
-spare = "spare_01_inv_1"
-new_nets = ["eco_14333_restored"]
-pins = { A = "eco_14333_inverted", Y = "eco_14333_restored" }
+spare = "inv_1"
+near = "u_canceller/y_stage6[89]"
+new_nets = ["eco_y_stage6_89_restored"]
+pins = { A = "eco_y_stage6_89_inverted", Y = "eco_y_stage6_89_restored" }
 
 [[change]]
-do = "disconnect"
-pin = "_61393_/A"
-net = "_14333_"
-
-[[change]]
-do = "connect"
-pin = "_61393_/A"
-net = "eco_14333_restored"
-
-[[change]]
-do = "disconnect"
-pin = "_61395_/A"
-net = "_14333_"
-
-[[change]]
-do = "connect"
-pin = "_61395_/A"
-net = "eco_14333_restored"
+do = "move_loads"
+net = "u_canceller/y_stage6[89]/QN"
+to = "eco_y_stage6_89_restored"
+loads = "all"

@@ -3,7 +3,7 @@
 @@ -22,7 +22,7 @@
  
    // base layers, then metal
-   localparam logic [7:0] BASE_REVISION = 8'd1;
+   localparam logic [7:0] BASE_REVISION = 8'd2;
 -  localparam logic [7:0] METAL_REVISION = 8'd0;
 +  localparam logic [7:0] METAL_REVISION = 8'd1;
  

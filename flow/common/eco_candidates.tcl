@@ -1,5 +1,6 @@
-# Partition nets that a spare cluster can take: those whose driver lies
-# nearest to it, with setup and hold slack to spare at both corners
+# Partition nets that a spare cluster can take: those whose driver, a
+# register, lies nearest to it, with setup and hold slack to spare at both
+# corners
 
 source flow/common/stage.tcl
 source flow/common/corners.tcl
@@ -31,8 +32,9 @@ if {![dict size $clusters]} {
   error "eco candidates: no spare_<cluster>_tie cell in the database"
 }
 
-# Signal nets of one driver and up to three loads, with no port, clock,
-# scan or spare on them
+# Signal nets of one register output and up to three loads, with no port,
+# clock, scan or spare on them. Only a register keeps its name through a new
+# synthesis, so a change list can name the net by the register's pin.
 set found {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
@@ -52,6 +54,8 @@ foreach net [$block getNets] {
     }
   }
   if {$skip || $driver eq ""} continue
+  set register [string map {\\ ""} [[$driver getInst] getName]]
+  if {![regexp {^(.+)\$_[A-Z]+_[A-Z0-9]+_$} $register -> register]} continue
   set pin [get_pins -quiet [[$driver getInst] getName]/[[$driver getMTerm] getName]]
   if {[llength $pin] != 1 || [get_property $pin is_clock]} continue
   lassign [centre [$driver getInst]] x y
@@ -70,14 +74,14 @@ foreach net [$block getNets] {
   set hold [get_property $pin slack_min]
   if {$setup < $setup_floor || $hold < $hold_floor} continue
   lappend found [list $nearest $best [$net getName] [expr {[llength $terms] - 1}] $setup $hold \
-    [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    $register/[[$driver getMTerm] getName]]
 }
 
-puts [format "%-8s %8s %9s %9s %5s  %s" cluster "um" "setup ps" "hold ps" loads "net (driver)"]
+puts [format "%-8s %8s %9s %9s %5s  %s" cluster "um" "setup ps" "hold ps" loads "register pin (net)"]
 dict for {cluster place} $clusters {
   set rows [lsort -real -index 1 [lsearch -all -inline -index 0 $found $cluster]]
   foreach row [lrange $rows 0 [expr {$count - 1}]] {
     lassign $row cluster distance net loads setup hold driver
-    puts [format "%-8s %8.1f %9.1f %9.1f %5d  %s (%s)" $cluster $distance $setup $hold $loads $net $driver]
+    puts [format "%-8s %8.1f %9.1f %9.1f %5d  %s (%s)" $cluster $distance $setup $hold $loads $driver $net]
   }
 }

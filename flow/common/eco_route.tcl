@@ -42,7 +42,11 @@ proc touched_slack {label} {
 file delete $stage_dir/reports/eco_touched_slack.txt
 touched_slack start
 
-# edits, then the touched nets lose their wires
+# edits, as resolved against the start netlist, then the touched nets lose
+# their wires
+set handle [open $::env(EDITS)]
+puts [read $handle]
+close $handle
 global_route -start_incremental
 source flow/common/eco_edits.tcl
 source $::env(EDITS)
