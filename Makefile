@@ -117,23 +117,42 @@ $(CARRIER)/2_3_pdn.odb: $(CARRIER)/2_2_pins.odb flow/carrier/pdn.tcl
 $(CARRIER)/2_4_scan.odb: $(CARRIER)/2_3_pdn.odb flow/carrier/scan_swap.tcl flow/common/scan.tcl
 	$(call layout,$(CARRIER),carrier,scan_swap,2_4_scan)
 
-$(CARRIER)/3_1_gplace.odb: $(CARRIER)/2_4_scan.odb flow/carrier/gplace.tcl
+# The workload's activity at the partition's ports, on the RTL from reset to
+# the end of the full-load window that meta.hex gives. Placement and repair
+# price power by it.
+CARRIER_ACTIVITY := $(CARRIER)/workload_ports.vcd
+WORKLOAD_FULL_END = $(shell python3 -c 'print(int(open("tests/cases/workload/meta.hex").read().split()[4], 16))')
+$(CARRIER_ACTIVITY): design.json $(CARRIER_RTL) tb/mceq_tb.sv tb/fakeram_256x64.sv flow/carrier/workload_ports.sv \
+  tests/cases/workload/meta.hex
+	mkdir -p $(CARRIER)
+	rm -f $@
+	$(SIM_WORKLOAD) $(STDCELL_MODELS) $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  tb/fakeram_256x64.sv tb/mceq_tb.sv flow/carrier/workload_ports.sv \
+	  +ports_vcd=$@ +ports_until_ns=$(WORKLOAD_FULL_END) > $(CARRIER)/workload_ports.log 2>&1 \
+	  || { tail -20 $(CARRIER)/workload_ports.log; exit 1; }
+	tail -n 1 $(CARRIER)/workload_ports.log | grep -qx 'BENCH PASS' || { tail -20 $(CARRIER)/workload_ports.log; exit 1; }
+	grep -q '^#$(WORKLOAD_FULL_END)000$$' $@ || { echo "$@ ends before the full-load window does" >&2; exit 1; }
+
+$(CARRIER)/3_1_gplace.odb: $(CARRIER)/2_4_scan.odb flow/carrier/gplace.tcl $(CARRIER_ACTIVITY)
 	$(call layout,$(CARRIER),carrier,gplace,3_1_gplace)
 
 $(CARRIER)/3_2_stitch.odb: $(CARRIER)/3_1_gplace.odb flow/carrier/stitch.tcl flow/common/scan.tcl
 	$(call layout,$(CARRIER),carrier,stitch,3_2_stitch)
 
-$(CARRIER)/3_3_dplace.odb: $(CARRIER)/3_2_stitch.odb flow/carrier/dplace.tcl flow/common/timing_report.tcl
+$(CARRIER)/3_3_dplace.odb: $(CARRIER)/3_2_stitch.odb flow/carrier/dplace.tcl flow/common/timing_report.tcl \
+  $(CARRIER_ACTIVITY)
 	$(call layout,$(CARRIER),carrier,dplace,3_3_dplace)
 
 # From the clock tree on, each step times the slow and the fast corner
 # together and repairs hold at both.
 CARRIER_REPORTS := flow/common/corners.tcl flow/common/clock_report.tcl flow/common/cell_report.tcl
 
-$(CARRIER)/4_1_cts.odb: $(CARRIER)/3_3_dplace.odb flow/carrier/cts.tcl $(CARRIER_REPORTS) flow/common/vt_limit.tcl
+$(CARRIER)/4_1_cts.odb: $(CARRIER)/3_3_dplace.odb flow/carrier/cts.tcl $(CARRIER_REPORTS) flow/common/vt_limit.tcl \
+  $(CARRIER_ACTIVITY)
 	$(call layout,$(CARRIER),carrier,cts,4_1_cts)
 
-$(CARRIER)/5_1_grt.odb: $(CARRIER)/4_1_cts.odb flow/carrier/grt.tcl $(CARRIER_REPORTS) flow/common/vt_limit.tcl
+$(CARRIER)/5_1_grt.odb: $(CARRIER)/4_1_cts.odb flow/carrier/grt.tcl $(CARRIER_REPORTS) flow/common/vt_limit.tcl \
+  $(CARRIER_ACTIVITY)
 	$(call layout,$(CARRIER),carrier,grt,5_1_grt)
 
 $(CARRIER)/5_2_drt.odb: $(CARRIER)/5_1_grt.odb flow/carrier/drt.tcl $(CARRIER_REPORTS)

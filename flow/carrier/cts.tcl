@@ -6,6 +6,7 @@ source flow/common/clock_report.tcl
 source flow/common/cell_report.tcl
 source flow/common/vt_limit.tcl
 open_stage_corners 3_3_dplace
+price_power
 
 # The platform prices clock wires at 51 ohm/um, but the trunks will be
 # routed on M5 at 19.

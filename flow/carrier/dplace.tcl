@@ -4,6 +4,7 @@ source flow/common/stage.tcl
 source flow/common/timing_report.tcl
 source flow/common/vt_limit.tcl
 open_stage 3_2_stitch
+price_power
 
 # The scan enable is timed as data here, so that repair buffers its net,
 # which both modes hold constant.

@@ -2,6 +2,7 @@
 
 source flow/common/stage.tcl
 open_stage 2_4_scan
+price_power
 
 global_placement -timing_driven -density $place_density
 report_design_area

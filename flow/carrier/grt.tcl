@@ -8,6 +8,7 @@ source flow/common/vt_limit.tcl
 set ::clock_tree_built 1
 open_stage_corners 4_1_cts
 set_propagated_clock [all_clocks]
+price_power
 
 # route
 set_global_routing_layer_adjustment $signal_layers $route_adjustment

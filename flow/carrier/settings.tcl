@@ -54,12 +54,20 @@ set slvt_share 0.29
 set slvt_margin 40
 
 # clock tree. LVT buffers gave 240 ps of insertion at SS against the plan's
-# 200, so the tree is built of SLVT buffers, about 1% of the cells.
+# 200, so the tree is built of SLVT buffers, about 1% of the cells. A skew
+# bound of 15 ps took 456 buffers and 12.5 mW in the four partitions; at
+# 40 ps the tree needs about 300, still well inside the block's 100 ps.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
   BUFx16f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_wire_layer M5
-set clock_max_skew 15
+set clock_max_skew 40
+
+# power: the workload's activity at the ports, from the RTL (the Makefile's
+# workload_ports.vcd), prices placement and repair
+set power_activity workload_ports.vcd
+set power_scope mceq_tb/dut/u_carrier0
+set area_per_power 1
 
 # repair after the tree and after global routing (ps)
 set setup_margin 10

@@ -26,6 +26,17 @@ proc open_stage {name} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# Placement and repair price power by the workload at the level's ports, 1%
+# of power as 1% of area, and give slack beyond their margins to it. The
+# tools keep this for one session only, so each step sets it again.
+proc price_power {} {
+  if {![info exists ::power_activity]} {
+    return
+  }
+  set_power_test -input_vcd $::stage_dir/$::power_activity -scope $::power_scope
+  set_opt_config -area_per_power $::area_per_power -spend_slack 1
+}
+
 # New cells (scan twins, buffers) join the supply nets before each save.
 proc save_stage {name} {
   global_connect
