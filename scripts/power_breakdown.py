@@ -34,7 +34,7 @@ LEAKAGE = tuple(f"leakage, {name}" for name in THRESHOLDS.values())
 # hold repair, port buffers, physical cells and the REVISION nets' buffers.
 # Every other instance name comes from the RTL or the floorplan and must
 # belong to a unit below.
-TOOL_NAMES = re.compile(r"_\d+_|(rebuffer|hold|input|output|load_slew|remap|split|wire|max_length|clkload)\d+"
+TOOL_NAMES = re.compile(r"_\d+_|(rebuffer|even|hold|input|output|load_slew|remap|split|wire|max_length|clkload)\d+"
                         r"|(FILLER|TAP|PHY_EDGE_ROW)_\w+|revision_chain_\d+_\d+")
 
 PARTITION_UNITS = {
@@ -281,7 +281,7 @@ def cell_kind(master):
 def name_group(name):
     """What made a cell, for a tool's name, or its RTL register or gate
     without bit indices."""
-    for pattern, label in ((r"_\d+_", "synthesis"), (r"rebuffer\d+|load_slew\d+|split\d+|wire\d+|max_length\d+",
+    for pattern, label in ((r"_\d+_", "synthesis"), (r"rebuffer\d+|even\d+|load_slew\d+|split\d+|wire\d+|max_length\d+",
                                                        "repair buffers"), (r"remap\d+", "repair remap"),
                            (r"hold\d+", "hold repair"), (r"(input|output)\d+", "port buffers"),
                            (r"clkbuf_\w+|u_carrier\d_trunk\d+", "clock tree builder"),
