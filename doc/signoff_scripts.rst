@@ -60,6 +60,13 @@ script                       reads                                           lim
                                                                              600 ps                  partition's clock pin
 ``idle_power.py``            flat netlists and parasitics, workload          idle at most 18% of     idle window set to the full-load one
                              vectors                                         full load
+``power_breakdown.py``       flat netlists and parasitics, the idle-power    cells add up to the     the LMS engine's cells renamed into a
+                             step's activity                                 power report within     unit that the script does not know
+                                                                             0.1%; full load at
+                                                                             most 104.4 mW
+``footprint.py``             final DEF and LEF of each level, the            no difference in        the top's ``core_clk`` pin one M5 track
+                             references from release 1.1                     outline, pins, clock    east
+                                                                             entry, grid, spares
 ``flat_timing_excerpt.py``   the five worst paths of each flat timing run    every run and check     (none: it judges nothing, and fails
                                                                              present                 on a missing or unparsed list)
 ``bench_checks.py``          RTL, bench and vectors, ``tb/mceq_checks.sv``   every run passes with   each of the three changes that the
@@ -131,6 +138,25 @@ vectors on the way. The SRAMs' power is left out, since the target is about
 standard cells. The SAIF reader cannot name instances whose names keep a
 ``/`` from the RTL hierarchy, so the script gives those pins their simulated
 activity one by one.
+
+The power breakdown takes the idle-power step's activity of each window
+and times every leaf cell's internal, switching and leakage power in one
+session a window. A register's clock-pin share is what its internal power
+comes to with every other pin held still. Groups are the clock network's
+buffers, the clock gates, the registers' clock pins and the rest of the
+registers, hold buffers, the other logic, and leakage by threshold. A cell
+that a tool named takes the unit of the nearest named register or SRAM that
+it feeds. The cells must add up to the power report's standard-cell total
+within 0.1%, every named cell must fall in a known unit, and at most 1% of
+the power may stay without one. The full-load figure is held to release
+1.2's target of 104.4 mW (90% of release 1.1's).
+
+The footprint comparison extracts each level's outline, pins (name, layer,
+shape and place, from the DEF and the LEF view), clock entry, power grid and
+spare cells, and compares them with the references in
+``signoff/footprint/``, which it wrote from release 1.1's layout. The clock
+entry is each clock port of the level's constraints and, at the top, each
+partition's clock pin where its copy is placed. Any difference fails.
 
 The flat timing runs also list the five worst paths of each check, and
 ``flat_timing_excerpt.py`` makes the hand-off excerpt of them, with the worst
