@@ -104,7 +104,7 @@ $(ECO_SOURCES)/patched: eco/top_metal_revision/rtl.patch eco/top_metal_revision/
 	done
 	cd $(ECO_SOURCES) && patch -p1 --batch < $(CURDIR)/eco/top_metal_revision/rtl.patch \
 	  && patch -p1 --batch < $(CURDIR)/eco/top_metal_revision/bench.patch
-	cd $(ECO_SOURCES) && python3 model/gen_cases.py > $(ECO_REVISION)/gen_cases.log 2>&1 \
+	cd $(ECO_SOURCES) && python3 model/gen_cases.py > $(abspath $(ECO_REVISION))/gen_cases.log 2>&1 \
 	  || { tail -5 $(ECO_REVISION)/gen_cases.log; exit 1; }
 	touch $@
 
