@@ -24,12 +24,8 @@ repair_clock_tree -max_skew $routed_max_skew
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 limit_slvt $slvt_share $slvt_margin
-# Hold repair pads ends that meet the margin narrowly, for coupling and
-# variation, unless told to repair only the ends that miss it. After the
-# routed tree's retune that padding took all 256 sample inputs, so we
-# repair to need, since the margin already covers the estimate.
 unset_dont_use [get_lib_cells $hold_buffers]
-repair_timing -hold -skip_pin_swap -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -skip_pin_swap -hold_margin $hold_margin
 set_dont_use [get_lib_cells $hold_buffers]
 detailed_placement
 check_placement -verbose
