@@ -32,4 +32,8 @@ r13    release 1.1: make signoff    b79c66c   GDS, sign-off,  +25.1   0       +6
        and --release                          release                                                  67,315 top
 r14    ECO trials, the checks       51a2b22   metal ECO,      -       -       -       -         -      unchanged
        that r12 left out                      --only checks
+r15    power breakdown of release   dbd330a   r13's           -       -       -       -         -      unchanged
+       1.1 (116.0 mW)                         databases
+r16    power recovery, four         5576d6e   GDS, partition  +27.1   0       +5.8    0         0      14,018 partition
+       attempts on the partition              (level figures)
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================

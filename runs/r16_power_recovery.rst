@@ -45,9 +45,28 @@ skew 40 ps, sink clusters of 40 within 60 um  2.65 mW        755
 A bound of 40 ps keeps most of the gain with the fewest hold buffers. LVT
 buffers save no power here, because the tree needs more of them. The
 routed tree spreads 19.3 ps at SS (13.6 in 1.1) with 174 ps of mean
-insertion (185). At the top, hold repair now mends only the ends that miss
-their margin, so that the sample inputs are no longer padded (r13 traced
-the 472 hold buffers to that padding).
+insertion (185).
+
+At the top, r13 traced the 472 hold buffers to hold repair padding sample
+inputs that already met their 5 ps margin. The repair does so by design: it
+pads ends that meet the margin narrowly, for coupling and variation, unless
+it is told to repair only the ends that miss. With the new partition views
+we tried that at global route:
+
+=====================================  ============  ========================
+top hold repair at global route        hold buffers  top sign-off, FF hold
+=====================================  ============  ========================
+missed ends only, 5 ps margin          281           -1.1 ps at smp_valid[2]
+missed ends only, 12 ps margin         345           -1.1 ps at smp_valid[2]
+missed ends only, 15 ps margin         440           +3.7 ps
+missed ends only, 20 ps margin         713           passes (figure not kept)
+default, 5 ps margin (1.1's)           340           +7.4 ps
+=====================================  ============  ========================
+
+The step's estimate reads the sample inputs about 10 ps better than the
+sign-off's extracted timing, whose launch reference is a monitor register
+in the south band. The padding covers that gap, so the default repair
+stays. On the new views it takes 340 buffers, which cost 0.1 mW at most.
 
 Attempt 2: placement and repair priced by the workload
 ------------------------------------------------------
@@ -58,17 +77,17 @@ from reset to the end of the full-load window, and each placement and
 repair step sets that test, 1% of power as worth 1% of area, and lets
 setup repair spend slack beyond its margin on power.
 
-=======================================  ========  =======  =======  =======  ========  ======  ========  ========
-partition variant (tree 40 ps)           full      idle     100G     SS       FF hold   SLVT    hold      clock
-                                         mW        mW       mW       setup ps  ps                buffers   buffers
-=======================================  ========  =======  =======  =======  ========  ======  ========  ========
-1.1 partition                            116.9     1.67     53.9     +25.1    +6.3      20.8%   1,314     456
-priced, 1% area per 1% power             111.1     1.45     51.1     +28.3    +6.4      15.2%   1,174     302
-priced, and slack spent on power         110.3     1.45     50.7     +27.1    +5.8      15.7%   1,233     269
-priced at 3% area per 1% power          110.4     1.38     50.7     -19.4    +4.9      11.4%   1,236     270
-=======================================  ========  =======  =======  =======  ========  ======  ========  ========
+=======================================  ======  =====  =====  ========  =======  ======  =======  =======
+partition variant (tree 40 ps)           full    idle   100G   SS setup  FF hold  SLVT    hold     clock
+                                         mW      mW     mW     ps        ps               buffers  buffers
+=======================================  ======  =====  =====  ========  =======  ======  =======  =======
+1.1 partition                            116.9   1.67   53.9   +25.1     +6.3     20.8%   1,314    456
+priced, 1% area per 1% power             111.1   1.45   51.1   +28.3     +6.4     15.2%   1,174    302
+priced, and slack spent on power         110.3   1.45   50.7   +27.1     +5.8     15.7%   1,233    269
+priced at 3% area per 1% power           110.4   1.38   50.7   -19.4     +4.9     11.4%   1,236    270
+=======================================  ======  =====  =====  ========  =======  ======  =======  =======
 
-The second row of attempt 2 went into the flow: 6.6 mW less at full load,
+The third row of attempt 2 went into the flow: 6.6 mW less at full load,
 5.6%, with SLVT down from 20.8% to 15.7% of the partition's cells, 603 more
 cells than 1.1's (46,785 against 46,182 routed, hold buffers included) and
 the same outline. The steeper price missed setup by 19.4 ps and was

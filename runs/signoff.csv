@@ -7,18 +7,18 @@ mceq_carrier,bench_half_start_ns,6227
 mceq_carrier,bench_idle_end_ns,6193
 mceq_carrier,bench_idle_start_ns,5327
 mceq_carrier,bench_throughput_gbps,64
-mceq_carrier,cell_area_um2,6580.57
+mceq_carrier,cell_area_um2,6550.39
 mceq_carrier,core_area_um2,14017.8
 mceq_carrier,die_area_um2,14017.8
 mceq_carrier,excepted_endpoints,0
 mceq_carrier,exceptions,2
-mceq_carrier,hold_slack_ns,0.006136
+mceq_carrier,hold_slack_ns,0.005695
 mceq_carrier,period_ns,1
-mceq_carrier,power_mw,33.3589
-mceq_carrier,setup_slack_ns,0.028063
+mceq_carrier,power_mw,32.1996
+mceq_carrier,setup_slack_ns,0.029629
 mceq_carrier,synth_cells,41820
 mceq_carrier,timed_endpoints,20340
-mceq_carrier,wire_length_um,268133
+mceq_carrier,wire_length_um,262907
 mceq_top,bench_cycles,8000
 mceq_top,bench_full_end_ns,5295
 mceq_top,bench_full_start_ns,2936
@@ -27,16 +27,16 @@ mceq_top,bench_half_start_ns,6227
 mceq_top,bench_idle_end_ns,6193
 mceq_top,bench_idle_start_ns,5327
 mceq_top,bench_throughput_gbps,64
-mceq_top,cell_area_um2,1441.92
+mceq_top,cell_area_um2,1397.49
 mceq_top,core_area_um2,67192.2
 mceq_top,die_area_um2,67315.5
-mceq_top,excepted_endpoints,2880
+mceq_top,excepted_endpoints,2878
 mceq_top,exceptions,13
-mceq_top,hold_slack_ns,0.007418
+mceq_top,hold_slack_ns,0.00742
 mceq_top,max_delays_ns,30
 mceq_top,period_ns,1
-mceq_top,power_mw,139.002
-mceq_top,setup_slack_ns,0.064063
-mceq_top,synth_cells,6755
-mceq_top,timed_endpoints,8596
-mceq_top,wire_length_um,200579
+mceq_top,power_mw,134.16
+mceq_top,setup_slack_ns,0.09876
+mceq_top,synth_cells,6650
+mceq_top,timed_endpoints,8595
+mceq_top,wire_length_um,196311
