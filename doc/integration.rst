@@ -5,7 +5,7 @@ These notes are for the chip team that places ``mceq_top`` in the DSP. The
 block is one hard macro of 228.312 x 294.840 um with its four
 ``mceq_carrier`` partitions inside. Its ports and registers are in
 *Corvina-MCEQ interface*, and its function and budgets in *Corvina-MCEQ
-specification*. Figures below come from the release run r13 unless a row says otherwise.
+specification*. Figures below come from the release run r17 unless a row says otherwise.
 
 Port budgets
 ------------
@@ -40,16 +40,17 @@ Inputs are timed with a ``BUFx4_ASAP7_75t_L`` driving them and outputs with
 ========  ==================  ==================
 corner    core_clk (ps)       ring_clk (ps)
 ========  ==================  ==================
-SS        362.6               118.9
-TT        273.6               88.0
-FF        222.2               70.6
+SS        352.9               120.4
+TT        266.1               88.6
+FF        216.7               70.7
 ========  ==================  ==================
 
-The registers behind the ports sit within 12.2 ps of that mean at every
+The registers behind the ports sit within 19.2 ps of that mean at every
 corner, against the specification's 50 ps. The input stations' clock gates
-hang one level nearer the root on purpose, so their flops are clocked up to
-11.4 ps before the mean at SS and 10.0 ps at FF, and hold repair puts 412
-hold buffers on their 260 data and valid inputs.
+hang one level nearer the root on purpose, so their flops are clocked before
+the mean, and hold repair pads their data and valid inputs (in run r13, up
+to 11.4 ps before the mean at SS and 412 hold buffers on the 260 inputs; the
+top has 340 hold buffers in all in run r17).
 
 Clocks
 ------
@@ -65,11 +66,11 @@ pin. ``ring_clk`` is asynchronous to ``core_clk`` and runs at 100 MHz.
 =============================================  ==============================
 item                                           figure
 =============================================  ==============================
-insertion at the port registers (mean), SS     363 ps
-latest arrival at any core flop or SRAM, SS    392 ps
-skew over both levels, every core flop and     33.6 ps at SS, 25.9 ps at FF
+insertion at the port registers (mean), SS     353 ps
+latest arrival at any core flop or SRAM, SS    380 ps
+skew over both levels, every core flop and     33.0 ps at SS, 27.6 ps at FF
 SRAM clock pin
-insertion table                                ``runs/r13_insertion_table.rst``
+insertion table                                ``runs/r17_insertion_table.rst``
 =============================================  ==============================
 
 The insertion table gives the early and late arrival at each partition clock
@@ -104,15 +105,16 @@ SRAM's typical view, so every figure here is an estimate.
 figure                                     partition         top (with four
                                                              partitions)
 =========================================  ================  =================
-power, workload, TT                        33.4 mW           139.0 mW
+power, workload, TT                        32.2 mW           134.2 mW
   of which SRAMs, from the kit's view      11.0 mW           43.9 mW
-static IR drop, VDD / VSS                  0.32% / 0.35%     0.88% / 0.86%
+static IR drop, worst rail                 0.41%             0.91%
 IR-drop share of the 2.5% per rail         1.5%              1.0%
 =========================================  ================  =================
 
 With every carrier off and the ring running, the block's standard cells
-draw 1.64 mW against 116.0 mW at full load (1.4%, SRAMs left out), and the
-100G mode with two carriers draws 53.3 mW.
+draw 1.43 mW against 110.3 mW at full load (1.3%, SRAMs left out), and the
+100G mode with two carriers draws 50.6 mW. The sign-off's power breakdown
+splits these by group and unit (runs r15 for 1.1, r17 for 1.2).
 
 The IR drop is computed with each SRAM at 3 mW, as the specification asks,
 and at the top with each partition at its own run's power drawn at its
@@ -229,7 +231,10 @@ What rests on an estimate or went unchecked
   and its LVS traces metal and vias to the cells' pins without device
   extraction, since the kit has no LVS deck.
 * The IR drop treats every M9 strap as a source, not the DSP's real bumps.
-* The top's slow Liberty is 5.2 to 6.2 ps off the flat timing at four of
-  the 19 chain inputs, because it holds their top wires as pin capacitance
-  (run r13). Every other port group agrees within 2.5 ps.
+* The top's slow Liberty is 2.3 to 9.3 ps off the flat timing at the 16
+  chain inputs that enter the partitions, five of them by more than 5 ps,
+  while the top's own three chain inputs agree within 1 ps (run r17). It
+  holds their top wires as pin capacitance (found in run r13); in 1.1 four
+  of them were 5.2 to 6.2 ps off. Why the gap grew in 1.2 was not traced.
+  Every other port group agrees within 2.5 ps.
 * Idle power comes from zero-delay activity, so glitch power is not counted.

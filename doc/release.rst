@@ -6,15 +6,120 @@ with four mirrored copies of the hardened partition ``mceq_carrier`` (two
 ``fakeram_256x64`` each), in ASAP7 at 1.0 GHz. A release is a commit on
 which ``make signoff`` on a fresh clone gave SIGNOFF PASS at both levels
 with every one of the project's own sign-off scripts passing, and on which
-``signoff run --release`` passed at both levels with nothing open.
+``signoff run --release`` passed at both levels with nothing open. Release
+1.2 is the exception that its notes state: one own step, the power
+breakdown, fails on the release's own power target, which it misses.
 
 =======  ========  ===  ===================================================
 release  commit    run  what it adds
 =======  ========  ===  ===================================================
+1.2      b76fbd9   r17  power recovery on 1.1's footprint, REVISION 0x0200
 1.1      b79c66c   r13  REVISION register, spare-cell clusters, metal-only
                         ECO stage
 1.0      ebef1b4   r10  first hand-off
 =======  ========  ===  ===================================================
+
+Release 1.2
+-----------
+
+Release 1.2 spends less power on the same function, clocks, outlines and
+pins as 1.1, so that it can take 1.1's place in the chip unchanged. The RTL
+differs only in the base revision that ``REVISION`` reads (0x0200), and the
+bench is the locked one. Every target of the requirements and both locked
+outline goals hold as in 1.1. The full-load target of the release, 104.4 mW
+of standard-cell power (90% of 1.1's), is missed: 1.2 draws 110.3 mW.
+
+What changed
+~~~~~~~~~~~~
+
+* The partition's placement, clock tree and repair price power by the
+  workload's activity at the partition's ports, taken from an RTL run of
+  the workload up to the end of its full-load window, and spend setup slack
+  beyond their margins on it. Its tree is built to a skew bound of 40 ps
+  instead of 15. This removed 187 of the 456 clock buffers and brought the
+  SLVT share from 20.8% to 15.7% of the partition's cells (runs r16, r17).
+* The top's flow is unchanged, and on the new partition views its hold
+  repair left 340 hold buffers, against 472 in 1.1. Why 1.1's repair padded
+  sample inputs that met their margin is now known: the repair pads ends
+  that meet the margin narrowly, for coupling and variation, unless told to
+  repair only the ends that miss it. Repairing to the 5 ps margin alone
+  left ``smp_valid[2]`` 1.1 ps short of hold at FF in the top's sign-off,
+  because the step's estimate reads the sample inputs about 10 ps better
+  than the extracted timing. The padding is what covers that, so it stays
+  (run r16).
+* ``REVISION`` reads base revision 2, metal revision 0.
+* Two own sign-off steps: the power breakdown by group and unit, held to
+  the 104.4 mW target, and the footprint comparison with 1.1.
+* The ECO change lists name only what a new synthesis keeps: registers by
+  their RTL names, RTL instances, spares and ports. Both trials were run
+  again on the 1.2 layouts (run r18).
+
+Power
+~~~~~
+
+The breakdown of 1.1 (run r15) and of 1.2 (run r17), at full load, TT:
+
+================================  ===========  ===========
+group                             1.1 (r15)    1.2 (r17)
+================================  ===========  ===========
+clock buffers                     12.49 mW     9.63 mW
+clock gates                       0.74 mW      0.76 mW
+register clock pins               15.30 mW     15.15 mW
+rest of the registers             18.58 mW     17.90 mW
+hold buffers                      1.37 mW      1.37 mW
+combinational logic               67.01 mW     65.04 mW
+leakage                           0.55 mW      0.40 mW
+standard cells, full load         116.03 mW    110.25 mW
+idle                              1.64 mW      1.43 mW
+100G mode                         53.35 mW     50.61 mW
+================================  ===========  ===========
+
+Four attempts went after the causes that the breakdown shows (run r16):
+the tree built to the skew target and no tighter, placement and repair
+priced by the workload, synthesis priced by the workload, and recovery of
+sizes and thresholds on the routed design. The first two are in the
+release. Synthesis priced by the workload would have saved about as much
+again, but its 0.7% more cell area moves the partition's outline, which the
+release must keep. Recovery on the routed design changed nothing at SS
+within the margins, and at TT broke SS setup. What limits the figure is the
+function: the decision feedback forms all 16 candidates of its second
+symbol in every cycle so that its loop closes in one (40% of the
+partition's power), and at full load every pipeline register loads in every
+cycle. Registers that load rarely hold only 0.69 mW of clock-pin power.
+
+Footprint
+~~~~~~~~~
+
+``scripts/footprint.py`` compares each level's outline, pins (name, layer,
+shape, place, in the DEF and the LEF view), clock entry, power grid and
+spare cells with references written from 1.1's layout
+(``signoff/footprint/``). Both levels of 1.2 are identical to 1.1 in all of
+them (run r17), and the comparison fails on the top's ``core_clk`` pin moved
+by one track, its planted fault. The revision tie pairs are placed beside
+their read logic after global placement and may move with a new
+placement. They are not part of the footprint.
+
+Known limits of 1.2
+~~~~~~~~~~~~~~~~~~~
+
+* Full-load standard-cell power is 110.3 mW against the release's target of
+  104.4 mW, 5.9 mW over (run r17), so the sign-off's power breakdown step
+  fails on that figure. The causes are above.
+* The partition's hold at FF is +5.7 ps in its own sign-off and +5.8 ps
+  flat, against +6.1 and +6.3 in 1.1.
+* The top's slow Liberty is 2.3 to 9.3 ps off the flat timing at the 16
+  chain inputs into the partitions (five by more than 5 ps at setup, six
+  at hold), so ``make handoff-view-timing`` fails on that port group; the
+  top's own three chain inputs agree within 1 ps (run r17). In 1.1 four
+  inputs were off by 5.2 to 6.2 ps. Those paths keep over 128 ps of slack
+  either way.
+* The ECO trials ran on layouts that the release run rebuilt in the same
+  build, and ``make signoff`` does not rebuild them (run r18).
+* The other limits of 1.1 stand, except its hold padding at the top and its
+  synthesis-numbered ECO change lists: the partition's size against the
+  plan, the SRAM estimates, DRC on sampled windows, LVS without device
+  extraction, IR drop from ideal M9 sources, the mutant survivors that only
+  the bound checks catch, and zero-delay activity.
 
 Release 1.1
 -----------
@@ -139,12 +244,14 @@ From a clone of the release's commit, with the installed tools that
 
 .. code-block:: sh
 
-   make signoff RUN=r13     # both levels to GDS, their sign-off, the own scripts
-   make handoff             # the hand-off set into build/handoff/
+   make signoff RUN=r17     # both levels to GDS, their sign-off, the own scripts
+   make handoff RUN=r17     # the hand-off set into build/handoff/
 
-The same two commands on ``ebef1b4`` (with ``RUN=r10``) rebuild release
-1.0. ``make eco-trials`` then replays the two ECO trials of 1.1 on its
-layout.
+``make handoff`` takes the insertion table and flat timing excerpt from
+where ``make signoff`` wrote them, so both get the same ``RUN``. The same
+two commands on ``b79c66c`` (with ``RUN=r13``) rebuild release
+1.1, and on ``ebef1b4`` (with ``RUN=r10``) release 1.0. ``make
+eco-trials`` then replays the two ECO trials on the release's layout.
 
 ``make signoff`` rebuilds every database from the committed files and fails
 at the end if any step failed. ``make handoff`` builds only missing views,

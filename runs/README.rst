@@ -36,4 +36,6 @@ r15    power breakdown of release   dbd330a   r13's           -       -       - 
        1.1 (116.0 mW)                         databases
 r16    power recovery, four         5576d6e   GDS, partition  +27.1   0       +5.8    0         0      14,018 partition
        attempts on the partition              (level figures)
+r17    release 1.2: make signoff    b76fbd9   GDS, sign-off,  +27.1   0       +5.8    0         0      14,018 partition,
+       and --release                          release                                                  67,315 top
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
