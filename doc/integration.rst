@@ -199,9 +199,9 @@ that net and each output is open. The partition holds 17 clusters, in its
 own coordinates (each copy at the top is placed R0, MX, R180 or MY as the
 floorplan gives), and the top 16.
 
-.. include:: ../runs/r13_spare_clusters_carrier.rst
+.. include:: ../runs/r17_spare_clusters_carrier.rst
 
-.. include:: ../runs/r13_spare_clusters_top.rst
+.. include:: ../runs/r17_spare_clusters_top.rst
 
 A metal-only change is an ECO on the level's routed database: a change
 list, the edits made by a script, and the touched nets routed again, with
