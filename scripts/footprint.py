@@ -4,13 +4,13 @@ its final DEF and abstract LEF, written as a reference or compared with one."""
 
 import argparse
 import collections
-import hashlib
 import json
 import os
 import re
 import sys
 import tomllib
 
+from handoff import sha256
 from verdict import Unreadable, need, run
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -48,14 +48,6 @@ HEADER = """\
 # left out: they are placed beside their read logic after global placement,
 # so they follow each new placement.
 """
-
-
-def digest(path):
-    hasher = hashlib.sha256()
-    with open(path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            hasher.update(block)
-    return hasher.hexdigest()
 
 
 def clock_ports(level):
@@ -543,7 +535,7 @@ def source_files(args):
     inputs = {}
     for key, path in files.items():
         inputs[key] = os.path.relpath(os.path.abspath(path), build)
-        inputs[f"{key}_sha256"] = digest(path)
+        inputs[f"{key}_sha256"] = sha256(path)
     return inputs
 
 
