@@ -113,8 +113,13 @@ Known limits of 1.2
   top's own three chain inputs agree within 1 ps (run r17). In 1.1 four
   inputs were off by 5.2 to 6.2 ps. Those paths keep over 128 ps of slack
   either way.
-* The ECO trials ran on layouts that the release run rebuilt in the same
-  build, and ``make signoff`` does not rebuild them (run r18).
+* The ECO trials ran whole in the release run's clone (run r18). Trial (b)
+  passed its sign-off. Trial (a) failed only ``levels``, because it patches
+  the top's RTL, which the partition's sign-off records. Its ``lock`` had no
+  lock to compare from the patched copy, and its mutant draw left one
+  survivor that release 1.2's did not: a ring reset that no longer clears
+  a pending bridge error, which the locked bench does not check.
+  ``make signoff`` does not rebuild the trials.
 * The other limits of 1.1 stand, except its hold padding at the top and its
   synthesis-numbered ECO change lists: the partition's size against the
   plan, the SRAM estimates, DRC on sampled windows, LVS without device

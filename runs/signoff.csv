@@ -19,6 +19,26 @@ mceq_carrier,setup_slack_ns,0.029629
 mceq_carrier,synth_cells,41820
 mceq_carrier,timed_endpoints,20340
 mceq_carrier,wire_length_um,262907
+mceq_carrier_eco_inverters,bench_cycles,8000
+mceq_carrier_eco_inverters,bench_full_end_ns,5295
+mceq_carrier_eco_inverters,bench_full_start_ns,2936
+mceq_carrier_eco_inverters,bench_half_end_ns,8000
+mceq_carrier_eco_inverters,bench_half_start_ns,6227
+mceq_carrier_eco_inverters,bench_idle_end_ns,6193
+mceq_carrier_eco_inverters,bench_idle_start_ns,5327
+mceq_carrier_eco_inverters,bench_throughput_gbps,64
+mceq_carrier_eco_inverters,cell_area_um2,6550.39
+mceq_carrier_eco_inverters,core_area_um2,14017.8
+mceq_carrier_eco_inverters,die_area_um2,14017.8
+mceq_carrier_eco_inverters,excepted_endpoints,0
+mceq_carrier_eco_inverters,exceptions,2
+mceq_carrier_eco_inverters,hold_slack_ns,0.005695
+mceq_carrier_eco_inverters,period_ns,1
+mceq_carrier_eco_inverters,power_mw,32.2001
+mceq_carrier_eco_inverters,setup_slack_ns,0.029628
+mceq_carrier_eco_inverters,synth_cells,41820
+mceq_carrier_eco_inverters,timed_endpoints,20340
+mceq_carrier_eco_inverters,wire_length_um,262923
 mceq_top,bench_cycles,8000
 mceq_top,bench_full_end_ns,5295
 mceq_top,bench_full_start_ns,2936
@@ -40,3 +60,24 @@ mceq_top,setup_slack_ns,0.09876
 mceq_top,synth_cells,6650
 mceq_top,timed_endpoints,8595
 mceq_top,wire_length_um,196311
+mceq_top_eco_revision,bench_cycles,8000
+mceq_top_eco_revision,bench_full_end_ns,5295
+mceq_top_eco_revision,bench_full_start_ns,2936
+mceq_top_eco_revision,bench_half_end_ns,8000
+mceq_top_eco_revision,bench_half_start_ns,6227
+mceq_top_eco_revision,bench_idle_end_ns,6193
+mceq_top_eco_revision,bench_idle_start_ns,5327
+mceq_top_eco_revision,bench_throughput_gbps,64
+mceq_top_eco_revision,cell_area_um2,1397.49
+mceq_top_eco_revision,core_area_um2,67192.2
+mceq_top_eco_revision,die_area_um2,67315.5
+mceq_top_eco_revision,excepted_endpoints,2878
+mceq_top_eco_revision,exceptions,13
+mceq_top_eco_revision,hold_slack_ns,0.00742
+mceq_top_eco_revision,max_delays_ns,30
+mceq_top_eco_revision,period_ns,1
+mceq_top_eco_revision,power_mw,134.16
+mceq_top_eco_revision,setup_slack_ns,0.076238
+mceq_top_eco_revision,synth_cells,6723
+mceq_top_eco_revision,timed_endpoints,8595
+mceq_top_eco_revision,wire_length_um,196311
