@@ -35,7 +35,7 @@ r14    ECO trials, the checks       51a2b22   metal ECO,      -       -       - 
 r15    power breakdown of release   dbd330a   r13's           -       -       -       -         -      unchanged
        1.1 (116.0 mW)                         databases
 r16    power recovery, four         5576d6e   GDS, partition  +27.1   0       +5.8    0         0      14,018 partition
-       attempts on the partition              (level figures)
+       attempts on the partition              level figures
 r17    release 1.2: make signoff    b76fbd9   GDS, sign-off,  +27.1   0       +5.8    0         0      14,018 partition,
        and --release                          release                                                  67,315 top
 r18    ECO trials on the 1.2        b76fbd9   metal ECO,      +27.1   0       +5.8    0         0      unchanged
