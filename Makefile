@@ -37,14 +37,17 @@ help:
 ci:
 	scripts/ci.sh
 
+# the RTL of both levels, in the order that design.json gives
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
 # two instances joined at their adjacent ports, in the four-state simulator
 LINKED := $(BUILD)/linked
 STDCELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 test-linked:
 	mkdir -p $(LINKED)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $(LINKED)/files.f
-	printf '%s\n' $(STDCELL_MODELS) tb/fakeram_256x64.sv tb/mceq_tb.sv tb/mceq_linked_tb.sv >> $(LINKED)/files.f
+	printf '%s\n' $(DESIGN_FILES) $(STDCELL_MODELS) tb/fakeram_256x64.sv tb/mceq_tb.sv tb/mceq_linked_tb.sv \
+	  > $(LINKED)/files.f
 	$(SIM_LINKED) > $(LINKED)/sim.log 2>&1 || { tail -30 $(LINKED)/sim.log; exit 1; }
 	tail -n 1 $(LINKED)/sim.log | grep -qx 'BENCH PASS' || { tail -30 $(LINKED)/sim.log; exit 1; }
 	tail -n 3 $(LINKED)/sim.log
@@ -122,12 +125,12 @@ $(CARRIER)/2_4_scan.odb: $(CARRIER)/2_3_pdn.odb flow/carrier/scan_swap.tcl flow/
 # price power by it.
 CARRIER_ACTIVITY := $(CARRIER)/workload_ports.vcd
 WORKLOAD_FULL_END = $(shell python3 -c 'print(int(open("tests/cases/workload/meta.hex").read().split()[4], 16))')
-$(CARRIER_ACTIVITY): design.json $(CARRIER_RTL) tb/mceq_tb.sv tb/fakeram_256x64.sv flow/carrier/workload_ports.sv \
+# The top drives the partition's ports, so its RTL counts too.
+$(CARRIER_ACTIVITY): design.json $(DESIGN_FILES) tb/mceq_tb.sv tb/fakeram_256x64.sv flow/carrier/workload_ports.sv \
   tests/cases/workload/meta.hex
 	mkdir -p $(CARRIER)
 	rm -f $@
-	$(SIM_WORKLOAD) $(STDCELL_MODELS) $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  tb/fakeram_256x64.sv tb/mceq_tb.sv flow/carrier/workload_ports.sv \
+	$(SIM_WORKLOAD) $(STDCELL_MODELS) $(DESIGN_FILES) tb/fakeram_256x64.sv tb/mceq_tb.sv flow/carrier/workload_ports.sv \
 	  +ports_vcd=$@ +ports_until_ns=$(WORKLOAD_FULL_END) > $(CARRIER)/workload_ports.log 2>&1 \
 	  || { tail -20 $(CARRIER)/workload_ports.log; exit 1; }
 	tail -n 1 $(CARRIER)/workload_ports.log | grep -qx 'BENCH PASS' || { tail -20 $(CARRIER)/workload_ports.log; exit 1; }
