@@ -29,7 +29,7 @@ SIM_BENCH = $(SIM) --threads $(THREADS) --timescale 1ns/1ps --top {top} {files}
 SIM_ACTIVITY = --activity {saif} --activity-scope {scope} --activity-from {start_ps}
 SIM_UNTIL = -timeout {end_ps}
 # the workload on the RTL, with more files bound into the bench
-SIM_WORKLOAD = $(SIM) --threads $(THREADS) --timescale 1ns/1ps --top mceq_tb +test=workload +period_ns=1.0
+SIM_WORKLOAD = $(SIM) --threads $(THREADS) --timescale 1ns/1ps --top mceq_tb +test=workload
 
 # a random two-state start of one module, from a seed
 SIM_RANDOM_START = --two-state=random:{seed} --two-state-module {module}
