@@ -9,6 +9,16 @@ SHELL := bash
 include tools/tools.mk
 
 BUILD := build
+
+# Speed grade: empty for the 1.0 GHz grade, sg2 for speed grade 2 at 0.9 ns
+# (make GRADE=sg2 ...). A grade's own RTL in rtl/GRADE/ takes the place of
+# the shared file of the same name, and its levels, constraints and build
+# folders carry the suffix _GRADE.
+GRADE ?=
+export GRADE
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+grade_rtl = $(foreach file,$(1),$(or $(if $(GRADE),$(wildcard rtl/$(GRADE)/$(notdir $(file)))),$(file)))
+TOP_DESIGN := $(if $(GRADE),designs/mceq_top$(GRADE_SUFFIX).json,design.json)
 KIT_LIBERTY := $(shell tclsh <<< 'source flow/common/kit.tcl; puts [kit_liberty SS]')
 FLOW_COMMON := flow/common/kit.tcl flow/common/stage.tcl
 
@@ -37,11 +47,11 @@ help:
 ci:
 	scripts/ci.sh
 
-# the RTL of both levels, in the order that design.json gives
-DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the RTL of both levels, in the order that the grade's design file gives
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
 
 # two instances joined at their adjacent ports, in the four-state simulator
-LINKED := $(BUILD)/linked
+LINKED := $(BUILD)/linked$(GRADE_SUFFIX)
 STDCELL_MODELS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
   asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 test-linked:
@@ -54,7 +64,7 @@ test-linked:
 
 # every bench run with the bound checks, then each check on the change it
 # was written for, which it must catch
-BENCH_CHECKS := $(BUILD)/bench_checks
+BENCH_CHECKS := $(BUILD)/bench_checks$(GRADE_SUFFIX)
 bench-checks-runs:
 	mkdir -p $(BUILD)
 	python3 scripts/bench_checks.py --simulator '$(SIM_BENCH)' --random-start '$(SIM_RANDOM_START)' \
@@ -71,14 +81,16 @@ bench-checks: bench-checks-runs
 
 # mceq_carrier
 
-CARRIER := $(BUILD)/mceq_carrier
+CARRIER_NAME := mceq_carrier$(GRADE_SUFFIX)
+CARRIER := $(BUILD)/$(CARRIER_NAME)
 CARRIER_VIEWS := $(CARRIER)/views
 RTL ?= rtl
-CARRIER_RTL := $(addprefix $(RTL)/,mceq_carrier_pkg.sv mceq_clock_gate.sv mceq_sram.sv \
+CARRIER_RTL := $(call grade_rtl,$(addprefix $(RTL)/,mceq_carrier_pkg.sv mceq_clock_gate.sv mceq_sram.sv \
   mceq_butterfly.sv mceq_canceller.sv mceq_dfe.sv \
-  mceq_carrier_regs.sv mceq_lms.sv mceq_carrier.sv)
-CARRIER_SDC := constraints/mceq_carrier_func.sdc constraints/mceq_carrier_shift.sdc \
-  constraints/mceq_carrier_common.sdc
+  mceq_carrier_regs.sv mceq_lms.sv mceq_carrier.sv))
+CARRIER_FUNC_SDC := constraints/$(CARRIER_NAME)_func.sdc
+CARRIER_SDC := $(CARRIER_FUNC_SDC) constraints/$(CARRIER_NAME)_shift.sdc \
+  $(or $(wildcard constraints/$(CARRIER_NAME)_common.sdc),constraints/mceq_carrier_common.sdc)
 CARRIER_FLOW := $(FLOW_COMMON) flow/carrier/settings.tcl $(CARRIER_SDC)
 
 carrier: carrier-place carrier-timing-shift carrier-picture carrier-check-floorplan
@@ -98,9 +110,9 @@ carrier-ci: carrier-checks carrier-equivalence carrier-ci-selftest carrier-check
 $(CARRIER)/1_synth.v: $(CARRIER_RTL) $(CARRIER_SDC) tools/synth.tcl flow/common/kit.tcl
 	mkdir -p $(CARRIER)/reports
 	rm -rf $(CARRIER)/1_synth_stages
-	$(SYNTH) mceq_carrier $(CARRIER) constraints/mceq_carrier_func.sdc $(CARRIER_RTL) \
+	$(SYNTH) mceq_carrier $(CARRIER) $(CARRIER_FUNC_SDC) $(CARRIER_RTL) \
 	  > $(CARRIER)/1_synth.log 2>&1 || { tail -30 $(CARRIER)/1_synth.log; exit 1; }
-	python3 flow/common/cell_mix.py $@ signoff/mceq_carrier.limits.toml \
+	python3 flow/common/cell_mix.py $@ signoff/$(CARRIER_NAME).limits.toml \
 	  | tee $(CARRIER)/reports/1_synth_mix.txt
 
 $(CARRIER)/2_1_floorplan.odb: $(CARRIER)/1_synth.v flow/carrier/floorplan.tcl flow/common/spares.tcl \
@@ -121,16 +133,19 @@ $(CARRIER)/2_4_scan.odb: $(CARRIER)/2_3_pdn.odb flow/carrier/scan_swap.tcl flow/
 	$(call layout,$(CARRIER),carrier,scan_swap,2_4_scan)
 
 # The workload's activity at the partition's ports, on the RTL from reset to
-# the end of the full-load window that meta.hex gives. Placement and repair
-# price power by it.
+# the end of the full-load window that meta.hex gives, at the grade's clock
+# period. Placement and repair price power by it.
 CARRIER_ACTIVITY := $(CARRIER)/workload_ports.vcd
-WORKLOAD_FULL_END = $(shell python3 -c 'print(int(open("tests/cases/workload/meta.hex").read().split()[4], 16))')
+CASES := tests/cases$(GRADE_SUFFIX)
+WORKLOAD_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("$(TOP_DESIGN)"))["clocks"][0]["period_ns"])')
+WORKLOAD_FULL_END = $(shell python3 -c 'print(round(int(open("$(CASES)/workload/meta.hex").read().split()[4], 16) * $(WORKLOAD_PERIOD_NS)))')
 # The top drives the partition's ports, so its RTL counts too.
-$(CARRIER_ACTIVITY): design.json $(DESIGN_FILES) tb/mceq_tb.sv tb/fakeram_256x64.sv flow/carrier/workload_ports.sv \
-  tests/cases/workload/meta.hex
+$(CARRIER_ACTIVITY): $(TOP_DESIGN) $(DESIGN_FILES) tb/mceq_tb.sv tb/fakeram_256x64.sv flow/carrier/workload_ports.sv \
+  $(CASES)/workload/meta.hex
 	mkdir -p $(CARRIER)
 	rm -f $@
 	$(SIM_WORKLOAD) $(STDCELL_MODELS) $(DESIGN_FILES) tb/fakeram_256x64.sv tb/mceq_tb.sv flow/carrier/workload_ports.sv \
+	  +period_ns=$(WORKLOAD_PERIOD_NS) +cases=$(CASES) \
 	  +ports_vcd=$@ +ports_until_ns=$(WORKLOAD_FULL_END) > $(CARRIER)/workload_ports.log 2>&1 \
 	  || { tail -20 $(CARRIER)/workload_ports.log; exit 1; }
 	tail -n 1 $(CARRIER)/workload_ports.log | grep -qx 'BENCH PASS' || { tail -20 $(CARRIER)/workload_ports.log; exit 1; }
@@ -265,7 +280,7 @@ carrier-check-selftest: $(CARRIER)/3_2_stitch.odb
 # symbols' output delays.
 carrier-ci-selftest: $(CARRIER)/3_2_stitch.odb
 	mkdir -p $(CARRIER)/selftest
-	grep -v soft_valid constraints/mceq_carrier_func.sdc > $(CARRIER)/selftest/mceq_carrier_func.sdc
+	grep -v soft_valid $(CARRIER_FUNC_SDC) > $(CARRIER)/selftest/mceq_carrier_func.sdc
 	cp constraints/mceq_carrier_common.sdc $(CARRIER)/selftest/
 	! LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=3_2_stitch MODE=func \
 	  SDC=$(CARRIER)/selftest/mceq_carrier_func.sdc REPORT=$(CARRIER)/selftest/ci_checks.txt \

@@ -11,7 +11,7 @@ set untreed_fanout 100
 
 set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built 1
-read_sdc $constraints/mceq_top_func.sdc
+read_sdc $constraints/${top_constraints}_func.sdc
 source $constraints/mceq_carrier_common.sdc
 set_propagated_clock [all_clocks]
 

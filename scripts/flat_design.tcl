@@ -24,6 +24,11 @@ set constraints constraints
 if {[info exists ::env(CONSTRAINTS)]} {
   set constraints $::env(CONSTRAINTS)
 }
+# the speed grade's own top constraints carry its suffix
+set top_constraints mceq_top
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  set top_constraints mceq_top_$::env(GRADE)
+}
 
 foreach lef $kit_lefs {
   read_lef $lef

@@ -13,7 +13,7 @@ set ideal [expr {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "ideal"}]
 # partition. The rest of that file repeats the top's margins and port loads.
 set ::SIGNOFF_ROLE [dict get {SS slow TT typical FF fast} $corner]
 set ::clock_tree_built [expr {!$ideal}]
-read_sdc $constraints/mceq_top_$mode.sdc
+read_sdc $constraints/${top_constraints}_$mode.sdc
 source $constraints/mceq_carrier_common.sdc
 if {!$ideal} {
   set_propagated_clock [all_clocks]

@@ -13,7 +13,7 @@ from verdict import Unreadable, fill, need, run
 
 IDLE_LIMIT = 0.18
 WINDOWS = ("full", "idle", "half")
-PERIOD_PS = 1000
+PS_PER_NS = 1000
 BENCH = "tb/mceq_tb.sv"
 SCOPE = "mceq_tb.dut"
 # Pins still without activity after the SAIF and the pin list, as a share of
@@ -90,11 +90,14 @@ def main(verdict):
     parser.add_argument("--top-spef", default="build/signoff/mceq_top/parasitics/typical.spef")
     parser.add_argument("--models", default="build/scripts/cells.v", help="from scripts/cell_models.py")
     parser.add_argument("--cases", default="tests/cases/workload")
+    parser.add_argument("--bench-cases", help="the vector folder that the bench reads, where not its default")
+    parser.add_argument("--period-ns", type=float, default=1.0, help="core clock period of the grade")
     parser.add_argument("--clocks", default="propagated", choices=("propagated", "ideal"))
     parser.add_argument("--out", default="build/scripts/idle_power")
     args = parser.parse_args()
 
     spans = windows(args.cases)
+    period_ps = args.period_ns * PS_PER_NS
     files = [need(path) for path in (args.models, args.partition_netlist, args.top_netlist, BENCH)]
     for path in (args.partition_spef, args.top_spef):
         need(path)
@@ -107,12 +110,14 @@ def main(verdict):
         if os.path.exists(saif):
             os.remove(saif)
         command = fill(args.simulator, top="mceq_tb", files=files)
-        command += ["+test=workload", "+period_ns=1.0"]
-        command += fill(args.activity, saif=saif, scope=SCOPE, start_ps=start * PERIOD_PS)
+        command += ["+test=workload", f"+period_ns={args.period_ns}"]
+        if args.bench_cases:
+            command += [f"+cases={args.bench_cases}"]
+        command += fill(args.activity, saif=saif, scope=SCOPE, start_ps=round(start * period_ps))
         # The last window runs to the end of the run, so that the bench
         # judges the netlists against the vectors.
         if name != "half":
-            command += fill(args.until, end_ps=end * PERIOD_PS)
+            command += fill(args.until, end_ps=round(end * period_ps))
         log_file = os.path.join(args.out, f"{name}_sim.log")
         print(f"simulating the {name} window: log {log_file}")
         with open(log_file, "w") as log:

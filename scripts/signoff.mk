@@ -2,17 +2,21 @@
 # sign-off command on each level, then the project's own scripts. Included
 # from the Makefile, which gives BUILD and the tool variables of tools.mk.
 
-SCRIPTS_OUT := $(BUILD)/scripts
-REPORTS := $(BUILD)/reports
+# Each grade has its own reports and script outputs; make signoff runs both.
+SCRIPTS_OUT := $(BUILD)/scripts$(GRADE_SUFFIX)
+REPORTS := $(BUILD)/reports$(GRADE_SUFFIX)
 SIGNOFF_SUMMARY := $(REPORTS)/signoff_summary.txt
 SELFTEST := $(SCRIPTS_OUT)/selftest
 
-PARTITION_DIR := $(BUILD)/mceq_carrier
-TOP_DIR := $(BUILD)/mceq_top
+PARTITION_DIR := $(CARRIER)
+TOP_DIR := $(TOP)
 PARTITION_ABSTRACT := $(PARTITION_DIR)/views/mceq_carrier.lef
 PARTITION_SLOW_VIEW := $(PARTITION_DIR)/views/mceq_carrier_slow.lib
-WORKLOAD_LOG ?= $(BUILD)/signoff/mceq_top/bench/run.test=workload.log
+# the workload's run in the top's sign-off, whose name carries its plusargs
+WORKLOAD_LOG ?= $(firstword $(wildcard $(BUILD)/signoff/$(TOP_NAME)/bench/run.test=workload*.log) \
+  $(BUILD)/signoff/$(TOP_NAME)/bench/run.test=workload.log)
 CELL_MODELS := $(SCRIPTS_OUT)/cells.v
+TOP_REGS_RTL := $(filter %/mceq_top_regs.sv,$(TOP_RTL))
 
 # Each level as the flat scripts read it: the netlist and the parasitics
 # extracted from its final database.
@@ -25,7 +29,7 @@ FLAT_INPUTS = PARTITION_NETLIST=$(FLAT)/mceq_carrier.v TOP_NETLIST=$(FLAT)/mceq_
 RUN ?=
 RUN_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs' || echo ' with uncommitted changes')
 RUN_NOTE = make signoff$(if $(RUN), (run $(RUN)),) on commit $(RUN_COMMIT)
-RUN_RECORDS = $(if $(RUN),runs/$(RUN)_,$(REPORTS)/)
+RUN_RECORDS = $(if $(RUN),runs/$(RUN)_$(if $(GRADE),$(GRADE)_),$(REPORTS)/)
 INSERTION_TABLE ?= $(RUN_RECORDS)insertion_table.rst
 FLAT_TIMING_EXCERPT ?= $(RUN_RECORDS)flat_timing.rst
 SPARE_TABLE = $(RUN_RECORDS)spare_clusters_$(1).rst
@@ -35,10 +39,13 @@ SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds top-v
 
 comma := ,
 
+# The footprint is compared with release 1.1's, which only the 1.0 GHz grade
+# keeps.
 SIGNOFF_SCRIPTS := utilization spares revision-ties cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
-  reset-xcheck-netlist flat-timing clock-table idle-power power-breakdown footprint equivalence-final bench-checks
+  reset-xcheck-netlist flat-timing clock-table idle-power power-breakdown $(if $(GRADE),,footprint) \
+  equivalence-final bench-checks
 
-.PHONY: signoff signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
+.PHONY: signoff signoff-grade signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
   signoff-simulator signoff-always
 
 signoff-always:
@@ -58,12 +65,20 @@ endef
 # sub-makes read the same top makefile as this one
 SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 
-SIGNOFF_STEPS := signoff-mceq_carrier signoff-mceq_top utilization spares_carrier spares_top revision_ties cell_mix latency scan_shift_carrier \
-  scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
+SIGNOFF_STEPS := signoff-$(CARRIER_NAME) signoff-$(TOP_NAME) utilization spares_carrier spares_top revision_ties cell_mix \
+  latency scan_shift_carrier scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
   flat_timing_shift_ss flat_timing_shift_ff flat_timing_excerpt clock_table_ss clock_table_ff idle_power \
-  power_breakdown footprint_carrier footprint_top equivalence_final bench_checks
+  power_breakdown $(if $(GRADE),,footprint_carrier footprint_top) equivalence_final bench_checks
 
+# Both grades, the 1.0 GHz grade first; each is built and judged whole even
+# where the other fails.
 signoff:
+	status=0; \
+	$(SIGNOFF_MAKE) GRADE= signoff-grade || status=1; \
+	$(SIGNOFF_MAKE) GRADE=sg2 signoff-grade || status=1; \
+	exit $$status
+
+signoff-grade:
 	rm -rf $(REPORTS)
 	mkdir -p $(REPORTS)
 	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(REPORTS)/build.log 2>&1 \
@@ -80,8 +95,8 @@ signoff_verdict = signoff run signoff/$(1).toml; \
   python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD)/signoff/$(1)/report.json"))["verdict"] != "PASS")'
 
 signoff-levels:
-	$(call signoff_step,signoff-mceq_carrier,$(call signoff_verdict,mceq_carrier))
-	$(call signoff_step,signoff-mceq_top,$(call signoff_verdict,mceq_top))
+	$(call signoff_step,signoff-$(CARRIER_NAME),$(call signoff_verdict,$(CARRIER_NAME)))
+	$(call signoff_step,signoff-$(TOP_NAME),$(call signoff_verdict,$(TOP_NAME)))
 
 signoff-scripts: $(addprefix script-,$(SIGNOFF_SCRIPTS))
 
@@ -115,38 +130,48 @@ FLAT_FILES := $(FLAT)/mceq_carrier.spef $(FLAT)/mceq_carrier.v $(FLAT)/mceq_top.
 # the scripts, each into build/reports
 
 script-utilization:
-	$(call signoff_step,utilization,python3 scripts/utilization.py)
+	$(call signoff_step,utilization,python3 scripts/utilization.py --floorplan $(CARRIER)/2_4_scan.def \
+	  --placed $(CARRIER)/3_3_dplace.def --partition $(CARRIER)/final.def --top $(TOP)/final.def \
+	  --abstract $(PARTITION_ABSTRACT))
 
 # The spare clusters where the floorplan fixed them, as a table for the
 # integration notes
-spare_table_step = $(call signoff_step,spares_$(1),python3 scripts/spare_table.py $(BUILD)/mceq_$(2)/final.def \
-  flow/$(1)/spare_sites.tsv --floorplan $(BUILD)/mceq_$(2)/2_1_floorplan.def --source '$(RUN_NOTE)' \
+spare_table_step = $(call signoff_step,spares_$(1),python3 scripts/spare_table.py $(2)/final.def \
+  flow/$(1)/spare_sites.tsv --floorplan $(2)/2_1_floorplan.def --source '$(RUN_NOTE)' \
   --out $(call SPARE_TABLE,$(1)))
 
 script-spares:
-	$(call spare_table_step,carrier,carrier)
-	$(call spare_table_step,top,top)
+	$(call spare_table_step,carrier,$(CARRIER))
+	$(call spare_table_step,top,$(TOP))
 
 script-revision-ties:
-	$(call signoff_step,revision_ties,python3 scripts/revision_ties.py $(TOP_DIR)/final.v)
+	$(call signoff_step,revision_ties,python3 scripts/revision_ties.py $(TOP_DIR)/final.v --rtl $(TOP_REGS_RTL))
 
 script-cell-mix:
-	$(call signoff_step,cell_mix,python3 scripts/cell_mix.py)
+	$(call signoff_step,cell_mix,python3 scripts/cell_mix.py --partition $(CARRIER)/final.def --top $(TOP)/final.def)
 
 script-latency:
-	$(call signoff_step,latency,python3 scripts/latency.py --log '$(WORKLOAD_LOG)')
+	$(call signoff_step,latency,python3 scripts/latency.py --log '$(WORKLOAD_LOG)' \
+	  --cases $(CASES)/workload)
+
+SCAN_SHIFT_FILES = --partition-netlist $(CARRIER)/final.v --top-netlist $(TOP)/final.v --models $(CELL_MODELS) \
+  --partition-chains $(CARRIER)/scan_chains.tsv --top-chains $(TOP)/scan_chains.tsv
 
 script-scan-shift-carrier: $(CELL_MODELS) signoff-simulator
-	$(call signoff_step,scan_shift_carrier,python3 scripts/scan_shift.py carrier --simulator '$(SIM_BENCH)')
+	$(call signoff_step,scan_shift_carrier,python3 scripts/scan_shift.py carrier --simulator '$(SIM_BENCH)' \
+	  $(SCAN_SHIFT_FILES) --out $(SCRIPTS_OUT)/scan_shift)
 
 script-scan-shift-top: $(CELL_MODELS) signoff-simulator
-	$(call signoff_step,scan_shift_top,python3 scripts/scan_shift.py top --simulator '$(SIM_BENCH)')
+	$(call signoff_step,scan_shift_top,python3 scripts/scan_shift.py top --simulator '$(SIM_BENCH)' \
+	  $(SCAN_SHIFT_FILES) --out $(SCRIPTS_OUT)/scan_shift)
 
 script-reset-xcheck-rtl: signoff-simulator
-	$(call signoff_step,reset_xcheck_rtl,python3 scripts/reset_xcheck.py rtl --simulator '$(SIM_BENCH)')
+	$(call signoff_step,reset_xcheck_rtl,python3 scripts/reset_xcheck.py rtl --simulator '$(SIM_BENCH)' \
+	  --design $(TOP_DESIGN) --out $(SCRIPTS_OUT)/reset_xcheck)
 
 script-reset-xcheck-netlist: $(CELL_MODELS) signoff-simulator
-	$(call signoff_step,reset_xcheck_netlist,python3 scripts/reset_xcheck.py netlist --simulator '$(SIM_BENCH)')
+	$(call signoff_step,reset_xcheck_netlist,python3 scripts/reset_xcheck.py netlist --simulator '$(SIM_BENCH)' \
+	  --design $(TOP_DESIGN) --partition-netlist $(CARRIER)/final.v --top-netlist $(TOP)/final.v --models $(CELL_MODELS) --out $(SCRIPTS_OUT)/reset_xcheck)
 
 # Setup at the slow corner, hold at the slow and the fast one, in both modes,
 # then the excerpt of the five worst paths of each for the hand-off.
@@ -179,17 +204,19 @@ script-equivalence-final:
 
 script-idle-power: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	$(call signoff_step,idle_power,python3 scripts/idle_power.py --simulator '$(SIM_BENCH)' \
-	  --activity '$(SIM_ACTIVITY)' --until '$(SIM_UNTIL)' --pnr '$(PNR)' \
+	  --activity '$(SIM_ACTIVITY)' --until '$(SIM_UNTIL)' --pnr '$(PNR)' --models $(CELL_MODELS) \
+	  --cases $(CASES)/workload --bench-cases $(CASES) --period-ns $(WORKLOAD_PERIOD_NS) \
 	  --partition-netlist $(FLAT)/mceq_carrier.v --top-netlist $(FLAT)/mceq_top.v \
-	  --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef)
+	  --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef --out $(SCRIPTS_OUT)/idle_power)
 
 # Where the standard-cell power goes, by group and unit, on the idle-power
-# step's activity, against release 1.2's full-load target
-POWER_TARGET_MW ?= 104.4
+# step's activity, against release 1.2's full-load target. Speed grade 2
+# has no power target of its own: its breakdown stands beside 1.2's.
+POWER_TARGET_MW ?= $(if $(GRADE),,104.4)
 
 script-power-breakdown: $(FLAT_FILES) script-idle-power
 	$(call signoff_step,power_breakdown,python3 scripts/power_breakdown.py --pnr '$(PNR)' \
-	  --activity $(SCRIPTS_OUT)/idle_power --target-mw $(POWER_TARGET_MW) \
+	  --activity $(SCRIPTS_OUT)/idle_power $(if $(POWER_TARGET_MW),--target-mw $(POWER_TARGET_MW)) \
 	  --partition-netlist $(FLAT)/mceq_carrier.v --top-netlist $(FLAT)/mceq_top.v \
 	  --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef \
 	  --out $(SCRIPTS_OUT)/power_breakdown)

@@ -6,7 +6,7 @@ source scripts/flat_design.tcl
 # Ideal clocks serve a placed design, before its tree is built.
 set ideal [expr {[info exists ::env(CLOCKS)] && $::env(CLOCKS) eq "ideal"}]
 set ::clock_tree_built [expr {!$ideal}]
-read_sdc $constraints/mceq_top_func.sdc
+read_sdc $constraints/${top_constraints}_func.sdc
 if {!$ideal} {
   set_propagated_clock [all_clocks]
 }

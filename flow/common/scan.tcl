@@ -103,6 +103,27 @@ proc scan_order {flops chains strip} {
   return $ordered
 }
 
+# Moves the chain's flop nearest to its scan output pin to the chain's end,
+# so that the functional path from that flop to the port stays short.
+proc scan_end_near {order port} {
+  set box [$port getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best 0
+  set best_distance {}
+  set position 0
+  foreach flop $order {
+    set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $position
+      set best_distance $distance
+    }
+    incr position
+  }
+  set last [lindex $order $best]
+  return [concat [lreplace $order $best $best] [list $last]]
+}
+
 # Stitches the chains: scan_in[i], then each flop's SI from the previous QN,
 # then scan_out[i]. Writes the order, with the polarity that each flop
 # stores against the bit shifted in, since every stage inverts (QN).
@@ -120,6 +141,9 @@ proc scan_stitch {domains file} {
     foreach index $ports order $chains {
       set scan_in [$block findBTerm scan_in\[$index\]]
       set scan_out [$block findBTerm scan_out\[$index\]]
+      if {[info exists ::scan_end_at_pin] && $::scan_end_at_pin} {
+        set order [scan_end_near $order $scan_out]
+      }
       set from [$scan_in getNet]
       if {$from eq "NULL"} {
         set from [odb::dbNet_create $block scan_in\[$index\]]

@@ -3,6 +3,9 @@
 
 source flow/common/kit.tcl
 source flow/$::env(LEVEL)/settings.tcl
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/$::env(LEVEL)/settings_$::env(GRADE).tcl
+}
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 

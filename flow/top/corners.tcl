@@ -2,6 +2,9 @@
 
 source flow/common/kit.tcl
 source flow/top/settings.tcl
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  source flow/top/settings_$::env(GRADE).tcl
+}
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir/reports
 

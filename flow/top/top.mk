@@ -1,20 +1,22 @@
 # mceq_top from RTL to GDS. Included from the Makefile, which gives BUILD,
 # SYNTH, PNR, FLOW_COMMON and the layout macro.
 
-TOP := $(BUILD)/mceq_top
-TOP_RTL := rtl/mceq_clock_gate.sv rtl/mceq_sync.sv rtl/mceq_reset_sync.sv \
+TOP_NAME := mceq_top$(GRADE_SUFFIX)
+TOP := $(BUILD)/$(TOP_NAME)
+TOP_RTL := $(call grade_rtl,rtl/mceq_clock_gate.sv rtl/mceq_sync.sv rtl/mceq_reset_sync.sv \
   rtl/mceq_in_station.sv rtl/mceq_out_station.sv rtl/mceq_exchange.sv \
   rtl/mceq_monitor.sv rtl/mceq_carrier_ctrl.sv rtl/mceq_revision_bit.sv rtl/mceq_top_regs.sv \
-  rtl/mceq_cfg_bridge.sv rtl/mceq_ring_node.sv rtl/mceq_top.sv
-TOP_SDC := constraints/mceq_top_func.sdc constraints/mceq_top_shift.sdc \
-  constraints/mceq_top_common.sdc
+  rtl/mceq_cfg_bridge.sv rtl/mceq_ring_node.sv rtl/mceq_top.sv)
+TOP_FUNC_SDC := constraints/$(TOP_NAME)_func.sdc
+TOP_SDC := $(TOP_FUNC_SDC) constraints/$(TOP_NAME)_shift.sdc \
+  $(or $(wildcard constraints/$(TOP_NAME)_common.sdc),constraints/mceq_top_common.sdc)
 TOP_FLOW := $(FLOW_COMMON) flow/top/settings.tcl flow/top/partition.tcl $(TOP_SDC)
 
 # The partition's abstract and slow-corner view, as its own flow writes them.
 # Every top step, synthesis included, reads them from here.
-PARTITION_LEF := $(BUILD)/mceq_carrier/views/mceq_carrier.lef
-PARTITION_LIB := $(BUILD)/mceq_carrier/views/mceq_carrier_slow.lib
-PARTITION_FAST_LIB := $(BUILD)/mceq_carrier/views/mceq_carrier_fast.lib
+PARTITION_LEF := $(CARRIER_VIEWS)/mceq_carrier.lef
+PARTITION_LIB := $(CARRIER_VIEWS)/mceq_carrier_slow.lib
+PARTITION_FAST_LIB := $(CARRIER_VIEWS)/mceq_carrier_fast.lib
 $(TOP)/%: export PARTITION_LEF := $(PARTITION_LEF)
 $(TOP)/%: export PARTITION_LIB := $(PARTITION_LIB)
 $(TOP)/%: export PARTITION_FAST_LIB := $(PARTITION_FAST_LIB)
@@ -34,7 +36,7 @@ top-picture: $(TOP)/3_3_dplace.png $(TOP)/final.png
 $(TOP)/1_synth.v: $(TOP_RTL) $(TOP_SDC) $(PARTITION_LIB) tools/synth.tcl flow/common/kit.tcl
 	mkdir -p $(TOP)/reports
 	rm -rf $(TOP)/1_synth_stages
-	$(SYNTH) mceq_top $(TOP) constraints/mceq_top_func.sdc $(TOP_RTL) \
+	$(SYNTH) mceq_top $(TOP) $(TOP_FUNC_SDC) $(TOP_RTL) \
 	  > $(TOP)/1_synth.log 2>&1 || { tail -30 $(TOP)/1_synth.log; exit 1; }
 
 $(TOP)/2_1_floorplan.odb: $(TOP)/1_synth.v $(PARTITION_LEF) flow/top/floorplan.tcl flow/common/spares.tcl \

@@ -1,0 +1,8 @@
+# mceq_top_sg2: what speed grade 2 changes in the top's settings
+
+set level_sdc constraints/mceq_top_sg2_func.sdc
+set level_shift_sdc constraints/mceq_top_sg2_shift.sdc
+
+# scan: each chain ends at the flop nearest its scan output pin, since the
+# path from the last flop to the port is timed in func
+set scan_end_at_pin 1
