@@ -308,5 +308,8 @@ include flow/eco.mk
 # the footprint of both levels against release 1.1
 include flow/footprint.mk
 
+# speed grade 2's LMS engine against release 1.2's, in lockstep
+include flow/lms_lockstep.mk
+
 clean:
 	rm -rf $(CARRIER)
