@@ -67,13 +67,13 @@ test-linked:
 BENCH_CHECKS := $(BUILD)/bench_checks$(GRADE_SUFFIX)
 bench-checks-runs:
 	mkdir -p $(BUILD)
-	python3 scripts/bench_checks.py --simulator '$(SIM_BENCH)' --random-start '$(SIM_RANDOM_START)' \
+	python3 scripts/bench_checks.py --simulator '$(SIM_BENCH)' --random-start '$(SIM_RANDOM_START)' --design $(TOP_DESIGN) \
 	  --out $(BENCH_CHECKS) > $(BENCH_CHECKS).log 2>&1 || { grep -m 3 'FAIL\|ERROR' $(BENCH_CHECKS).log; exit 1; }
 	tail -n 1 $(BENCH_CHECKS).log
 
 bench-checks: bench-checks-runs
 	for mutant in clock_on cfg_ack cfg_rdata; do \
-	  python3 scripts/bench_checks.py --simulator '$(SIM_BENCH)' --random-start '$(SIM_RANDOM_START)' \
+	  python3 scripts/bench_checks.py --simulator '$(SIM_BENCH)' --random-start '$(SIM_RANDOM_START)' --design $(TOP_DESIGN) \
 	    --out $(BENCH_CHECKS) --mutant $$mutant > $(BENCH_CHECKS)_$$mutant.log 2>&1 \
 	    || { tail -20 $(BENCH_CHECKS)_$$mutant.log; exit 1; }; \
 	  grep '^pass' $(BENCH_CHECKS)_$$mutant.log; \
@@ -310,6 +310,9 @@ include flow/footprint.mk
 
 # speed grade 2's LMS engine against release 1.2's, in lockstep
 include flow/lms_lockstep.mk
+
+# speed grade 2's vectors against the 1.0 GHz grade's
+include flow/grade_cases.mk
 
 clean:
 	rm -rf $(CARRIER)

@@ -81,7 +81,8 @@ run in up to four processes in about ten seconds and prints one line per run.
 Names on the command line build only those runs, ``--out`` writes elsewhere,
 and ``--cancel-taps`` follows a change of the partition's default
 ``CANCEL_TAPS`` (2, its default). The output is the same on every run of the
-generator.
+generator. ``--grade sg2`` writes speed grade 2's folder, ``tests/cases_sg2``,
+whose ``REVISION`` reads 0x0300.
 
 The generator stops with an error when one of a run's own checks fails:
 

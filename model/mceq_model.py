@@ -25,6 +25,15 @@ STATUS_OK = 1
 STATUS_ERROR = 2
 STATUS_TIMEOUT = 3
 
+# Speed grade 2 is a base layer of its own, so its REVISION reads base
+# revision 3 with a metal revision of its own (rtl/sg2/mceq_top_regs.sv).
+SG2_BASE_REVISION = 3
+SG2_METAL_REVISION = 0
+GRADE_REVISIONS = {
+    '': REVISION_VALUE,
+    'sg2': (SG2_BASE_REVISION << 8) | SG2_METAL_REVISION,
+}
+
 OP_READ = 1
 OP_WRITE = 2
 
@@ -533,8 +542,16 @@ def pulses(levels):
     return out
 
 
+def use_grade(grade):
+    """Model the speed grade named grade ('' for the 1.0 GHz grade, 'sg2')."""
+    Top.revision = GRADE_REVISIONS[grade]
+
+
 class Top:
     """mceq_top with its four partitions, in both clock domains."""
+
+    # what REVISION reads; use_grade() sets it for the grade being generated
+    revision = REVISION_VALUE
 
     def __init__(self, core_rst_n, ring_lines, node_id, cancel_taps=3):
         self.N = len(core_rst_n)
@@ -672,7 +689,7 @@ class Top:
         if address == 0x0004:
             return STATUS_OK, self.mon_ctrl
         if address == 0x0005:
-            return STATUS_OK, REVISION_VALUE
+            return STATUS_OK, self.revision
         if 0x0010 <= address <= 0x0013:
             return STATUS_OK, self.mon_power(address - 0x0010, cycle)
         return STATUS_ERROR, 0

@@ -29,17 +29,28 @@ MUTANTS = {
 }
 
 
-def file_list(rtl):
-    with open(need(os.path.join(ROOT, "design.json"))) as handle:
+def file_list(rtl, design_path):
+    with open(need(os.path.join(ROOT, design_path))) as handle:
         design = json.load(handle)
     files = [os.path.join(rtl, os.path.relpath(path, "rtl")) if path.startswith("rtl/") else path
              for path in design["files"]]
     files += [os.path.join(os.environ["FLOW_HOME"], model) for model in CELL_MODELS]
     bench = design["bench"]["files"]
     if CHECKS in bench or bench[-1] != "tb/mceq_tb.sv":
-        raise Unreadable("design.json: the bench files should end with tb/mceq_tb.sv and leave out the bound checks")
+        raise Unreadable(f"{design_path}: the bench files should end with tb/mceq_tb.sv and leave out the bound checks")
     files += bench[:-1] + [CHECKS, bench[-1]]
     return files, design["bench"]["plusargs"], design["top"]
+
+
+def grade_file(design_path, path):
+    """The file under rtl/ that the design reads in place of path: a grade's own copy where it has one."""
+    with open(need(os.path.join(ROOT, design_path))) as handle:
+        design = json.load(handle)
+    named = [file for file in design["files"] + design["bench"]["files"]
+             if file.startswith("rtl/") and os.path.basename(file) == os.path.basename(path)]
+    if len(named) != 1:
+        raise Unreadable(f"{design_path}: names {len(named)} files like {path}")
+    return os.path.relpath(named[0], "rtl")
 
 
 def simulate(template, random_start, files, plusargs, log, top):
@@ -60,6 +71,7 @@ def main(verdict):
     parser = argparse.ArgumentParser()
     parser.add_argument("--simulator", required=True, help="command template with {top} and {files}")
     parser.add_argument("--random-start", default="", help="options for a random start, with {seed} and {module}")
+    parser.add_argument("--design", default="design.json", help="the design file whose RTL and runs are simulated")
     parser.add_argument("--out", default="build/bench_checks")
     parser.add_argument("--mutant", choices=sorted(MUTANTS), help="run on a copy of the RTL with this change")
     args = parser.parse_args()
@@ -72,14 +84,14 @@ def main(verdict):
         rtl = os.path.join(out, f"mutant_{args.mutant}", "rtl")
         shutil.rmtree(os.path.dirname(rtl), ignore_errors=True)
         shutil.copytree(os.path.join(ROOT, "rtl"), rtl)
-        target = os.path.join(rtl, os.path.basename(path))
+        target = os.path.join(rtl, grade_file(args.design, path))
         with open(target) as handle:
             text = handle.read()
         if text.count(old) != 1:
             raise Unreadable(f"{path}: the line to change is not there exactly once: {old}")
         with open(target, "w") as handle:
             handle.write(text.replace(old, new))
-    files, runs, top = file_list(rtl)
+    files, runs, top = file_list(rtl, args.design)
 
     for plusargs in runs:
         name = re.search(r"\+test=(\w+)", plusargs).group(1)
