@@ -27,6 +27,12 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# A speed grade may ask for more setup margin on its core clock than the SDC
+# gives, for what placement and routing take later (env(SETUP_MARGIN), ps).
+if {[info exists ::env(SETUP_MARGIN)] && $::env(SETUP_MARGIN) ne ""} {
+  set_clock_uncertainty -setup $::env(SETUP_MARGIN) [get_clocks core_clk]
+}
+
 # The clock gates are instantiated. Keep each, even one whose enable is
 # constant in this level.
 set gates [get_cells -hierarchical -quiet */u_icg]
