@@ -107,10 +107,15 @@ carrier-views: $(CARRIER_VIEWS)/mceq_carrier.lef $(CARRIER_VIEWS)/mceq_carrier.v
 carrier-ci: carrier-checks carrier-equivalence carrier-ci-selftest carrier-check-selftest
 	python3 scripts/check_floorplan.py carrier $(CARRIER)/3_2_stitch.def $(CARRIER)/scan_chains.tsv
 
+# Speed grade 2's partition is synthesized with 90 ps of setup margin, against
+# the SDC's 30: at 30 its datapath stages came out at +4 ps in synthesis and
+# lost 50 in placement, for 0.9% of area.
+CARRIER_SETUP_MARGIN := $(if $(GRADE),90)
+
 $(CARRIER)/1_synth.v: $(CARRIER_RTL) $(CARRIER_SDC) tools/synth.tcl flow/common/kit.tcl
 	mkdir -p $(CARRIER)/reports
 	rm -rf $(CARRIER)/1_synth_stages
-	$(SYNTH) mceq_carrier $(CARRIER) $(CARRIER_FUNC_SDC) $(CARRIER_RTL) \
+	SETUP_MARGIN=$(CARRIER_SETUP_MARGIN) $(SYNTH) mceq_carrier $(CARRIER) $(CARRIER_FUNC_SDC) $(CARRIER_RTL) \
 	  > $(CARRIER)/1_synth.log 2>&1 || { tail -30 $(CARRIER)/1_synth.log; exit 1; }
 	python3 flow/common/cell_mix.py $@ signoff/$(CARRIER_NAME).limits.toml \
 	  | tee $(CARRIER)/reports/1_synth_mix.txt

@@ -50,6 +50,21 @@ step early_top signoff_step signoff/mceq_top.toml --early build/mceq_top/1_synth
 # two instances joined at their adjacent ports
 step linked make test-linked
 
+# speed grade 2: vectors, bench, units against release 1.2's, flow and early
+# sign-off, as for the 1.0 GHz grade
+step sg2_cases make grade-cases-compare grade-cases-selftest
+step sg2_bench_top signoff_step signoff/mceq_top_sg2.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff_top_sg2
+step sg2_bench_carrier signoff_step signoff/mceq_carrier_sg2.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff_carrier_sg2
+step sg2_bench_checks make GRADE=sg2 bench-checks
+step sg2_lms_lockstep make sg2-lms-lockstep sg2-lms-lockstep-selftest
+step sg2_flow_carrier make GRADE=sg2 carrier-ci
+step sg2_synth_top make GRADE=sg2 carrier-views top-synth
+step sg2_early_carrier signoff_step signoff/mceq_carrier_sg2.toml --early build/mceq_carrier_sg2/3_3_dplace.def
+step sg2_early_top signoff_step signoff/mceq_top_sg2.toml --early build/mceq_top_sg2/1_synth.v
+step sg2_linked make GRADE=sg2 test-linked
+
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -13,6 +13,13 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# Speed grade 2 holds it again for setup repair. Its 650 ps budget leaves
+# 220 ps to reach some 5,000 scan pins, a path that func never times and
+# that would otherwise stay the worst endpoint the repair chases.
+if {[info exists scan_enable_held_in_setup_repair] && $scan_enable_held_in_setup_repair} {
+  set_case_analysis 0 [get_ports $scan_enable]
+}
+
 # Setup repair at placement. The second pass makes up by sizing what the
 # return of SLVT cells to LVT cost, and may not swap thresholds itself.
 repair_timing -setup -skip_pin_swap
