@@ -31,13 +31,19 @@ sg2-lms-lockstep: $(LMS_REFERENCE) rtl/sg2/mceq_lms.sv tests/sg2_lms_lockstep_tb
 	  echo "seed $$seed"; tail -n 4 $$log; \
 	done
 
-# The check must fail on a unit that does not keep row 0 from the capture.
+# The check must fail on a unit that does not keep row 0 from the capture,
+# and on one whose update enables miss a drop of adapt_enable.
 LMS_SELFTEST := $(LMS_LOCKSTEP)/selftest
+LMS_SELFTEST_MUTANTS := row_zero update_enable
 sg2-lms-lockstep-selftest: $(LMS_REFERENCE) rtl/sg2/mceq_lms.sv tests/sg2_lms_lockstep_tb.sv
 	mkdir -p $(LMS_SELFTEST)
-	sed "s/assign first_row_write = .*;/assign first_row_write = 1'b0;/" rtl/sg2/mceq_lms.sv > $(LMS_SELFTEST)/mceq_lms.sv
-	! cmp -s rtl/sg2/mceq_lms.sv $(LMS_SELFTEST)/mceq_lms.sv
-	printf '%s\n' $(LMS_LOCKSTEP_SOURCES) $(LMS_REFERENCE) $(LMS_SELFTEST)/mceq_lms.sv tests/sg2_lms_lockstep_tb.sv \
-	  > $(LMS_SELFTEST)/files.f
-	! $(call lms_lockstep_sim,$(LMS_SELFTEST)/files.f,1,$(LMS_LOCKSTEP_CYCLES)) > $(LMS_SELFTEST)/seed_1.log 2>&1
-	grep 'BENCH FAIL at cycle' $(LMS_SELFTEST)/seed_1.log
+	sed "s/assign first_row_write = .*;/assign first_row_write = 1'b0;/" rtl/sg2/mceq_lms.sv > $(LMS_SELFTEST)/row_zero.sv
+	sed "s/assign update_hit = adapt_enable && /assign update_hit = /" rtl/sg2/mceq_lms.sv > $(LMS_SELFTEST)/update_enable.sv
+	for mutant in $(LMS_SELFTEST_MUTANTS); do \
+	  ! cmp -s rtl/sg2/mceq_lms.sv $(LMS_SELFTEST)/$$mutant.sv || exit 1; \
+	  printf '%s\n' $(LMS_LOCKSTEP_SOURCES) $(LMS_REFERENCE) $(LMS_SELFTEST)/$$mutant.sv tests/sg2_lms_lockstep_tb.sv \
+	    > $(LMS_SELFTEST)/$$mutant.f; \
+	  log=$(LMS_SELFTEST)/$$mutant.log; \
+	  ! $(call lms_lockstep_sim,$(LMS_SELFTEST)/$$mutant.f,1,$(LMS_LOCKSTEP_CYCLES)) > $$log 2>&1 || exit 1; \
+	  echo "$$mutant"; grep 'BENCH FAIL at cycle' $$log || exit 1; \
+	done

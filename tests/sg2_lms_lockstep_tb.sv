@@ -179,6 +179,9 @@ module sg2_lms_lockstep_tb;
   int resets_in [3];
   int drops_in [3];
   int write_meets_update;
+  int write_before_update;
+  int step_meets_update;
+  logic [11:0] step_before;
   int boundary_events;
   int row_zero_used;
   int unknown_cycles;
@@ -301,11 +304,21 @@ module sg2_lms_lockstep_tb;
       if (u_reference.update && tap_write && tap_index == u_reference.pointer) begin
         write_meets_update++;
       end
+      // a write to the tap whose accumulator the gradient stage reads, a
+      // cycle before that tap's update
+      if (u_reference.gradient_step && tap_write && tap_index == u_reference.gradient_tap) begin
+        write_before_update++;
+      end
+      // an update in the first cycle of a new step
+      if (u_reference.update && step != step_before) begin
+        step_meets_update++;
+      end
       // a first update of a pass, on a valid row 0
       if (u_reference.adapting && u_reference.count == 9'd2 && u_reference.own_present) begin
         row_zero_used++;
       end
     end
+    step_before = step;
   end
 
   int cycles;
@@ -317,6 +330,7 @@ module sg2_lms_lockstep_tb;
 
     adapt_enable = 1'b0;
     step = 12'h234;
+    step_before = step;
     enable_left = 10;
     valid_between = '0;
     reset_left = 0;
@@ -333,8 +347,8 @@ module sg2_lms_lockstep_tb;
 
     $display("cycles %0d, passes %0d, resets in wait/capture/adapt %0d/%0d/%0d, adapt_enable drops %0d/%0d/%0d",
              cycles, pass_count, resets_in[0], resets_in[1], resets_in[2], drops_in[0], drops_in[1], drops_in[2]);
-    $display("resets or drops at a boundary %0d, tap writes meeting an update %0d, first updates on a valid row 0 %0d",
-             boundary_events, write_meets_update, row_zero_used);
+    $display("resets or drops at a boundary %0d, tap writes meeting an update %0d or a cycle before it %0d, step changes meeting an update %0d, first updates on a valid row 0 %0d",
+             boundary_events, write_meets_update, write_before_update, step_meets_update, row_zero_used);
     $display("cycles with unknown taps %0d", unknown_cycles);
 
     if (mismatches > 0) begin
@@ -346,7 +360,9 @@ module sg2_lms_lockstep_tb;
     end else if (pass_count < LEAST_PASSES
                  || resets_in[0] < LEAST_EVENTS || resets_in[1] < LEAST_EVENTS || resets_in[2] < LEAST_EVENTS
                  || drops_in[0] < LEAST_EVENTS || drops_in[1] < LEAST_EVENTS || drops_in[2] < LEAST_EVENTS
-                 || boundary_events < LEAST_EVENTS || write_meets_update < LEAST_EVENTS || row_zero_used < LEAST_EVENTS) begin
+                 || boundary_events < LEAST_EVENTS || write_meets_update < LEAST_EVENTS
+                 || write_before_update < LEAST_EVENTS || step_meets_update < LEAST_EVENTS
+                 || row_zero_used < LEAST_EVENTS) begin
       $display("BENCH FAIL: too few events for the comparison to count");
       $error("too few events");
     end else begin

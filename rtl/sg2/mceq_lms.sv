@@ -4,8 +4,10 @@
 // row j+1 while it keeps rows j, j-1 and j-2, forms the sign-error gradient of
 // one tap from row j, and adds it to that tap a cycle later, one tap a cycle
 // in round robin. Each decision row is read a cycle earlier than in the
-// 1.0 GHz unit and registered beside the memory, so the gradient starts at a
-// flop, and every update keeps its cycle and value.
+// 1.0 GHz unit and registered beside the memory, and the update enables and
+// the regressor selects are decoded a cycle ahead into one-hot registers, so
+// that neither the pointer nor the tap table lies in the gradient or update
+// logic, while every update keeps its cycle and value.
 module mceq_lms
   import mceq_carrier_pkg::*;
 #(
@@ -211,12 +213,10 @@ module mceq_lms
     decision_ahead <= (state == ADAPT) ? decision_read_data[ROW_WIDTH-1:0] : decision_write_data[ROW_WIDTH-1:0];
   end
 
-  // adapt: rows j+1 (from the register above), j, j-1, j-2 and sample row j
+  // adapt: rows j+1 (from the register above), j, j-1 and j-2
   logic read_present;
   logic [2:0][2:0] kept_valid;
   logic [2:0][47:0] kept_row;
-  logic [7:0] kept_error;
-  logic [63:0] kept_sample;
   logic kept_clock;
 
   always_ff @(posedge clk) begin
@@ -240,10 +240,8 @@ module mceq_lms
 
   always_ff @(posedge kept_clock) begin
     kept_row[0] <= decision_ahead[47:0];
-    kept_error <= decision_ahead[ERROR +: 8];
     kept_row[1] <= kept_row[0];
     kept_row[2] <= kept_row[1];
-    kept_sample <= sample_read_data;
   end
 
   // word 3 of a row stands empty, so that every field selects in range
@@ -344,6 +342,7 @@ module mceq_lms
   logic gradient_step;
   logic [5:0] gradient_tap;
   logic [5:0] gradient_tap_next;
+  logic [TAPS-1:0] gradient_one_hot;
 
   assign gradient_step = adapting && count >= 9'd2 && count <= 9'd257;
   assign gradient_tap_next = gradient_step ? following(gradient_tap) : pointer;
@@ -352,77 +351,176 @@ module mceq_lms
     gradient_tap <= gradient_tap_next;
   end
 
-  logic [FIELD_WIDTH-1:0] field_next;
-  logic [FIELD_WIDTH-1:0] field;
-  logic [1:0] group;
-  logic gradient_pol;
-  logic input_pol;
+  always_comb begin
+    gradient_one_hot = '0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      gradient_one_hot[tap] = gradient_tap == 6'(tap);
+    end
+  end
+
+  // Update enables, one per tap, a cycle ahead. A gradient step in this cycle
+  // means an update in the next, to the tap whose gradient is formed now,
+  // unless adapt_enable drops in between.
+  logic [TAPS-1:0] update_armed;
+
+  always_ff @(posedge clk) begin
+    if (rst || !gradient_step) begin
+      update_armed <= '0;
+    end else begin
+      update_armed <= gradient_one_hot;
+    end
+  end
+
+  // Regressor sources. Source 16*row + 4*word + lane is one lane of a kept
+  // decision row, the same numbering as a symbol's row, word and lane in the
+  // table. Only sources that some tap reads get a select register.
+  function automatic logic [1:0][63:0] used_sources();
+    logic [1:0][63:0] used;
+    used = '0;
+    for (int tap = 4; tap < TAPS; tap++) begin
+      for (int symbol = 0; symbol < 2; symbol++) begin
+        used[symbol][FIELDS[tap][6*symbol +: 6]] = 1'b1;
+      end
+    end
+    return used;
+  endfunction
+
+  localparam logic [1:0][63:0] USED_SOURCES = used_sources();
+
+  // decoded table entry of the next gradient
+  logic [1:0][63:0] source_next;
+  logic decision_regressor_next;
+  logic gradient_pol_next;
+  logic input_pol_next;
+
+  always_comb begin
+    source_next = '0;
+    decision_regressor_next = 1'b0;
+    gradient_pol_next = 1'b0;
+    input_pol_next = 1'b0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (gradient_tap_next == 6'(tap)) begin
+        decision_regressor_next = FIELDS[tap][15:14] != 2'd0;
+        gradient_pol_next = FIELDS[tap][13];
+        input_pol_next = FIELDS[tap][12];
+        if (tap >= 4) begin
+          for (int symbol = 0; symbol < 2; symbol++) begin
+            source_next[symbol][FIELDS[tap][6*symbol +: 6]] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Registers of the gradient stage. Row j's error signs of the tap's
+  // polarization and sample row j's symbols of its input polarization are
+  // chosen as they are loaded.
+  logic gradient_clock;
+  logic [1:0][63:0] source_one_hot;
+  logic decision_regressor;
+  logic [3:0] error_signs;
+  logic [31:0] sample_pair;
+
+  mceq_clock_gate u_gradient_gate (
+    .clk(clk),
+    .en(adapting),
+    .test_en(scan_en),
+    .gclk(gradient_clock)
+  );
+
+  always_ff @(posedge gradient_clock) begin
+    decision_regressor <= decision_regressor_next;
+    error_signs <= decision_ahead[ERROR + 4*gradient_pol_next +: 4];
+    sample_pair <= sample_read_data[32*input_pol_next +: 32];
+  end
+
+  for (genvar symbol = 0; symbol < 2; symbol++) begin : g_symbol
+    for (genvar source = 0; source < 64; source++) begin : g_source
+      if (USED_SOURCES[symbol][source]) begin : g_used
+        logic chosen;
+
+        always_ff @(posedge gradient_clock) begin
+          chosen <= source_next[symbol][source];
+        end
+
+        assign source_one_hot[symbol][source] = chosen;
+      end else begin : g_unused
+        assign source_one_hot[symbol][source] = 1'b0;
+      end
+    end
+  end
+
+  // Gradient: conj(r) * e summed over the present symbols, with e = eI + j*eQ
+  // and a sign bit of 1 counting -1. Butterfly taps take their regressor from
+  // the sample row and decision taps from the decision rows, in two sums that
+  // a register bit picks between, so the regressor select and the wide add
+  // lie on separate paths. A decision gradient is within +-12.
+  localparam int DECISION_GRADIENT_WIDTH = 5;
+
   logic own_present;
+  logic signed [GRADIENT_WIDTH-1:0] butterfly_re;
+  logic signed [GRADIENT_WIDTH-1:0] butterfly_im;
+  logic signed [DECISION_GRADIENT_WIDTH-1:0] decision_re;
+  logic signed [DECISION_GRADIENT_WIDTH-1:0] decision_im;
   logic signed [GRADIENT_WIDTH-1:0] gradient_re;
   logic signed [GRADIENT_WIDTH-1:0] gradient_im;
 
-  always_comb begin
-    field_next = '0;
-    for (int tap = 0; tap < TAPS; tap++) begin
-      if (gradient_tap_next == 6'(tap)) begin
-        field_next = FIELDS[tap];
-      end
-    end
-  end
-
-  assign group = field[15:14];
-  assign gradient_pol = field[13];
-  assign input_pol = field[12];
   assign own_present = row_valid[1][0];
 
+  // The butterfly follows -conj(r) * e, which is the same sum with both error
+  // signs inverted.
   always_comb begin
-    logic [1:0] row;
-    logic [1:0] word;
-    logic [1:0] lane;
-    logic [3:0] regressor_decision;
-    logic regressor_valid;
-    logic signed [SAMPLE_WIDTH-1:0] regressor_re;
-    logic signed [SAMPLE_WIDTH-1:0] regressor_im;
+    logic signed [GRADIENT_WIDTH-1:0] sample_re;
+    logic signed [GRADIENT_WIDTH-1:0] sample_im;
     logic error_re;
     logic error_im;
-    logic signed [GRADIENT_WIDTH-1:0] term_re;
-    logic signed [GRADIENT_WIDTH-1:0] term_im;
-    gradient_re = '0;
-    gradient_im = '0;
+    butterfly_re = '0;
+    butterfly_im = '0;
     for (int symbol = 0; symbol < 2; symbol++) begin
-      row = field[6*symbol+4 +: 2];
-      word = field[6*symbol+2 +: 2];
-      lane = field[6*symbol +: 2];
-      regressor_decision = row_words[row][word][4*lane +: 4];
-      regressor_valid = row_valid[row][word];
-      if (group == 2'd0) begin
-        regressor_re = kept_sample[16*(2*input_pol+symbol) +: 8];
-        regressor_im = kept_sample[16*(2*input_pol+symbol)+8 +: 8];
-      end else begin
-        regressor_re = SAMPLE_WIDTH'(2 * int'(regressor_decision[1:0]) - 3);
-        regressor_im = SAMPLE_WIDTH'(2 * int'(regressor_decision[3:2]) - 3);
+      sample_re = GRADIENT_WIDTH'($signed(sample_pair[16*symbol +: SAMPLE_WIDTH]));
+      sample_im = GRADIENT_WIDTH'($signed(sample_pair[16*symbol+8 +: SAMPLE_WIDTH]));
+      error_re = !error_signs[2*symbol];
+      error_im = !error_signs[2*symbol+1];
+      if (own_present) begin
+        butterfly_re = butterfly_re + (error_re ? -sample_re : sample_re) + (error_im ? -sample_im : sample_im);
+        butterfly_im = butterfly_im + (error_im ? -sample_re : sample_re) - (error_re ? -sample_im : sample_im);
       end
-
-      // conj(r) * e with e = eI + j*eQ, a sign bit of 1 counting -1
-      error_re = kept_error[2*(2*gradient_pol+symbol)];
-      error_im = kept_error[2*(2*gradient_pol+symbol)+1];
-      term_re = (error_re ? -GRADIENT_WIDTH'(regressor_re) : GRADIENT_WIDTH'(regressor_re))
-              + (error_im ? -GRADIENT_WIDTH'(regressor_im) : GRADIENT_WIDTH'(regressor_im));
-      term_im = (error_im ? -GRADIENT_WIDTH'(regressor_re) : GRADIENT_WIDTH'(regressor_re))
-              - (error_re ? -GRADIENT_WIDTH'(regressor_im) : GRADIENT_WIDTH'(regressor_im));
-
-      if (own_present && (group == 2'd0 || regressor_valid)) begin
-        gradient_re = gradient_re + term_re;
-        gradient_im = gradient_im + term_im;
-      end
-    end
-
-    // the butterfly follows -conj(r) * e
-    if (group == 2'd0) begin
-      gradient_re = -gradient_re;
-      gradient_im = -gradient_im;
     end
   end
+
+  // decision taps
+  always_comb begin
+    logic [3:0] regressor;
+    logic regressor_valid;
+    logic signed [DECISION_GRADIENT_WIDTH-1:0] regressor_re;
+    logic signed [DECISION_GRADIENT_WIDTH-1:0] regressor_im;
+    logic error_re;
+    logic error_im;
+    decision_re = '0;
+    decision_im = '0;
+    for (int symbol = 0; symbol < 2; symbol++) begin
+      regressor = '0;
+      regressor_valid = 1'b0;
+      for (int source = 0; source < 64; source++) begin
+        if (USED_SOURCES[symbol][source]) begin
+          regressor |= {4{source_one_hot[symbol][source]}}
+                     & row_words[source / 16][(source / 4) % 4][4*(source % 4) +: 4];
+          regressor_valid |= source_one_hot[symbol][source] && row_valid[source / 16][(source / 4) % 4];
+        end
+      end
+      regressor_re = DECISION_GRADIENT_WIDTH'(2 * int'(regressor[1:0]) - 3);
+      regressor_im = DECISION_GRADIENT_WIDTH'(2 * int'(regressor[3:2]) - 3);
+      error_re = error_signs[2*symbol];
+      error_im = error_signs[2*symbol+1];
+      if (own_present && regressor_valid) begin
+        decision_re = decision_re + (error_re ? -regressor_re : regressor_re) + (error_im ? -regressor_im : regressor_im);
+        decision_im = decision_im + (error_im ? -regressor_re : regressor_re) - (error_re ? -regressor_im : regressor_im);
+      end
+    end
+  end
+
+  assign gradient_re = decision_regressor ? GRADIENT_WIDTH'(decision_re) : butterfly_re;
+  assign gradient_im = decision_regressor ? GRADIENT_WIDTH'(decision_im) : butterfly_im;
 
   // Update: accumulator of the pointed tap plus gradient << step, saturated.
   // The accumulator is read with the gradient, and a configuration write to
@@ -431,19 +529,16 @@ module mceq_lms
   logic [TAPS-5:0][1:0][TAP_ACCUMULATOR-1:0] other_accumulator;
   logic [1:0][BUTTERFLY_ACCUMULATOR-1:0] selected_next;
   logic [1:0][BUTTERFLY_ACCUMULATOR-1:0] selected;
-  logic [3:0] shift;
-  logic [1:0][BUTTERFLY_ACCUMULATOR-1:0] butterfly_result;
-  logic [1:0][TAP_ACCUMULATOR-1:0] other_result;
 
   always_comb begin
     selected_next = '0;
     for (int tap = 0; tap < 4; tap++) begin
-      if (gradient_tap == 6'(tap)) begin
+      if (gradient_one_hot[tap]) begin
         selected_next = butterfly_accumulator[tap];
       end
     end
     for (int tap = 4; tap < TAPS; tap++) begin
-      if (gradient_tap == 6'(tap)) begin
+      if (gradient_one_hot[tap]) begin
         selected_next[0] = BUTTERFLY_ACCUMULATOR'($signed(other_accumulator[tap-4][0]));
         selected_next[1] = BUTTERFLY_ACCUMULATOR'($signed(other_accumulator[tap-4][1]));
       end
@@ -459,25 +554,29 @@ module mceq_lms
     end
   end
 
-  assign shift = (pointer < 6'd4) ? step[3:0] : (pointer < 6'(4 + 8 * CANCEL_TAPS)) ? step[7:4] : step[11:8];
-
-  // registers of the gradient stage
   logic signed [GRADIENT_WIDTH-1:0] gradient [2];
-  logic gradient_clock;
-
-  mceq_clock_gate u_gradient_gate (
-    .clk(clk),
-    .en(adapting),
-    .test_en(scan_en),
-    .gclk(gradient_clock)
-  );
 
   always_ff @(posedge gradient_clock) begin
-    field <= field_next;
     gradient[0] <= gradient_re;
     gradient[1] <= gradient_im;
     selected <= selected_next;
   end
+
+  // Two adders: the butterfly's, and one for the canceller and feedback taps
+  // whose step nibble is chosen by a register loaded a cycle ahead.
+  localparam int CANCEL_END = 4 + 8 * CANCEL_TAPS;
+
+  logic update_feedback;
+
+  always_ff @(posedge clk) begin
+    update_feedback <= gradient_tap >= 6'(CANCEL_END);
+  end
+
+  logic [3:0] other_shift;
+  logic [1:0][BUTTERFLY_ACCUMULATOR-1:0] butterfly_result;
+  logic [1:0][TAP_ACCUMULATOR-1:0] other_result;
+
+  assign other_shift = update_feedback ? step[11:8] : step[7:4];
 
   for (genvar part = 0; part < 2; part++) begin : g_update
     localparam logic signed [UPDATE_WIDTH-1:0] BUTTERFLY_HIGH = (1 <<< (BUTTERFLY_ACCUMULATOR - 1)) - 1;
@@ -485,16 +584,18 @@ module mceq_lms
     localparam logic signed [UPDATE_WIDTH-1:0] OTHER_HIGH = (1 <<< (TAP_ACCUMULATOR - 1)) - 1;
     localparam logic signed [UPDATE_WIDTH-1:0] OTHER_LOW = -(1 <<< (TAP_ACCUMULATOR - 1));
 
-    logic signed [UPDATE_WIDTH-1:0] total;
+    logic signed [UPDATE_WIDTH-1:0] butterfly_total;
+    logic signed [UPDATE_WIDTH-1:0] other_total;
 
-    assign total = UPDATE_WIDTH'($signed(selected[part])) + (UPDATE_WIDTH'(gradient[part]) <<< shift);
+    assign butterfly_total = UPDATE_WIDTH'($signed(selected[part])) + (UPDATE_WIDTH'(gradient[part]) <<< step[3:0]);
+    assign other_total = UPDATE_WIDTH'($signed(selected[part])) + (UPDATE_WIDTH'(gradient[part]) <<< other_shift);
 
-    assign butterfly_result[part] = (total > BUTTERFLY_HIGH) ? BUTTERFLY_ACCUMULATOR'(BUTTERFLY_HIGH)
-                                  : (total < BUTTERFLY_LOW) ? BUTTERFLY_ACCUMULATOR'(BUTTERFLY_LOW)
-                                  : BUTTERFLY_ACCUMULATOR'(total);
-    assign other_result[part] = (total > OTHER_HIGH) ? TAP_ACCUMULATOR'(OTHER_HIGH)
-                              : (total < OTHER_LOW) ? TAP_ACCUMULATOR'(OTHER_LOW)
-                              : TAP_ACCUMULATOR'(total);
+    assign butterfly_result[part] = (butterfly_total > BUTTERFLY_HIGH) ? BUTTERFLY_ACCUMULATOR'(BUTTERFLY_HIGH)
+                                  : (butterfly_total < BUTTERFLY_LOW) ? BUTTERFLY_ACCUMULATOR'(BUTTERFLY_LOW)
+                                  : BUTTERFLY_ACCUMULATOR'(butterfly_total);
+    assign other_result[part] = (other_total > OTHER_HIGH) ? TAP_ACCUMULATOR'(OTHER_HIGH)
+                              : (other_total < OTHER_LOW) ? TAP_ACCUMULATOR'(OTHER_LOW)
+                              : TAP_ACCUMULATOR'(other_total);
   end
 
   // accumulators; a configuration write sets the live bits and clears the guard bits
@@ -504,7 +605,7 @@ module mceq_lms
     logic tap_clock;
 
     assign write_hit = tap_write && tap_index == 6'(tap);
-    assign update_hit = update && pointer == 6'(tap);
+    assign update_hit = adapt_enable && update_armed[tap];
 
     // reset opens the gate, so that the banks clear while idle
     mceq_clock_gate u_gate (
