@@ -319,5 +319,8 @@ include flow/lms_lockstep.mk
 # speed grade 2's vectors against the 1.0 GHz grade's
 include flow/grade_cases.mk
 
+# speed grade 2's decision feedback proved equal to the 1.0 GHz unit's
+include flow/unit_equivalence.mk
+
 clean:
 	rm -rf $(CARRIER)

@@ -59,6 +59,7 @@ step sg2_bench_carrier signoff_step signoff/mceq_carrier_sg2.toml --only lock,de
   --out build/ci/signoff_carrier_sg2
 step sg2_bench_checks make GRADE=sg2 bench-checks
 step sg2_lms_lockstep make sg2-lms-lockstep sg2-lms-lockstep-selftest
+step sg2_dfe_equivalence make sg2-dfe-equivalence sg2-dfe-equivalence-selftest
 step sg2_flow_carrier make GRADE=sg2 carrier-ci
 step sg2_synth_top make GRADE=sg2 carrier-views top-synth
 step sg2_early_carrier signoff_step signoff/mceq_carrier_sg2.toml --early build/mceq_carrier_sg2/3_3_dplace.def
