@@ -1,17 +1,16 @@
-# Speed grade 2's decision feedback unit against the 1.0 GHz partition. The
-# partition RTL with the grade's DFE in place of the shared one is
-# synthesized and proved equal to the 1.0 GHz partition RTL. The grade's
-# other files stay out, since their registers differ from the 1.0 GHz ones.
+# Speed grade 2's DFE in the partition, proved against the 1.0 GHz partition RTL
 
 include tools/unit_equivalence.mk
 
 SG2_DFE := $(BUILD)/sg2_dfe
 SG2_DFE_REFERENCE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mceq_carrier.json"))["files"]))')
+# Only the DFE is the grade's. Its other files stay out, since their
+# registers differ from the 1.0 GHz ones.
 SG2_DFE_RTL := $(patsubst rtl/mceq_dfe.sv,rtl/sg2/mceq_dfe.sv,$(SG2_DFE_REFERENCE_RTL))
 SG2_DFE_SDC := constraints/mceq_carrier_sg2_func.sdc
-# the grade partition's own setup margin in synthesis
-SG2_DFE_SETUP_MARGIN := 90
 SG2_DFE_INPUTS := $(SG2_DFE_SDC) constraints/mceq_carrier_common.sdc tools/synth.tcl flow/common/kit.tcl
+# the grade partition's setup margin in synthesis
+SG2_DFE_SETUP_MARGIN := 90
 
 .PHONY: sg2-dfe-equivalence sg2-dfe-equivalence-selftest
 
@@ -23,16 +22,9 @@ SETUP_MARGIN=$(SG2_DFE_SETUP_MARGIN) $(SYNTH) mceq_carrier $(1) $(SG2_DFE_SDC) $
   || { tail -30 $(1)/1_synth.log; exit 1; }
 endef
 
-# The 1.0 GHz partition is synthesized too, since its stages guide the check.
-$(SG2_DFE)/reference/1_synth.v: $(SG2_DFE_REFERENCE_RTL) $(SG2_DFE_INPUTS)
-	$(call sg2_dfe_synth,$(SG2_DFE)/reference,$(SG2_DFE_REFERENCE_RTL))
-
-$(SG2_DFE)/grade/1_synth.v: $(SG2_DFE_RTL) $(SG2_DFE_INPUTS)
-	$(call sg2_dfe_synth,$(SG2_DFE)/grade,$(SG2_DFE_RTL))
-
 # The job runs in the real folder behind the build link, with its inputs one
 # folder below: the netlist without scan outputs, the 1.0 GHz RTL as the
-# reference, and the stages of both syntheses.
+# reference, and the stages of the synthesis.
 # $(call sg2_dfe_job,FOLDER,SYNTH_FOLDER)
 define sg2_dfe_job
 rm -rf $(1)
@@ -41,12 +33,13 @@ TOP=mceq_carrier SYNTH_NETLIST=$(2)/1_synth.v NETLIST=$(1)/in/net.v \
   $(PNR) flow/common/strip_netlist_scan_outputs.tcl > $(1)/strip.log 2>&1 || { tail -5 $(1)/strip.log; exit 1; }
 $(call REFERENCE,mceq_carrier,$(1)/in/ref.v) $(SG2_DFE_REFERENCE_RTL) > $(1)/ref.log 2>&1 || { tail -5 $(1)/ref.log; exit 1; }
 cp -r $(2)/1_synth_stages $(1)/in/stages
-cp -r $(SG2_DFE)/reference/1_synth_stages $(1)/in/reference_stages
-$(call UNIT_EQUIV_JOB,mceq_carrier,clk,in/stages,in/reference_stages) > $(1)/job.yaml
+$(call UNIT_EQUIV_JOB,mceq_carrier,clk) > $(1)/job.yaml
 endef
 
-SG2_DFE_JOB_INPUTS := $(SG2_DFE)/reference/1_synth.v flow/common/strip_netlist_scan_outputs.tcl \
-  tools/equivalence_job.tcl tools/unit_equivalence.mk
+SG2_DFE_JOB_INPUTS := flow/common/strip_netlist_scan_outputs.tcl tools/equivalence_job.tcl tools/unit_equivalence.mk
+
+$(SG2_DFE)/grade/1_synth.v: $(SG2_DFE_RTL) $(SG2_DFE_INPUTS)
+	$(call sg2_dfe_synth,$(SG2_DFE)/grade,$(SG2_DFE_RTL))
 
 sg2-dfe-equivalence: $(SG2_DFE)/grade/1_synth.v $(SG2_DFE_JOB_INPUTS)
 	$(call sg2_dfe_job,$(SG2_DFE)/equivalence,$(SG2_DFE)/grade)

@@ -1,10 +1,9 @@
 // Decision feedback, stages 10 to 12, for speed grade 2.
-// Every register holds what it holds in the 1.0 GHz unit, in the same cycle.
-// Stage 10 forms the terms of block n-2 and the 16 candidates of symbol 1, and
-// each candidate adds the one term that depends on the loop register last.
-// Stage 11 slices symbol 0 and the candidates from their carry-save sums, with
-// each threshold folded in as a constant so that only signs are formed, and
-// symbol 0's signs pick the candidate through a one-hot AND-OR.
+// Every register holds what it holds in the 1.0 GHz unit, in the same cycle,
+// and stages 10 and 12 are that unit's. Stage 11 slices symbol 0 and the 16
+// candidates of symbol 1 from their carry-save sums, with each threshold
+// folded in as a constant so that only signs are formed, and symbol 0's signs
+// pick the candidate through a one-hot AND-OR.
 module mceq_dfe
   import mceq_carrier_pkg::*;
 #(
@@ -96,24 +95,14 @@ module mceq_dfe
     assign second_next[pol] = {second_im, second_re};
 
     // Symbol 1 less b1*w for the 16 values w of symbol 0. The real part is
-    // second - b1I*wI + b1Q*wQ and the imaginary part second - b1I*wQ - b1Q*wI.
-    // Only the b4 term of second depends on the loop register, so each
-    // candidate adds it last to u less its b1 terms.
-    logic [1:0][Z_WIDTH-1:0] late_terms;
-
-    assign late_terms[0] = Z_WIDTH'(tap4_late.re[0].value) + Z_WIDTH'(tap4_late.re[1].value)
-                         + Z_WIDTH'(tap4_late.re[0].carry) + Z_WIDTH'(tap4_late.re[1].carry);
-    assign late_terms[1] = Z_WIDTH'(tap4_late.im[0].value) + Z_WIDTH'(tap4_late.im[1].value)
-                         + Z_WIDTH'(tap4_late.im[0].carry) + Z_WIDTH'(tap4_late.im[1].carry);
-
+    // second - b1I*wI + b1Q*wQ and the imaginary part second - b1I*wQ - b1Q*wI,
+    // so each part first takes its b1I term for the four levels.
     for (genvar level = 0; level < 4; level++) begin : g_partial
       operand_t in_phase;
 
       assign in_phase = product(taps[4*pol][0], tap1_triple[0], 2'(level), 1'b1, 1'b1);
-      assign partial_re[level] = Z_WIDTH'($signed(u[2*pol+1][0])) + Z_WIDTH'(in_phase.value)
-                               + Z_WIDTH'(in_phase.carry);
-      assign partial_im[level] = Z_WIDTH'($signed(u[2*pol+1][1])) + Z_WIDTH'(in_phase.value)
-                               + Z_WIDTH'(in_phase.carry);
+      assign partial_re[level] = second_re + Z_WIDTH'(in_phase.value) + Z_WIDTH'(in_phase.carry);
+      assign partial_im[level] = second_im + Z_WIDTH'(in_phase.value) + Z_WIDTH'(in_phase.carry);
     end
 
     for (genvar value = 0; value < 16; value++) begin : g_candidate
@@ -125,10 +114,10 @@ module mceq_dfe
 
       assign quadrature_re = product(taps[4*pol][1], tap1_triple[1], 2'(LEVEL_IM), 1'b0, 1'b1);
       assign quadrature_im = product(taps[4*pol][1], tap1_triple[1], 2'(LEVEL_RE), 1'b1, 1'b1);
-      assign candidate_next[pol][value][0] = partial_re[LEVEL_RE] + Z_WIDTH'(quadrature_re.value)
-                                           + Z_WIDTH'(quadrature_re.carry) + late_terms[0];
-      assign candidate_next[pol][value][1] = partial_im[LEVEL_IM] + Z_WIDTH'(quadrature_im.value)
-                                           + Z_WIDTH'(quadrature_im.carry) + late_terms[1];
+      assign candidate_next[pol][value][0] = $signed(partial_re[LEVEL_RE]) + Z_WIDTH'(quadrature_re.value)
+                                           + Z_WIDTH'(quadrature_re.carry);
+      assign candidate_next[pol][value][1] = $signed(partial_im[LEVEL_IM]) + Z_WIDTH'(quadrature_im.value)
+                                           + Z_WIDTH'(quadrature_im.carry);
     end
   end
 
