@@ -32,13 +32,18 @@ sg2-lms-lockstep: $(LMS_REFERENCE) rtl/sg2/mceq_lms.sv tests/sg2_lms_lockstep_tb
 	done
 
 # The check must fail on a unit that does not keep row 0 from the capture,
-# and on one whose update enables miss a drop of adapt_enable.
+# on one whose update enables miss a drop of adapt_enable, and on the
+# sign-off's surviving mutant of the grade's top (run r20), a butterfly tap
+# saturated low to a value with bit 19 inverted, which the locked bench does
+# not reach.
 LMS_SELFTEST := $(LMS_LOCKSTEP)/selftest
-LMS_SELFTEST_MUTANTS := row_zero update_enable
+LMS_SELFTEST_MUTANTS := row_zero update_enable butterfly_low
 sg2-lms-lockstep-selftest: $(LMS_REFERENCE) rtl/sg2/mceq_lms.sv tests/sg2_lms_lockstep_tb.sv
 	mkdir -p $(LMS_SELFTEST)
 	sed "s/assign first_row_write = .*;/assign first_row_write = 1'b0;/" rtl/sg2/mceq_lms.sv > $(LMS_SELFTEST)/row_zero.sv
 	sed "s/assign update_hit = adapt_enable && /assign update_hit = /" rtl/sg2/mceq_lms.sv > $(LMS_SELFTEST)/update_enable.sv
+	sed "s/? BUTTERFLY_ACCUMULATOR'(BUTTERFLY_LOW)$$/? (BUTTERFLY_ACCUMULATOR'(BUTTERFLY_LOW) ^ BUTTERFLY_ACCUMULATOR'(24'h080000))/" \
+	  rtl/sg2/mceq_lms.sv > $(LMS_SELFTEST)/butterfly_low.sv
 	for mutant in $(LMS_SELFTEST_MUTANTS); do \
 	  ! cmp -s rtl/sg2/mceq_lms.sv $(LMS_SELFTEST)/$$mutant.sv || exit 1; \
 	  printf '%s\n' $(LMS_LOCKSTEP_SOURCES) $(LMS_REFERENCE) $(LMS_SELFTEST)/$$mutant.sv tests/sg2_lms_lockstep_tb.sv \
