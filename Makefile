@@ -91,7 +91,7 @@ CARRIER_RTL := $(call grade_rtl,$(addprefix $(RTL)/,mceq_carrier_pkg.sv mceq_clo
 CARRIER_FUNC_SDC := constraints/$(CARRIER_NAME)_func.sdc
 CARRIER_SDC := $(CARRIER_FUNC_SDC) constraints/$(CARRIER_NAME)_shift.sdc \
   $(or $(wildcard constraints/$(CARRIER_NAME)_common.sdc),constraints/mceq_carrier_common.sdc)
-CARRIER_FLOW := $(FLOW_COMMON) flow/carrier/settings.tcl $(CARRIER_SDC)
+CARRIER_FLOW := $(FLOW_COMMON) flow/carrier/settings.tcl $(if $(GRADE),flow/carrier/settings_$(GRADE).tcl) $(CARRIER_SDC)
 
 carrier: carrier-place carrier-timing-shift carrier-picture carrier-check-floorplan
 carrier-synth: $(CARRIER)/1_synth.v

@@ -10,7 +10,7 @@ TOP_RTL := $(call grade_rtl,rtl/mceq_clock_gate.sv rtl/mceq_sync.sv rtl/mceq_res
 TOP_FUNC_SDC := constraints/$(TOP_NAME)_func.sdc
 TOP_SDC := $(TOP_FUNC_SDC) constraints/$(TOP_NAME)_shift.sdc \
   $(or $(wildcard constraints/$(TOP_NAME)_common.sdc),constraints/mceq_top_common.sdc)
-TOP_FLOW := $(FLOW_COMMON) flow/top/settings.tcl flow/top/partition.tcl $(TOP_SDC)
+TOP_FLOW := $(FLOW_COMMON) flow/top/settings.tcl $(if $(GRADE),flow/top/settings_$(GRADE).tcl) flow/top/partition.tcl $(TOP_SDC)
 
 # The partition's abstract and slow-corner view, as its own flow writes them.
 # Every top step, synthesis included, reads them from here.
