@@ -3,7 +3,12 @@
 # clocks, asynchronous to each other
 set core_period 900
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# The workload mode passes the bench's ring period; func signs the ring off
+# at 10 ns.
+if {![info exists ring_period]} {
+  set ring_period 10000
+}
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 # Scan is off in this mode.
 set_case_analysis 0 [get_ports scan_en]

@@ -14,6 +14,15 @@ sdc = ["constraints/mceq_top_sg2_func.sdc"]
 name = "shift"
 sdc = ["constraints/mceq_top_sg2_shift.sdc"]
 
+# Power comes from the workload, whose ring clock the bench runs at ten core
+# periods (9 ns); func keeps the ring at 10 ns.
+[[mode]]
+name = "workload"
+sdc = ["constraints/mceq_top_sg2_workload.sdc"]
+
+[power]
+mode = "workload"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
@@ -34,7 +43,7 @@ reason = "scan chains are stitched by location after placement"
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
+modes = ["func", "workload"]
 reason = "outside reset pins, each synchronized in the domains it resets"
 
 [[crossing]]
