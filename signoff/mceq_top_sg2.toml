@@ -23,6 +23,47 @@ sdc = ["constraints/mceq_top_sg2_workload.sdc"]
 [power]
 mode = "workload"
 
+# the workload mode's clocks and port budgets: func's, with the bench's ring
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["workload"]
+period_ns = 0.9
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["workload"]
+period_ns = 9.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.port]]
+name = ["smp_*"]
+modes = ["workload"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["soft_*"]
+modes = ["workload"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["adjw_*", "adje_*"]
+modes = ["workload"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_node_id*"]
+modes = ["workload"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["workload"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.450]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
