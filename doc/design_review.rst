@@ -97,3 +97,46 @@ named as in the testbench's run list (``+test=NAME``).
      - serious
      - A capture records 256 consecutive cycles from a valid block, one row a cycle, with ``own_valid`` 0 for a gap, so regressors across a gap are absent.
      - bench ``valid_gaps``
+
+Speed grade 2
+-------------
+
+The section on speed grade 2 and its two limits files were read against the
+requirements, the plan and the released design's RTL, bench notes and run
+records before any work on the grade, and gave S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The read-ahead was planned for the sample memory, but the path into the LMS gradient starts at the decision memory's read data. Read a cycle early, decision row 0 would meet the write of row 255 at the change from capture to adapt on the single-port memory, and the first update of every pass would differ.
+     - serious
+     - The decision memory is read a cycle ahead into a register beside it, which takes row 0 from its capture write, so every update keeps its cycle.
+     - ``make sg2-lms-lockstep`` (four seeds of 500,000 cycles against release 1.2's unit, and its self-test without the row-0 register); the locked bench's ``lms_dfe`` and ``workload`` on the grade's RTL and, in the sign-off's ``gatesim``, on its netlists (run r20); every LMS endpoint over +60 ps in placed timing at SS (run r20)
+   * - S2
+     - ``REVISION`` comes from one register file and one vector folder, which cannot serve both grades, and at 0.9 ns three bench runs' resets fall under 100 ns.
+     - serious
+     - The grade has its own register file copy (0x0300) and vector folder; bench runs keep 1.0 ns and only the workload runs at 0.9 ns.
+     - ``make grade-cases-compare`` and its six planted faults; every bench run of both grades (run r20); the 1.0 GHz grade's netlists and layouts byte-identical to release 1.2's (run r21)
+   * - S3
+     - The top's IR share of 1.0% was at 0.91% in release 1.2 and grows with the clock.
+     - serious
+     - The 2.5% per rail is shared as 1.0% in the partition and 1.5% at the top.
+     - sign-off ``ir`` at both grade levels (run r20: 0.35% in the partition, 0.85% at the top)
+   * - S4
+     - The cells setting is multiplied by the sign-off's size ratio of 1.5.
+     - minor
+     - The setting stays twice the estimate: 90,000 for 45,000.
+     - the grade partition's first synthesis, 43,736 cells (run r20)
+   * - S5
+     - With absolute port budgets every ``func`` path loses 100 ps, so the top's own paths and the boundary paths fail at 0.9 ns.
+     - serious
+     - Release 1.2's routed levels are timed at 0.9 ns first; each chain ends at the flop nearest its scan pins; scan ports keep the 450 ps budget at the top.
+     - run r19 (3,302 endpoints sorted into five groups); flat timing of the grade (run r20: +11.7 ps setup)
+

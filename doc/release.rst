@@ -258,6 +258,15 @@ two commands on ``b79c66c`` (with ``RUN=r13``) rebuild release
 1.1, and on ``ebef1b4`` (with ``RUN=r10``) release 1.0. ``make
 eco-trials`` then replays the two ECO trials on the release's layout.
 
+Since speed grade 2 was added, the sign-off's lock check also expects the
+grade's two limits files, ``signoff/mceq_carrier_sg2.limits.toml`` and
+``signoff/mceq_top_sg2.limits.toml``, which no older commit holds. To run an
+older release's sign-off again, copy those two files from the head into the
+release's clone before ``make signoff``. They are limits that the release's
+configurations do not include, so its checks and verdicts are unchanged, and
+nothing else is copied. From the head itself, ``make signoff`` builds and
+signs off both grades, the 1.0 GHz grade first.
+
 ``make signoff`` rebuilds every database from the committed files and fails
 at the end if any step failed. ``make handoff`` builds only missing views,
 parasitics and constraints, checks them, and refuses to run on a level that

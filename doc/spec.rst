@@ -606,3 +606,117 @@ Timing is signed off at SS, 0.63 V, 100 C with 5% OCV for setup, and at SS and
 FF for hold. The SRAM's late derate at SS is the cells' delay ratio from TT to
 SS (about 1.45) and its early derate at FF the ratio from TT to FF, never less
 than 10% either way.
+
+Speed grade 2
+-------------
+
+Speed grade 2 is the same block with ``core_clk`` at 0.9 ns (1.11 GHz) in
+``func``, for line rates up to 35.6 GBd and 71.1 Gb/s a block. It is a new
+base-layer part beside the 1.0 GHz grade, which stays as release 1.2 built it.
+Function, latency (13 cycles), ports, pin order, clock entry, modes, the ring
+and scan shift at 100 MHz, every port budget of the top at its absolute value,
+margins and targets are those of the 1.0 GHz grade. Its levels are
+``mceq_carrier_sg2`` and ``mceq_top_sg2``, with the same modules and
+instances, and ``make GRADE=sg2`` builds them into their own folders.
+
+What changed
+~~~~~~~~~~~~
+
+Release 1.2 timed at 0.9 ns failed at 3,302 endpoints, every one that had
+less than +100 ps at 1.0 ns (run r19). Three units have their own RTL in the
+grade, in ``rtl/sg2/`` under the same module names, and every other file is
+shared.
+
+==================  ==========================================================================
+unit                change
+==================  ==========================================================================
+``mceq_dfe``        Each slice of symbol 0 and of the 16 candidates is decided from its
+                    carry-save sum, with the threshold folded in as a constant, so that
+                    only signs are formed and no carry-propagate add or compare is in the
+                    loop. Symbol 0's signs select the candidate through a one-hot AND-OR.
+                    Every register holds what it holds at 1.0 GHz, in the same cycle.
+``mceq_lms``        The adapt pass reads each decision row a cycle early into a register
+                    beside the memory, so the gradient starts at a flop. Row 0 would have
+                    to be read while the capture writes row 255 on the single-port memory,
+                    so the register keeps row 0 from its capture write instead (review
+                    row S1). The tap pointer's update enables and the regressor selects
+                    are decoded a cycle ahead into registers.
+``mceq_top_regs``   ``REVISION`` reads base revision 3, metal revision 0 (0x0300).
+==================  ==========================================================================
+
+The decision feedback unit is proved equal to the 1.0 GHz unit within the
+partition with registers as they stand (``make sg2-dfe-equivalence``). The
+LMS unit adds and drops registers, so it is held to the 1.0 GHz unit by a
+lockstep bench under random captures, adapt drops, tap writes and resets,
+every output compared every cycle (``make sg2-lms-lockstep``), and by the
+locked bench. That bench is a random test and not a proof. The butterfly and
+canceller keep their RTL. Alone, each meets 720 ps in synthesis, and in the
+partition they met 0.9 ns once the loop was in reach.
+
+Flow
+~~~~
+
+Three settings differ from the 1.0 GHz grade. Synthesis of the partition is
+given 90 ps of setup margin on the core clock against the SDC's 30 ps, since
+at 30 ps the datapath stages came out of synthesis at about +4 ps and lost 50
+in placement. Placement repair buffers the scan enable as data and then holds
+it at 0 for setup repair, since its 650 ps port budget left 220 ps to some
+5,000 scan pins, a path that ``func`` never times. Each scan chain of both
+levels ends at the flop nearest its ``scan_out`` pin (review row S5), because
+the path from the last flop to the port is timed in ``func``. At the top, the
+revision read logic's long nets get a buffer every 40 um instead of 60 um,
+since the grade's narrower bands left 102 um of wire after an INVx1.
+
+Budgets
+~~~~~~~
+
+The top's port budgets keep their absolute values, so every ``func`` path
+between a top port and a partition flop has 100 ps less. An adjacent crossing
+has 320 ps from the top's port to the partition flop (0.9 ns less 550 ps less
+30 ps of uncertainty). The partition's budgets from the top are split again
+from what the top's side of each path took in release 1.2's routed top,
+measured from the copy's mean register clock. Each grade budget is that top
+side plus about half of what is left of the 870 ps, and the exchange budgets
+leave the partition side the fix.
+
+==============================  =========  ============  ===========
+partition ports                 1.0 GHz    top side      speed
+                                budget     in r17        grade 2
+==============================  =========  ============  ===========
+``smp_*``                       500        450.4         560
+``cfg_*`` in                    500        547.5         600
+``rst``                         500        240.7         470
+``nlo_*``, ``nhi_*``            700        681.0         700
+``dec_*``                       700        704.6         720
+``soft_*``                      500        457.5         490
+``cfg_ack``, ``cfg_rdata``      500        644.6         660
+``scan_in``, ``scan_en``,       500        632.6         650
+``test_mode``
+``scan_out``                    500        675.4         690
+==============================  =========  ============  ===========
+
+Figures are in ps, as input or output delays against the partition's mean
+register clock. Between two partitions the exchange takes 870 ps plus 13.2 ps
+of top wire, which 720 + 700 ps of budgets cover. The bridge's crossings are
+bounded by the grade's period, 900 ps, in both modes.
+
+Power and sizes
+~~~~~~~~~~~~~~~
+
+Each SRAM counts 3.34 mW, the 1.0 GHz estimate scaled with the clock. The
+workload runs at 0.9 ns, and the bench drives ``ring_clk`` at ten core
+periods, 9 ns. The top's power and IR drop are therefore read in a third
+mode, ``workload``, which is ``func`` with the ring clock at 9 ns, while
+``func`` signs the ring off at 10 ns. The
+static IR-drop limit of 2.5% per rail is shared as 1.0% inside a partition
+and 1.5% at the top, since the top's share was already 0.91% in release 1.2
+and grows with the clock (review row S3). The cells setting is twice the
+partition's estimate of 45,000, as in the 1.0 GHz grade.
+
+The partition's outline comes from 54% of the grade's placed netlist at its
+RTL freeze: 6,312 um2 of cells with the spare clusters, 1,404 um2 of SRAMs and
+52.2 um2 of taps make 7,768 um2, which sizes a core and die of
+109.512 x 131.220 um (14,370.2 um2, 54.06%). The die is two partitions and a
+spine of 11.988 um across, 231.012 um, and two partitions, a channel of
+11.880 um and two bands of 10.260 um down, 294.840 um, for 68,111.6 um2
+(run r20).

@@ -40,4 +40,8 @@ r17    release 1.2: make signoff    b76fbd9   GDS, sign-off,  +27.1   0       +5
        and --release                          release                                                  67,315 top
 r18    ECO trials on the 1.2        b76fbd9   metal ECO,      +27.1   0       +5.8    0         0      unchanged
        layouts, whole sign-off                whole runs
+r19    release 1.2 timed flat at    55040b1   r17's           -72.9   -95589  +5.8    -         -      unchanged
+       0.9 ns, endpoints grouped              databases
+r20    speed grade 2, first full    6d07abe   GDS, level      +11.7   0       +5.1    0         0      14,370 partition,
+       pass (flat on the first top)           sign-off                                                 68,112 top
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
