@@ -650,16 +650,17 @@ LMS unit adds and drops registers, so it is held to the 1.0 GHz unit by a
 lockstep bench under random captures, adapt drops, tap writes and resets,
 every output compared every cycle (``make sg2-lms-lockstep``), and by the
 locked bench. That bench is a random test and not a proof. The butterfly and
-canceller keep their RTL. Alone, each meets 720 ps in synthesis, and in the
-partition they met 0.9 ns once the loop was in reach.
+canceller keep their RTL. Alone, each met 720 ps in synthesis trials before
+run r20, and in the partition they met 0.9 ns once the loop was in reach
+(run r20).
 
 Flow
 ~~~~
 
 Three settings differ from the 1.0 GHz grade. Synthesis of the partition is
 given 90 ps of setup margin on the core clock against the SDC's 30 ps, since
-at 30 ps the datapath stages came out of synthesis at about +4 ps and lost 50
-in placement. Placement repair buffers the scan enable as data and then holds
+in trials before run r20 the datapath stages came out of synthesis at about
++4 ps at 30 ps and lost 50 in placement. Placement repair buffers the scan enable as data and then holds
 it at 0 for setup repair, since its 650 ps port budget left 220 ps to some
 5,000 scan pins, a path that ``func`` never times. Each scan chain of both
 levels ends at the flop nearest its ``scan_out`` pin (review row S5), because
