@@ -663,8 +663,11 @@ in trials before run r20 the datapath stages came out of synthesis at about
 +4 ps at 30 ps and lost 50 in placement. Placement repair buffers the scan enable as data and then holds
 it at 0 for setup repair, since its 650 ps port budget left 220 ps to some
 5,000 scan pins, a path that ``func`` never times. Each scan chain of both
-levels ends at the flop nearest its ``scan_out`` pin (review row S5), because
-the path from the last flop to the port is timed in ``func``. At the top, the
+levels ends at the flop of its own band nearest its ``scan_out`` pin (review
+row S5), because the path from the last flop to the port is timed in
+``func``. A band need not reach its pin, so the last flop can still lie far
+from it: 6.5 to 46.4 um in the partition and up to 288 um at the top
+(run r20). At the top, the
 revision read logic's long nets get a buffer every 40 um instead of 60 um,
 since the grade's narrower bands left 102 um of wire after an INVx1.
 

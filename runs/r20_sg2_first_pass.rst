@@ -89,6 +89,30 @@ its self-test now plants it (``make sg2-lms-lockstep-selftest``). The
 sign-off's mutant check does not run that bench, so the survivor stays
 counted.
 
+Scan chains end at the flop of their band nearest their ``scan_out`` pin,
+which the flow now picks in the grade. Measured on the routed DEFs, from the
+last flop's origin to the pin:
+
+=========  ======  ============================================  ========
+level      chain   last flop                                     distance
+=========  ======  ============================================  ========
+partition  0       ``u_butterfly/sums[47]``                      24.4 um
+partition  1       ``u_regs/cfg_rdata[30]``                      6.5 um
+partition  2       ``u_canceller/side_sums[162]``                20.8 um
+partition  3       ``u_dfe/common[2]``                           46.4 um
+top        16      ``u_monitor/g_carrier[0].symbol_power_q[2]``  288.4 um
+top        17      ``u_cfg_bridge/result_data_q[6]``             12.1 um
+top        18      ``u_ring_node/line_data[50]``                 1.8 um
+=========  ======  ============================================  ========
+
+A chain takes its flops from one horizontal band of the level, and a band
+need not reach the height of its pin, so the review's "beside its scan pins"
+(row S5) is met for chains 1, 17 and 18 only. The paths still meet
+``func`` timing: the partition's ``scan_out`` ports were at +20.0 ps and
+over at placement, and every flat endpoint had +11.7 ps or more. Picking
+each chain's last flop from all flops before the bands are cut is the fix,
+left for the grade's closure.
+
 Flat and own scripts
 --------------------
 
