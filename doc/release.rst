@@ -120,6 +120,12 @@ Known limits of 1.2
   survivor that release 1.2's did not: a ring reset that no longer clears
   a pending bridge error, which the locked bench does not check.
   ``make signoff`` does not rebuild the trials.
+* Found after the release, by reading the RTL: the butterfly's 20-bit
+  products wrap when both parts of a tap are -2048 and an input lane is
+  -128-128j, so that lane's y reads -2048j where the specification's
+  arithmetic gives +2048j, and its tentative decision differs. The locked
+  bench never drives that input. A 21-bit product fixes it, but speed grade
+  2 keeps the wrap, since its function must stay the 1.0 GHz grade's.
 * The other limits of 1.1 stand, except its hold padding at the top and its
   synthesis-numbered ECO change lists: the partition's size against the
   plan, the SRAM estimates, DRC on sampled windows, LVS without device
