@@ -44,4 +44,6 @@ r19    release 1.2 timed flat at    55040b1   r17's           -72.9   -95589  +5
        0.9 ns, endpoints grouped              databases
 r20    speed grade 2, first full    6d07abe   GDS, level      +11.7   0       +5.1    0         0      14,370 partition,
        pass (flat on the first top)           sign-off                                                 68,112 top
+r21    make signoff, both grades,   6d07abe   GDS, sign-off   -4.8    -8.4    +5.1    0         0      14,370 partition,
+       fresh clone (grade's flat)                                                                      68,112 top
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
