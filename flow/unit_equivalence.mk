@@ -29,14 +29,14 @@ endef
 define sg2_dfe_job
 rm -rf $(1)
 mkdir -p $(1)/in
-TOP=mceq_carrier SYNTH_NETLIST=$(2)/1_synth.v NETLIST=$(1)/in/net.v \
-  $(PNR) flow/common/strip_netlist_scan_outputs.tcl > $(1)/strip.log 2>&1 || { tail -5 $(1)/strip.log; exit 1; }
+LEVEL=carrier STAGE_DIR=$(1) SYNTH_NETLIST=$(2)/1_synth.v NETLIST=$(1)/in/net.v \
+  $(PNR) flow/common/strip_scan_outputs.tcl > $(1)/strip.log 2>&1 || { tail -5 $(1)/strip.log; exit 1; }
 $(call REFERENCE,mceq_carrier,$(1)/in/ref.v) $(SG2_DFE_REFERENCE_RTL) > $(1)/ref.log 2>&1 || { tail -5 $(1)/ref.log; exit 1; }
 cp -r $(2)/1_synth_stages $(1)/in/stages
 $(call UNIT_EQUIV_JOB,mceq_carrier,clk) > $(1)/job.yaml
 endef
 
-SG2_DFE_JOB_INPUTS := flow/common/strip_netlist_scan_outputs.tcl tools/equivalence_job.tcl tools/unit_equivalence.mk
+SG2_DFE_JOB_INPUTS := flow/common/strip_scan_outputs.tcl tools/equivalence_job.tcl tools/unit_equivalence.mk
 
 $(SG2_DFE)/grade/1_synth.v: $(SG2_DFE_RTL) $(SG2_DFE_INPUTS)
 	$(call sg2_dfe_synth,$(SG2_DFE)/grade,$(SG2_DFE_RTL))
