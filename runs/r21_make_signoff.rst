@@ -56,7 +56,13 @@ the same paths had passed. The top rebuilt there (revision buffers, a new
 SDC for the workload mode) got a different tree: skew over both levels rose
 from 31.6 to 60.0 ps, the deepest arrival from 373.1 to 412.0 ps, with the
 monitor's gated branches at about 390 ps late against the partition pins'
-180 ps. The next DFE loop path is at +11.7 ps, and the boundary at +25.2 ps.
+180 ps. The failing path launches from a flop on a leaf nine buffers down
+the top's tree, clocked at 396.2 ps, while the port budgets count from a
+register clocked at 312.0 ps (``u_carrier0/u_butterfly/y[6]``), so 84 ps of
+the 320 go to the clock before the reset's 246 ps of logic and output
+buffering. Clocking the reset stage from an earlier branch, or shortening
+its path to the ports, is the fix. The next DFE loop path is at +11.7 ps,
+and the boundary at +25.2 ps.
 
 =========================================  ==================  ==================
 figure                                     1.2 (r17 = r21)     grade (r21)
