@@ -110,7 +110,8 @@ carrier-ci: carrier-checks carrier-equivalence carrier-ci-selftest carrier-check
 # Speed grade 2's partition is synthesized with 90 ps of setup margin, against
 # the SDC's 30. In trials before run r20, its datapath stages came out at
 # +4 ps in synthesis at 30 and lost 50 in placement; 90 cost 0.9% of area.
-CARRIER_SETUP_MARGIN := $(if $(GRADE),90)
+SG2_SETUP_MARGIN := 90
+CARRIER_SETUP_MARGIN := $(if $(GRADE),$(SG2_SETUP_MARGIN))
 
 $(CARRIER)/1_synth.v: $(CARRIER_RTL) $(CARRIER_SDC) tools/synth.tcl flow/common/kit.tcl
 	mkdir -p $(CARRIER)/reports

@@ -9,8 +9,6 @@ SG2_DFE_REFERENCE_RTL := $(shell python3 -c 'import json; print(" ".join(json.lo
 SG2_DFE_RTL := $(patsubst rtl/mceq_dfe.sv,rtl/sg2/mceq_dfe.sv,$(SG2_DFE_REFERENCE_RTL))
 SG2_DFE_SDC := constraints/mceq_carrier_sg2_func.sdc
 SG2_DFE_INPUTS := $(SG2_DFE_SDC) constraints/mceq_carrier_common.sdc tools/synth.tcl flow/common/kit.tcl
-# the grade partition's setup margin in synthesis
-SG2_DFE_SETUP_MARGIN := 90
 
 .PHONY: sg2-dfe-equivalence sg2-dfe-equivalence-selftest
 
@@ -18,7 +16,7 @@ SG2_DFE_SETUP_MARGIN := 90
 define sg2_dfe_synth
 rm -rf $(1)
 mkdir -p $(1)
-SETUP_MARGIN=$(SG2_DFE_SETUP_MARGIN) $(SYNTH) mceq_carrier $(1) $(SG2_DFE_SDC) $(2) > $(1)/1_synth.log 2>&1 \
+SETUP_MARGIN=$(SG2_SETUP_MARGIN) $(SYNTH) mceq_carrier $(1) $(SG2_DFE_SDC) $(2) > $(1)/1_synth.log 2>&1 \
   || { tail -30 $(1)/1_synth.log; exit 1; }
 endef
 

@@ -3,8 +3,8 @@
 set level_sdc constraints/mceq_top_sg2_func.sdc
 set level_shift_sdc constraints/mceq_top_sg2_shift.sdc
 
-# scan: each chain ends at the flop nearest its scan output pin, since the
-# path from the last flop to the port is timed in func
+# scan: each chain ends at the flop of its band nearest its scan output pin,
+# since the path from the last flop to the port is timed in func
 set scan_end_at_pin 1
 
 # placement: a stop every 40 um on the revision read logic's long nets. The
