@@ -29,3 +29,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# outline fixed at the grade's RTL freeze from 54% utilization of its placed
+# netlist (specification, Speed grade 2): 109.512 x 131.220 um
+[[goal]]
+figure = "die_area_um2"
+max = 14370.2

@@ -76,3 +76,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 71.1
+
+# outline fixed at the grade's RTL freeze from the partitions' 54% outline,
+# the spine, channels and bands (specification, Speed grade 2): 231.012 x 294.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 68111.6
