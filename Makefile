@@ -322,6 +322,7 @@ include flow/grade_cases.mk
 
 # speed grade 2's decision feedback proved equal to the 1.0 GHz unit's
 include flow/unit_equivalence.mk
+include flow/bridge_reset.mk
 
 clean:
 	rm -rf $(CARRIER)
