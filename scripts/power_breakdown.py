@@ -217,8 +217,8 @@ def session(args, window, saif, pins, out):
     for stale in (table, table + ".clock_pins", report, report + ".annotation"):
         if os.path.exists(stale):
             os.remove(stale)
-    environment = dict(os.environ, SAIF=saif, PINS=pins, POWER=report, INSTANCES=table, CLOCKS=args.clocks,
-                       PARTITION_NETLIST=args.partition_netlist, TOP_NETLIST=args.top_netlist,
+    environment = dict(os.environ, GRADE=args.grade, SAIF=saif, PINS=pins, POWER=report, INSTANCES=table,
+                       CLOCKS=args.clocks, PARTITION_NETLIST=args.partition_netlist, TOP_NETLIST=args.top_netlist,
                        PARTITION_SPEF=args.partition_spef, TOP_SPEF=args.top_spef)
     print(f"power of every cell in the {window} window: log {log_file}")
     with open(log_file, "w") as log:
@@ -226,7 +226,37 @@ def session(args, window, saif, pins, out):
                                 cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         raise Unreadable(f"the power session of the {window} window failed, log {log_file}")
-    return table, report
+    return table, report, session_period_ns(log_file)
+
+
+def grade_period_ns(grade):
+    """core_clk's period in the grade's design file."""
+    path = os.path.join(ROOT, f"designs/mceq_top_{grade}.json" if grade else "design.json")
+    with open(need(path)) as handle:
+        clocks = {clock["port"]: clock["period_ns"] for clock in json.load(handle)["clocks"]}
+    if "core_clk" not in clocks:
+        raise Unreadable(f"{path}: no core_clk")
+    return clocks["core_clk"]
+
+
+def activity_period_ns(activity, window):
+    """The clock period that the idle-power step simulated a window at, from
+    the bench's plusarg in its run log."""
+    log_file = os.path.join(activity, f"{window}_sim.log")
+    with open(need(log_file)) as handle:
+        found = re.findall(r"\+period_ns=(\S+)", handle.readline())
+    if len(found) != 1:
+        raise Unreadable(f"{log_file}: no single +period_ns in the run's command")
+    return float(found[0])
+
+
+def session_period_ns(log_file):
+    """core_clk's period as a layout session's constraints set it."""
+    with open(need(log_file)) as handle:
+        found = re.findall(r"^core_clk period_ns (\S+)$", handle.read(), re.M)
+    if len(found) != 1:
+        raise Unreadable(f"{log_file}: no single line with core_clk's period")
+    return float(found[0])
 
 
 def read_table(path):
@@ -312,16 +342,28 @@ def milliwatts(value):
 def main(verdict):
     parser = argparse.ArgumentParser()
     parser.add_argument("--pnr", required=True, help="the layout tool's command line, from tools/tools.mk")
-    parser.add_argument("--activity", default="build/scripts/idle_power",
-                        help="the idle-power script's output: the windows' SAIFs and pin lists")
-    parser.add_argument("--partition-netlist", default="build/mceq_carrier/final.v")
-    parser.add_argument("--top-netlist", default="build/mceq_top/final.v")
-    parser.add_argument("--partition-spef", default="build/signoff/mceq_carrier/parasitics/typical.spef")
-    parser.add_argument("--top-spef", default="build/signoff/mceq_top/parasitics/typical.spef")
+    parser.add_argument("--grade", default=os.environ.get("GRADE", ""),
+                        help="speed grade, empty for the 1.0 GHz grade: its constraints, clock and default files")
+    parser.add_argument("--activity", help="the idle-power script's output: the windows' SAIFs and pin lists")
+    parser.add_argument("--partition-netlist")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--partition-spef")
+    parser.add_argument("--top-spef")
     parser.add_argument("--clocks", default="propagated", choices=("propagated", "ideal"))
     parser.add_argument("--target-mw", type=float, help="full-load standard-cell power to reach")
-    parser.add_argument("--out", default="build/scripts/power_breakdown")
+    parser.add_argument("--out")
     args = parser.parse_args()
+    suffix = f"_{args.grade}" if args.grade else ""
+    defaults = {"activity": f"build/scripts{suffix}/idle_power",
+                "partition_netlist": f"build/mceq_carrier{suffix}/final.v",
+                "top_netlist": f"build/mceq_top{suffix}/final.v",
+                "partition_spef": f"build/signoff/mceq_carrier{suffix}/parasitics/typical.spef",
+                "top_spef": f"build/signoff/mceq_top{suffix}/parasitics/typical.spef",
+                "out": f"build/scripts{suffix}/power_breakdown"}
+    for key, value in defaults.items():
+        if getattr(args, key) is None:
+            setattr(args, key, value)
+    period_ns = grade_period_ns(args.grade)
 
     for key in ("activity", "partition_netlist", "top_netlist", "partition_spef", "top_spef", "out"):
         setattr(args, key, os.path.abspath(getattr(args, key)))
@@ -354,7 +396,12 @@ def main(verdict):
     totals = {}
     for window in WINDOWS:
         saif, pin_list = activity[window]
-        table_file, report = session(args, window, saif, pin_list, args.out)
+        table_file, report, session_period = session(args, window, saif, pin_list, args.out)
+        simulated = activity_period_ns(args.activity, window)
+        verdict.check(f"{window} window at the grade's clock",
+                      abs(session_period - period_ns) < 1e-6 and abs(simulated - period_ns) < 1e-6,
+                      f"core_clk {session_period:g} ns in the session and {simulated:g} ns in the simulation, "
+                      f"{period_ns:g} ns for {args.grade or 'the 1.0 GHz grade'}")
         with open(need(report)) as handle:
             totals[window] = json.load(handle)
         with open(need(report + ".annotation")) as handle:
@@ -550,7 +597,7 @@ def main(verdict):
     lines += ["", "Clock tree", "----------", ""]
     clock_rows = []
     for level, level_data in levels.items():
-        buffers = collections.Counter(cell_kind(level_data.cells[name]) for name in clock_cells[level])
+        buffers = collections.Counter(cell_kind(level_data.cells[name]) for name in sorted(clock_cells[level]))
         low, high = level_data.clock_levels(clock_cells[level])
         clock_rows.append([level, len(clock_cells[level]), ", ".join(f"{kind} {count}" for kind, count
                                                                      in buffers.most_common(4)), f"{low} to {high}"])

@@ -1,6 +1,7 @@
 # Power of every leaf cell in one window, for the breakdown by group and unit
 
 source scripts/window_activity.tcl
+puts "core_clk period_ns [format %.6g [expr {[get_property [get_clocks core_clk] period] * [sta::unit_scale time] * 1e9}]]"
 
 # the window's totals, for the breakdown to add up to
 tee -file $::env(POWER).annotation -quiet {report_activity_annotation}

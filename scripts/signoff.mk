@@ -42,7 +42,7 @@ comma := ,
 # The footprint is compared with release 1.1's, which only the 1.0 GHz grade
 # keeps.
 SIGNOFF_SCRIPTS := utilization spares revision-ties cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
-  reset-xcheck-netlist flat-timing clock-table idle-power power-breakdown $(if $(GRADE),,footprint) \
+  reset-xcheck-netlist flat-timing clock-table idle-power power-breakdown $(if $(GRADE),power-compare,footprint) \
   equivalence-final bench-checks
 
 .PHONY: signoff signoff-grade signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
@@ -68,7 +68,7 @@ SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF_STEPS := signoff-$(CARRIER_NAME) signoff-$(TOP_NAME) utilization spares_carrier spares_top revision_ties cell_mix \
   latency scan_shift_carrier scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
   flat_timing_shift_ss flat_timing_shift_ff flat_timing_excerpt clock_table_ss clock_table_ff idle_power \
-  power_breakdown $(if $(GRADE),,footprint_carrier footprint_top) equivalence_final bench_checks
+  power_breakdown $(if $(GRADE),power_compare,footprint_carrier footprint_top) equivalence_final bench_checks
 
 # Both grades, the 1.0 GHz grade first; each is built and judged whole even
 # where the other fails.
@@ -221,6 +221,23 @@ script-power-breakdown: $(FLAT_FILES) script-idle-power
 	  --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef \
 	  --out $(SCRIPTS_OUT)/power_breakdown)
 
+# A speed grade's full-load power against the 1.0 GHz grade's scaled to the
+# grade's clock, by class, unit and cause. The 1.0 GHz side comes from that
+# grade's own sign-off steps, which make signoff runs first.
+BASE_SCRIPTS_OUT := $(BUILD)/scripts
+POWER_COMPARE_INPUTS = --grade $(GRADE) --base-flat $(BASE_SCRIPTS_OUT)/flat \
+  --base-activity $(BASE_SCRIPTS_OUT)/idle_power --base-breakdown $(BASE_SCRIPTS_OUT)/power_breakdown \
+  --grade-flat $(FLAT) --grade-activity $(SCRIPTS_OUT)/idle_power
+
+ifneq ($(GRADE),)
+.PHONY: power-compare
+power-compare: script-power-compare
+
+script-power-compare: script-power-breakdown
+	$(call signoff_step,power_compare,python3 scripts/power_compare.py --pnr '$(PNR)' $(POWER_COMPARE_INPUTS) \
+	  --grade-breakdown $(SCRIPTS_OUT)/power_breakdown --note '$(RUN_NOTE)' --out $(SCRIPTS_OUT)/power_compare)
+endif
+
 # outlines, pins, clock entry, grid and spares of both levels against 1.1
 script-footprint:
 	$(call signoff_step,footprint_carrier,$(call footprint_compare,mceq_carrier))
@@ -237,6 +254,20 @@ elif grep -q '$(3)' $(SELFTEST)/$(1).log; then \
 else \
   echo "FAIL  $(1): failed without the line '$(3)'" | tee -a $(SELFTEST)/results.txt; \
 fi
+endef
+
+# A grade's breakdown with one register's internal power doubled, as a
+# breakdown of an older layout would differ from the session's.
+POWER_COMPARE_FAULT := $(SELFTEST)/power_compare/breakdown
+define power_compare_selftest
+rm -rf $(SELFTEST)/power_compare
+mkdir -p $(POWER_COMPARE_FAULT)
+cp $(addprefix $(SCRIPTS_OUT)/power_breakdown/,units.tsv full_cells.tsv.clock_pins full_power.json idle_power.json) \
+  $(POWER_COMPARE_FAULT)
+awk -F'\t' -v OFS='\t' '!planted && $$4 == "1" && $$5 > 1e-6 { $$5 = 2 * $$5; planted = 1 } 1' \
+  $(SCRIPTS_OUT)/power_breakdown/full_cells.tsv > $(POWER_COMPARE_FAULT)/full_cells.tsv
+$(call selftest_step,power_compare,python3 scripts/power_compare.py --pnr '$(PNR)' $(POWER_COMPARE_INPUTS) \
+  --grade-breakdown $(POWER_COMPARE_FAULT) --out $(SELFTEST)/power_compare,^FAIL  grade $(GRADE): breakdown and threshold session agree)
 endef
 
 scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
@@ -280,6 +311,7 @@ scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	  --activity $(SCRIPTS_OUT)/idle_power --partition-netlist $(SELFTEST)/power_breakdown/partition.v \
 	  --top-netlist $(FLAT)/mceq_top.v --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef \
 	  --out $(SELFTEST)/power_breakdown,^FAIL  every named instance in a known unit)
+	$(if $(GRADE),$(call power_compare_selftest))
 	python3 scripts/plant_faults.py footprint $(SELFTEST)/footprint --top-def $(TOP_DIR)/final.def
 	$(call selftest_step,footprint,$(call footprint_compare,mceq_top,$(SELFTEST)/footprint/top.def),^FAIL  pins: 1 difference$(comma) first pin core_clk)
 	! grep -q '^FAIL' $(SELFTEST)/results.txt
