@@ -103,25 +103,38 @@ proc scan_order {flops chains strip} {
   return $ordered
 }
 
-# Moves the chain's flop nearest to its scan output pin to the chain's end,
-# so that the functional path from that flop to the port stays short.
-proc scan_end_near {order port} {
-  set box [$port getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best 0
-  set best_distance {}
-  set position 0
-  foreach flop $order {
-    set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
-    if {$best_distance eq {} || $distance < $best_distance} {
-      set best $position
-      set best_distance $distance
+# Gives each chain as its last flop the flop of the clock nearest to its
+# scan output pin, from whichever band it sits in, so that the functional
+# path from that flop to the port stays short. A flop taken from another
+# band leaves that chain one shorter.
+proc scan_ends_near {chains ports} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ends {}
+  foreach index $ports {
+    set box [[$block findBTerm scan_out\[$index\]] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+      set position 0
+      foreach flop [lindex $chains $chain] {
+        set distance [expr {abs([lindex $flop 1] - $pin_x) + abs([lindex $flop 2] - $pin_y)}]
+        if {[lsearch -exact $ends [lindex $flop 0]] < 0 && ($best eq {} || $distance < [lindex $best 0])} {
+          set best [list $distance $chain $position $flop]
+        }
+        incr position
+      }
     }
-    incr position
+    lassign $best distance chain position flop
+    lappend ends [lindex $flop 0]
+    lset chains $chain [lreplace [lindex $chains $chain] $position $position]
+    set own [lsearch -exact $ports $index]
+    lset chains $own [concat [lindex $chains $own] [list $flop]]
+    puts [format "scan_stitch: chain %d ends at %s, %.1f um from scan_out\[%d\], from the band of chain %d" \
+      $index [string map {\\ ""} [[lindex $flop 0] getName]] [expr {double($distance) / $dbu}] $index [lindex $ports $chain]]
   }
-  set last [lindex $order $best]
-  return [concat [lreplace $order $best $best] [list $last]]
+  return $chains
 }
 
 # Stitches the chains: scan_in[i], then each flop's SI from the previous QN,
@@ -138,12 +151,12 @@ proc scan_stitch {domains file} {
       error "scan: $clock has [llength $flops] scan flops for [llength $ports] chains"
     }
     set chains [scan_order $flops [llength $ports] [expr {2 * $dbu}]]
+    if {[info exists ::scan_end_at_pin] && $::scan_end_at_pin} {
+      set chains [scan_ends_near $chains $ports]
+    }
     foreach index $ports order $chains {
       set scan_in [$block findBTerm scan_in\[$index\]]
       set scan_out [$block findBTerm scan_out\[$index\]]
-      if {[info exists ::scan_end_at_pin] && $::scan_end_at_pin} {
-        set order [scan_end_near $order $scan_out]
-      }
       set from [$scan_in getNet]
       if {$from eq "NULL"} {
         set from [odb::dbNet_create $block scan_in\[$index\]]
