@@ -27,6 +27,20 @@ estimate_parasitics -placement
 clock_report 4_1_cts_clock
 corner_timing_report 4_1_cts_timing_tree
 
+# Registers that launch into the decision loop from outside its gated
+# branch, where the settings name them, clocked ahead of the loop. The
+# budgets then count from the new mean.
+if {[info exists loop_launch_registers]} {
+  source flow/common/early_branch.tcl
+  set arrivals [lmap pin [get_pins $loop_capture_registers] {clock_arrival_at [get_full_name $pin] SS core_clk}]
+  set latest [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $loop_launch_lead}]
+  set moves [early_branch [get_pins $loop_launch_registers] SS core_clk $latest]
+  puts [format "cts: loop launch registers no later than %.1f ps, %d nets up the tree" $latest $moves]
+  read_corner_sdc $level_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # setup, then hold at both corners
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 limit_slvt $slvt_share $slvt_margin
