@@ -106,6 +106,21 @@ read_sdc $level_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set views [dict create ss $::env(PARTITION_LIB) ff $::env(PARTITION_FAST_LIB)]
+
+# Trimmed tree and early branch, where the level's settings ask for them.
+# The budgets then count from the new mean arrival.
+if {[info exists tree_balance_sizes]} {
+  source flow/top/tree_balance.tcl
+  set target [partition_register_arrival $views]
+  set resized [balance_tree $target $tree_balance_sizes $tree_balance_slew]
+  set early [lsort -unique [concat [launching_registers $early_clock_ports] [get_pins $early_clock_sinks]]]
+  set moves [early_branch $early ss core_clk [expr {$target - $early_clock_lead}]]
+  puts [format "cts: target %.1f ps, %d tree buffers resized, %d registers %d nets up the tree" \
+    $target $resized [llength $early] $moves]
+  read_sdc $level_sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 clock_report 4_1_cts_clock_tree_built $views
 
 # setup, then hold at both corners
