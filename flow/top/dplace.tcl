@@ -11,6 +11,37 @@ open_stage 3_2_stitch
 unset_case_analysis [get_ports [list $scan_enable test_mode]]
 estimate_parasitics -placement
 buffer_ports
+
+# Inputs that global placement had already buffered part-way, which
+# buffer_ports passes by, get a buffer at the pin too where the settings ask
+# for it. The top's timing view lumps the wire to the first buffer into the
+# pin's capacitance, so without it the view's input arcs read slower than
+# the wire (up to 9.3 ps at the partitions' chain inputs).
+if {[info exists pin_buffer_cell]} {
+  set block [ord::get_db_block]
+  set um [expr {double([$block getDbUnitsPerMicron])}]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    lappend clock_ports {*}[lmap port [get_property $clock sources] {get_full_name $port}]
+  }
+  set added 0
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports || [$port getNet] eq "NULL"} continue
+    set loads {}
+    foreach term [[$port getNet] getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {![llength $loads] || ([llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]])} continue
+    lassign [$port getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $pin_buffer_cell \
+      -load_pins [lmap term $loads {string cat [string map {\\ ""} [[$term getInst] getName]] / [[$term getMTerm] getName]}] \
+      -location [list [expr {$x / $um}] [expr {$y / $um}]] -buffer_name pin_input -net_name pin_input
+    incr added
+  }
+  puts "dplace: $added input pins buffered beside buffer_ports"
+}
 repair_design
 set_case_analysis 0 [get_ports [list $scan_enable test_mode]]
 

@@ -23,3 +23,6 @@ set tree_balance_slew 60.0
 set early_clock_ports {adje_dec_out* adjw_dec_out*}
 set early_clock_sinks {u_core_reset/u_async_stage/*/CLK u_core_reset/u_sync_stage/*/CLK}
 set early_clock_lead 20.0
+
+# placement: a buffer at every input pin that buffer_ports passes by
+set pin_buffer_cell BUFx4f_ASAP7_75t_L
