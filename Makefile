@@ -171,7 +171,7 @@ $(CARRIER)/3_3_dplace.odb: $(CARRIER)/3_2_stitch.odb flow/carrier/dplace.tcl flo
 # together and repairs hold at both.
 CARRIER_REPORTS := flow/common/corners.tcl flow/common/clock_report.tcl flow/common/cell_report.tcl
 
-$(CARRIER)/4_1_cts.odb: $(CARRIER)/3_3_dplace.odb flow/carrier/cts.tcl $(CARRIER_REPORTS) flow/common/vt_limit.tcl \
+$(CARRIER)/4_1_cts.odb: $(CARRIER)/3_3_dplace.odb flow/carrier/cts.tcl flow/common/early_branch.tcl $(CARRIER_REPORTS) flow/common/vt_limit.tcl \
   $(CARRIER_ACTIVITY)
 	$(call layout,$(CARRIER),carrier,cts,4_1_cts)
 

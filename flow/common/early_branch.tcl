@@ -11,16 +11,23 @@ proc clock_arrival_at {pin scene clock} {
 }
 
 # Moves each register's clock pin up the tree, one net at a time, until the
-# clock reaches it no later than latest. A pin that would have to pass a
-# clock gate or the clock port stops the step.
-proc early_branch {pins scene clock latest} {
+# clock reaches it no later than latest. A step that would overshoot latest
+# by more than it was late is taken back, as long as the pin then stays no
+# later than limit. A pin that would have to pass a clock gate or the clock
+# port stops the step.
+proc early_branch {pins scene clock latest {limit ""}} {
+  if {$limit eq ""} {
+    set limit $latest
+  }
   set moves 0
   foreach pin $pins {
     set name [get_full_name $pin]
     set term [sta::sta_to_db_pin $pin]
-    while {[clock_arrival_at $name $scene $clock] > $latest} {
+    set arrival [clock_arrival_at $name $scene $clock]
+    while {$arrival > $latest} {
+      set net [$term getNet]
       set driver ""
-      foreach other [[$term getNet] getITerms] {
+      foreach other [$net getITerms] {
         if {[$other isOutputSignal]} {
           set driver [$other getInst]
         }
@@ -28,11 +35,18 @@ proc early_branch {pins scene clock latest} {
       if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
         error [format "early branch: %s has no buffer above it and stays later than %.1f ps" $name $latest]
       }
-      set parent [[$driver findITerm A] getNet]
       $term disconnect
-      $term connect $parent
-      incr moves
+      $term connect [[$driver findITerm A] getNet]
       estimate_parasitics -placement
+      set moved [clock_arrival_at $name $scene $clock]
+      if {$latest - $moved > $arrival - $latest && $arrival <= $limit} {
+        $term disconnect
+        $term connect $net
+        estimate_parasitics -placement
+        break
+      }
+      set arrival $moved
+      incr moves
     }
   }
   return $moves

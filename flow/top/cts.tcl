@@ -114,7 +114,7 @@ if {[info exists tree_balance_sizes]} {
   set target [partition_register_arrival $views]
   set resized [balance_tree $target $tree_balance_sizes $tree_balance_slew]
   set early [lsort -unique [concat [launching_registers $early_clock_ports] [get_pins $early_clock_sinks]]]
-  set moves [early_branch $early ss core_clk [expr {$target - $early_clock_lead}]]
+  set moves [early_branch $early ss core_clk [expr {$target - $early_clock_lead}] $target]
   puts [format "cts: target %.1f ps, %d tree buffers resized, %d registers %d nets up the tree" \
     $target $resized [llength $early] $moves]
   read_sdc $level_sdc

@@ -68,7 +68,7 @@ $(TOP)/3_3_dplace.odb: $(TOP)/3_2_stitch.odb flow/top/dplace.tcl flow/common/tim
 TOP_CORNERS := flow/top/corners.tcl flow/top/corner_timing.tcl flow/top/clock_report.tcl \
   flow/top/hold_report.tcl flow/top/settings.tcl $(PARTITION_LEF) $(PARTITION_LIB) $(PARTITION_FAST_LIB)
 
-$(TOP)/4_1_cts.odb: $(TOP)/3_3_dplace.odb flow/top/cts.tcl flow/common/vt_limit.tcl $(TOP_CORNERS) $(TOP_SDC)
+$(TOP)/4_1_cts.odb: $(TOP)/3_3_dplace.odb flow/top/cts.tcl flow/top/tree_balance.tcl flow/common/early_branch.tcl flow/common/vt_limit.tcl $(TOP_CORNERS) $(TOP_SDC)
 	$(call layout,$(TOP),top,cts,4_1_cts)
 
 $(TOP)/5_1_grt.odb: $(TOP)/4_1_cts.odb flow/top/grt.tcl $(TOP_CORNERS) $(TOP_SDC)
