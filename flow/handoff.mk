@@ -1,10 +1,11 @@
-# Hand-off of both levels to chip integration, into $(BUILD)/handoff. It runs
-# after make signoff and builds no more than missing views, parasitics and
-# constraints. Included from the Makefile after the sign-off's include, whose
-# INSERTION_TABLE and FLAT_TIMING_EXCERPT name the last run's records.
+# Hand-off of both levels to chip integration, into $(BUILD)/handoff, and a
+# speed grade's into $(BUILD)/handoff_GRADE. It runs after make signoff and
+# builds no more than missing views, parasitics and constraints. Included
+# from the Makefile after the sign-off's include, whose INSERTION_TABLE and
+# FLAT_TIMING_EXCERPT name the grade's last run's records.
 
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CHECKS := $(BUILD)/handoff_checks
+HANDOFF := $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_CHECKS := $(BUILD)/handoff_checks$(GRADE_SUFFIX)
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty --abbrev=12 2>/dev/null)
 SIGNOFF_OUT ?= $(BUILD)/signoff
 HANDOFF_ROLES := slow typical fast
@@ -77,7 +78,8 @@ $(eval $(call handoff_level,mceq_top,top,$(TOP),$(TOP_SDC),$(TOP_VIEWS),PARTITIO
   $(PARTITION_LEF) $(foreach role,$(HANDOFF_ROLES),$(CARRIER_VIEWS)/mceq_carrier_$(role).lib),\
   $(CARRIER_VIEWS)/mceq_carrier))
 
-.PHONY: handoff handoff-collect handoff-views-check handoff-readback handoff-view-timing handoff-check-selftest
+.PHONY: handoff handoff-collect handoff-views-check handoff-readback handoff-view-timing handoff-view-timing-selftest \
+  handoff-check-selftest
 
 # A level that is missing or older than its sources stops the hand-off here,
 # before make would rebuild it.
@@ -86,8 +88,15 @@ handoff:
 	  || { echo "handoff: a routed level is missing or out of date; run make signoff first" >&2; exit 1; }
 	+$(HANDOFF_MAKE) handoff-collect
 
+# Items whose figures rest on the SRAM's typical-only view are marked in the
+# manifest.
+SRAM_ESTIMATE := estimate where a path or clock pin reaches fakeram_256x64, whose only view is typical \
+  (derated at SS and FF)
+HANDOFF_ESTIMATES := *.lib *.sdc insertion_table.* flat_timing_excerpt.*
+
 handoff-collect: handoff-views-check handoff-readback
 	python3 scripts/handoff.py collect --out $(HANDOFF) --commit '$(HANDOFF_COMMIT)' \
+	  $(foreach pattern,$(HANDOFF_ESTIMATES),--estimate '$(pattern)=$(SRAM_ESTIMATE)') \
 	  $(mceq_carrier_HANDOFF_ITEMS) $(mceq_top_HANDOFF_ITEMS) \
 	  insertion_table$(suffix $(INSERTION_TABLE))=$(INSERTION_TABLE) \
 	  flat_timing_excerpt$(suffix $(FLAT_TIMING_EXCERPT))=$(FLAT_TIMING_EXCERPT)
@@ -104,11 +113,12 @@ handoff-views-check: $(mceq_carrier_VIEWS) $(mceq_top_VIEWS) scripts/check_views
 	done
 
 # Each read-back against the last sign-off run of its level, in
-# $(SIGNOFF_OUT)/LEVEL/report.json, within 1 ps.
+# $(SIGNOFF_OUT)/LEVEL/report.json under the level's configuration name,
+# within 1 ps.
 handoff-readback: $(mceq_carrier_READBACK) $(mceq_top_READBACK)
 	mkdir -p $(HANDOFF_CHECKS)
 	failed=0; \
-	for level in mceq_carrier:$(CARRIER) mceq_top:$(TOP); do \
+	for level in $(CARRIER_NAME):$(CARRIER) $(TOP_NAME):$(TOP); do \
 	  name=$${level%%:*}; folder=$${level#*:}; \
 	  python3 scripts/handoff.py readback $$name --report $(SIGNOFF_OUT)/$$name/report.json \
 	    --layout $$folder/final.def $(foreach tag,$(HANDOFF_TAGS),$$folder/handoff/readback_$(tag).log) \
@@ -118,19 +128,48 @@ handoff-readback: $(mceq_carrier_READBACK) $(mceq_top_READBACK)
 	exit $$failed
 
 # The top's slow Liberty timed as a macro against the flat design, port by
-# port, in the functional mode that the view was written in.
+# port, in the functional mode that the view was written in. The flat side
+# is timed afresh with the flat parasitics on every call.
 VIEW_TIMING := $(HANDOFF_CHECKS)/view_timing
-handoff-view-timing: $(FLAT_FILES) $(TOP_VIEWS)/mceq_top_slow.lib $(TOP_VIEWS)/mceq_top.v scripts/view_timing.tcl
+$(VIEW_TIMING)/flat_func.tsv $(VIEW_TIMING)/flat_func.sdc &: $(FLAT_FILES) scripts/view_timing.tcl scripts/flat_design.tcl
 	mkdir -p $(VIEW_TIMING)
 	DESIGN=flat MODE=func CONSTRAINTS_DUMP=$(VIEW_TIMING)/flat_func.sdc SLACKS=$(VIEW_TIMING)/flat_func.tsv \
 	  $(FLAT_INPUTS) $(PNR) scripts/view_timing.tcl > $(VIEW_TIMING)/flat_func.log 2>&1 \
 	  || { tail -5 $(VIEW_TIMING)/flat_func.log; exit 1; }
-	DESIGN=macro MODE=func CONSTRAINTS_DUMP=$(VIEW_TIMING)/flat_func.sdc SLACKS=$(VIEW_TIMING)/view_func.tsv \
-	  VIEW=$(TOP_VIEWS)/mceq_top_slow.lib NETLIST=$(TOP_VIEWS)/mceq_top.v WRAPPER=$(VIEW_TIMING)/wrapper.v \
-	  $(PNR) scripts/view_timing.tcl > $(VIEW_TIMING)/view_func.log 2>&1 \
-	  || { tail -5 $(VIEW_TIMING)/view_func.log; exit 1; }
+
+# $(call view_macro,LIBERTY,FOLDER): the view as a macro under the flat
+# session's clocks and budgets, into FOLDER/view_func.tsv
+define view_macro
+mkdir -p $(2)
+DESIGN=macro MODE=func CONSTRAINTS_DUMP=$(VIEW_TIMING)/flat_func.sdc SLACKS=$(2)/view_func.tsv \
+  VIEW=$(1) NETLIST=$(TOP_VIEWS)/mceq_top.v WRAPPER=$(2)/wrapper.v \
+  $(PNR) scripts/view_timing.tcl > $(2)/view_func.log 2>&1 || { tail -5 $(2)/view_func.log; exit 1; }
+endef
+
+handoff-view-timing: $(VIEW_TIMING)/flat_func.tsv $(TOP_VIEWS)/mceq_top_slow.lib $(TOP_VIEWS)/mceq_top.v
+	$(call view_macro,$(TOP_VIEWS)/mceq_top_slow.lib,$(VIEW_TIMING))
 	python3 scripts/handoff.py view-timing --flat $(VIEW_TIMING)/flat_func.tsv --macro $(VIEW_TIMING)/view_func.tsv \
 	  | tee $(VIEW_TIMING)/view_timing.txt
+
+# The view timing must fail on a copy of the slow view whose setup arc at
+# smp_valid[0] is 20 ps longer, rise and fall, and on that port alone.
+VIEW_SELFTEST := $(VIEW_TIMING)/selftest
+handoff-view-timing-selftest: $(VIEW_TIMING)/flat_func.tsv $(TOP_VIEWS)/mceq_top_slow.lib $(TOP_VIEWS)/mceq_top.v
+	mkdir -p $(VIEW_SELFTEST)
+	awk '/^ *pin\("/ { port = ($$0 ~ /pin\("smp_valid\[0\]"\)/); arc = 0 } \
+	  port && /timing_type :/ { arc = ($$0 ~ /setup_rising/) } \
+	  port && arc && /^ *(values\()?"/ { rest = $$0; $$0 = ""; \
+	    while (match(rest, /-?[0-9.]+/)) { $$0 = $$0 substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 20); \
+	      rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = $$0 rest } \
+	  { print }' $(TOP_VIEWS)/mceq_top_slow.lib > $(VIEW_SELFTEST)/altered.lib
+	test "$$(diff $(TOP_VIEWS)/mceq_top_slow.lib $(VIEW_SELFTEST)/altered.lib | grep -c '^>')" = 16
+	$(call view_macro,$(VIEW_SELFTEST)/altered.lib,$(VIEW_SELFTEST))
+	! python3 scripts/handoff.py view-timing --flat $(VIEW_TIMING)/flat_func.tsv --macro $(VIEW_SELFTEST)/view_func.tsv \
+	  > $(VIEW_SELFTEST)/view_timing.txt
+	grep "^FAIL  smp_valid setup slack of the view: 1 of 4 ports off by more than 5.0 ps, the most smp_valid\[0\]" \
+	  $(VIEW_SELFTEST)/view_timing.txt
+	grep "^pass  smp_valid hold slack of the view" $(VIEW_SELFTEST)/view_timing.txt
 
 # The view check must fail on a LEF with one pin turned round and on a
 # Liberty whose sample bus lost its top bit.

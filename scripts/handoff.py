@@ -5,6 +5,7 @@ the hand-off folder with its manifest."""
 
 import argparse
 import csv
+import fnmatch
 import hashlib
 import json
 import os
@@ -136,7 +137,14 @@ def view_timing(verdict, args):
 
 def collect(verdict, args):
     """Copies every item into the hand-off folder and writes its manifest.
-    Any item missing or empty fails it, and nothing is kept then."""
+    Any item missing or empty fails it, and nothing is kept then. An item
+    that matches an --estimate pattern carries its reason in the manifest."""
+    estimates = []
+    for entry in args.estimate:
+        pattern, equals, reason = entry.partition("=")
+        if not equals or not pattern or not reason:
+            raise Unreadable(f"{entry}: give PATTERN=REASON")
+        estimates.append((pattern, reason))
     items = []
     for entry in args.items:
         target, equals, source = entry.partition("=")
@@ -153,6 +161,9 @@ def collect(verdict, args):
             missing.append(f"{target} ({error})")
     if not verdict.check("every hand-off item is built", not missing, "; ".join(missing)):
         return
+    unused = [pattern for pattern, _ in estimates if not any(fnmatch.fnmatch(target, pattern) for target, _ in items)]
+    if unused:
+        raise Unreadable(f"--estimate {unused[0]} matches no item")
     if not args.commit:
         raise Unreadable("no commit named for the manifest")
     commit = args.commit
@@ -163,12 +174,14 @@ def collect(verdict, args):
         path = os.path.join(args.out, target)
         os.makedirs(os.path.dirname(path), exist_ok=True)
         shutil.copyfile(source, path)
-        rows.append((target, os.path.getsize(path), sha256(path), commit, source))
+        reasons = [reason for pattern, reason in estimates if fnmatch.fnmatch(target, pattern)]
+        rows.append((target, os.path.getsize(path), sha256(path), commit, source, "; ".join(reasons)))
     with open(os.path.join(args.out, "manifest.tsv"), "w") as handle:
-        handle.write("file\tbytes\tsha256\tcommit\tbuilt as\n")
+        handle.write("file\tbytes\tsha256\tcommit\tbuilt as\testimate\n")
         for row in rows:
             handle.write("\t".join(str(field) for field in row) + "\n")
-    print(f"{len(rows)} files into {args.out}, built by {commit}")
+    marked = sum(1 for row in rows if row[-1])
+    print(f"{len(rows)} files into {args.out}, built by {commit}, {marked} marked as estimates")
 
 
 def main(verdict):
@@ -187,6 +200,8 @@ def main(verdict):
     step = steps.add_parser("collect")
     step.add_argument("--out", required=True)
     step.add_argument("--commit", required=True, help="the checkout that built the items")
+    step.add_argument("--estimate", action="append", default=[],
+                      help="PATTERN=REASON: items whose figures rest on an estimate, by name")
     step.add_argument("items", nargs="+", help="NAME=PATH, NAME relative to the folder")
     args = parser.parse_args()
     {"readback": readback, "view-timing": view_timing, "collect": collect}[args.step](verdict, args)

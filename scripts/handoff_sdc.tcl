@@ -20,7 +20,11 @@ foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROL
   set ::env($name) $value
 }
 set ::clock_tree_built 1
-source constraints/mceq_${level}_$mode.sdc
+set level_name mceq_$level
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+  append level_name _$::env(GRADE)
+}
+source constraints/${level_name}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Every command of the file stands resolved here: no variable, no source.
@@ -33,7 +37,7 @@ set handle [open $sdc]
 set body [read $handle]
 close $handle
 set handle [open $sdc w]
-puts $handle "# mceq_$level, $mode mode at $corner, resolved from the timed session (ps, fF)"
+puts $handle "# $level_name, $mode mode at $corner, resolved from the timed session (ps, fF)"
 puts -nonewline $handle $body
 close $handle
 puts "handoff sdc: $sdc, worst setup [format %.2f [worst_slack -max]] ps, hold [format %.2f [worst_slack -min]] ps"

@@ -41,7 +41,7 @@ if {$design eq "flat"} {
   source scripts/flat_design.tcl
   set ::SIGNOFF_ROLE slow
   set ::clock_tree_built 1
-  read_sdc $constraints/mceq_top_$mode.sdc
+  read_sdc $constraints/${top_constraints}_$mode.sdc
   source $constraints/mceq_carrier_common.sdc
   set_propagated_clock [all_clocks]
 
