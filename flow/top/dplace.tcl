@@ -37,7 +37,7 @@ if {[info exists pin_buffer_cell]} {
     lassign [$port getFirstPinLocation] found x y
     insert_buffer -buffer_cell $pin_buffer_cell \
       -load_pins [lmap term $loads {string cat [string map {\\ ""} [[$term getInst] getName]] / [[$term getMTerm] getName]}] \
-      -location [list [expr {$x / $um}] [expr {$y / $um}]] -buffer_name pin_input -net_name pin_input
+      -location [list [expr {$x / $um}] [expr {$y / $um}]] -buffer_name input -net_name pin_input
     incr added
   }
   puts "dplace: $added input pins buffered beside buffer_ports"
