@@ -74,6 +74,7 @@ foreach {name master} [named_cells $revision_ties] {
 }
 set chains 0
 set added 0
+set chain_buffers {}
 for {set level 1} {$level <= 3} {incr level} {
   set next {}
   foreach net $front {
@@ -117,12 +118,16 @@ for {set level 1} {$level <= 3} {incr level} {
       set buffer [insert_buffer -buffer_cell $revision_buffer -load_pins $pins -location [list $x $y] \
         -buffer_name ${base}_$stop -net_name ${base}_$stop]
       set pins [list [get_full_name $buffer]/A]
+      lappend chain_buffers $buffer
       incr added
     }
     incr chains
   }
 }
 puts "dplace: $added buffers on $chains long nets of the revision read logic"
+if {[info exists revision_buffer_fixed] && $revision_buffer_fixed && $added} {
+  set_dont_touch $chain_buffers
+}
 
 # setup repair on the placed wires, with ideal clocks
 estimate_parasitics -placement

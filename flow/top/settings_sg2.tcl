@@ -12,17 +12,20 @@ set scan_end_at_pin 1
 # the first stop at 60 um, and its input slew rose to 334 ps at SS against
 # the kit's 320.
 set revision_buffer_step 40.0
+# Setup repair after the grade's tree removed 49 of those 100 buffers among
+# 363 that it took out, which left 100 um runs at 419 ps, so they are fixed.
+set revision_buffer_fixed 1
 
 # clock tree: each buffer below the root sized to bring its registers to the
 # partitions' register arrival, since the builder sized the long run from
 # the root to the die's centre for its load and left the top's registers
-# 30 ps late. The registers that launch to the adjacent outputs, with the
-# core reset's stages, are clocked 20 ps before that.
+# 30 ps late. The registers that launch to the adjacent outputs, the core
+# reset's asynchronous stage among them, are clocked 5 ps before that.
 set tree_balance_sizes $clock_buffers
 set tree_balance_slew 60.0
 set early_clock_ports {adje_dec_out* adjw_dec_out*}
-set early_clock_sinks {u_core_reset/u_async_stage/*/CLK u_core_reset/u_sync_stage/*/CLK}
-set early_clock_lead 20.0
+set early_clock_sinks {u_core_reset/u_async_stage/*/CLK}
+set early_clock_lead 5.0
 
 # placement: a buffer at every input pin that buffer_ports passes by
 set pin_buffer_cell BUFx4f_ASAP7_75t_L
