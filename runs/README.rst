@@ -46,4 +46,9 @@ r20    speed grade 2, first full    6d07abe   GDS, level      +11.7   0       +5
        pass (flat on the first top)           sign-off                                                 68,112 top
 r21    make signoff, both grades,   6d07abe   GDS, sign-off   -4.8    -8.4    +5.1    0         0      14,370 partition,
        fresh clone (grade's flat)                                                                      68,112 top
+r22    grade's power against 1.2    6d07abe   r21's           -       -       -       -         -      unchanged
+       scaled to 0.9 ns                       databases
+r23    grade closure: top tree,     1614682   GDS, sign-off   +18.3   0       +6.0    0         0      14,370 partition,
+       early branches, pin                                                                             68,112 top
+       buffers, scan chain ends
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================

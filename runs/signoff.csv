@@ -47,18 +47,18 @@ mceq_carrier_sg2,bench_half_start_ns,5604.3
 mceq_carrier_sg2,bench_idle_end_ns,5573.7
 mceq_carrier_sg2,bench_idle_start_ns,4794.3
 mceq_carrier_sg2,bench_throughput_gbps,71.111
-mceq_carrier_sg2,cell_area_um2,6822.74
+mceq_carrier_sg2,cell_area_um2,6850.17
 mceq_carrier_sg2,core_area_um2,14370.2
 mceq_carrier_sg2,die_area_um2,14370.2
 mceq_carrier_sg2,excepted_endpoints,0
 mceq_carrier_sg2,exceptions,2
-mceq_carrier_sg2,hold_slack_ns,0.003863
+mceq_carrier_sg2,hold_slack_ns,0.005758
 mceq_carrier_sg2,period_ns,0.9
-mceq_carrier_sg2,power_mw,36.8541
-mceq_carrier_sg2,setup_slack_ns,0.015307
+mceq_carrier_sg2,power_mw,37.0335
+mceq_carrier_sg2,setup_slack_ns,0.000428
 mceq_carrier_sg2,synth_cells,43736
 mceq_carrier_sg2,timed_endpoints,20346
-mceq_carrier_sg2,wire_length_um,270121
+mceq_carrier_sg2,wire_length_um,272283
 mceq_top,bench_cycles,8000
 mceq_top,bench_full_end_ns,5295
 mceq_top,bench_full_start_ns,2936
@@ -109,16 +109,16 @@ mceq_top_sg2,bench_half_start_ns,5604.3
 mceq_top_sg2,bench_idle_end_ns,5573.7
 mceq_top_sg2,bench_idle_start_ns,4794.3
 mceq_top_sg2,bench_throughput_gbps,71.111
-mceq_top_sg2,cell_area_um2,1426.77
+mceq_top_sg2,cell_area_um2,1462.65
 mceq_top_sg2,core_area_um2,67986.8
 mceq_top_sg2,die_area_um2,68111.6
-mceq_top_sg2,excepted_endpoints,3308
+mceq_top_sg2,excepted_endpoints,3316
 mceq_top_sg2,exceptions,13
-mceq_top_sg2,hold_slack_ns,0.00664
+mceq_top_sg2,hold_slack_ns,0.007502
 mceq_top_sg2,max_delays_ns,29.8
 mceq_top_sg2,period_ns,0.9
-mceq_top_sg2,power_mw,153.604
-mceq_top_sg2,setup_slack_ns,0.040197
-mceq_top_sg2,synth_cells,6750
-mceq_top_sg2,timed_endpoints,12894
-mceq_top_sg2,wire_length_um,199838
+mceq_top_sg2,power_mw,154.442
+mceq_top_sg2,setup_slack_ns,0.059757
+mceq_top_sg2,synth_cells,6807
+mceq_top_sg2,timed_endpoints,12898
+mceq_top_sg2,wire_length_um,204698
