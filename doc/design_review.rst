@@ -138,5 +138,5 @@ records before any work on the grade, and gave S1 to S5.
      - With absolute port budgets every ``func`` path loses 100 ps, so the top's own paths and the boundary paths fail at 0.9 ns.
      - serious
      - Release 1.2's routed levels are timed at 0.9 ns first; each chain ends at the flop nearest its scan pins; scan ports keep the 450 ps budget at the top.
-     - run r19 (3,302 endpoints sorted into five groups); flat timing of the grade (run r20: +11.7 ps setup); chain ends in run r20, beside their pins for three of the seven chains only (6.5 to 288 um), an open item
+     - run r19 (3,302 endpoints sorted into five groups); flat timing of the grade (run r23: +18.3 ps setup at SS, hold +10.1 and +6.0 ps at SS and FF, after -4.8 ps in run r21); chain ends in run r23, all seven within 9.5 um of their pins, with the slack at each ``scan_out`` in its record
 

@@ -215,9 +215,52 @@ Hand-off set
 each level's GDS, LEF, Liberty at the slow, typical and fast corners,
 netlist, SPEF per corner and SDC per mode and corner, the insertion table and
 the flat timing excerpt, with a manifest of sizes, SHA-256 sums and the
-commit. The SDC files stand alone, and each read back on the hand-off netlist
-and SPEF gives the sign-off's worst slack at every mode, corner and check,
-to 0.001 ps (run r13).
+commit. The manifest marks as estimates the items whose figures can rest on
+the SRAM's typical-only view: the Liberty and SDC files, the insertion table
+and the flat timing excerpt. The SDC files stand alone, and each read back on
+the hand-off netlist and SPEF gives the sign-off's worst slack at every mode,
+corner and check, to 0.001 ps (run r13). ``make GRADE=sg2 handoff`` collects
+speed grade 2's set in the same way into ``build/handoff_sg2/``.
+
+Speed grade 2
+-------------
+
+Speed grade 2 is a part of its own: the same block with ``core_clk`` at
+0.9 ns (1.11 GHz) in ``func``, for 71.1 Gb/s a block. It keeps the modules,
+ports, modes, latency and function of release 1.2, so a chip takes it in as
+it takes the 1.0 GHz grade, apart from what the table lists. Its views
+carry the same module and library names as the 1.0 GHz views (``mceq_top``,
+``mceq_top_slow`` and so on), so a chip reads the views of one grade only.
+
+======================================  ====================  ====================
+item                                    release 1.2           speed grade 2
+======================================  ====================  ====================
+``core_clk`` period in ``func``         1.0 ns                0.9 ns
+``ring_clk``, and both clocks in shift  10 ns                 10 ns
+``REVISION`` (top register ``0x0005``)  0x0200                0x0300
+outline                                 228.312 x 294.840 um  231.012 x 294.840 um
+``core_rst_n`` bound in ``func``        1,000 ps              900 ps
+``ring_rst_n`` bound in ``func``        5,000 ps              4,900 ps
+SRAM power in the IR drop               3 mW                  3.34 mW
+IR-drop share, partition / top          1.5% / 1.0%           1.0% / 1.5%
+standard cells at full load, TT         110.3 mW (r17)        128.7 mW (r23)
+======================================  ====================  ====================
+
+Every port budget keeps its absolute value, as the table in *Port budgets*
+gives it, and counts from the mean clock arrival at the block's registers
+as before. A core period of 900 ps therefore shifts the windows outside the
+block. The soft symbols leave by 450 ps after the mean arrival (550 ps at
+1.0 GHz), and an adjacent instance's decisions by 350 ps. Between two linked
+instances of the grade the wire gets 200 ps less the skew between their mean
+arrivals, against 100 ps at 1.0 GHz. The samples must still arrive within
+400 ps. In shift every port keeps 4,000 ps of the 10 ns cycle. The power
+figures in the table rest on the SRAM's typical view and are estimates.
+
+The pins have the names, directions, layers, edges and order of release 1.2.
+The die is 2.7 um wider, since each partition is 1.35 um wider, so the pins
+on the north and south edges lie 1.344 um further east with the spine, the
+east pins 2.7 um further east, and the west pins where they were. Every pin
+keeps its height.
 
 What rests on an estimate or went unchecked
 -------------------------------------------
@@ -231,10 +274,19 @@ What rests on an estimate or went unchecked
   and its LVS traces metal and vias to the cells' pins without device
   extraction, since the kit has no LVS deck.
 * The IR drop treats every M9 strap as a source, not the DSP's real bumps.
-* The top's slow Liberty is 2.3 to 9.3 ps off the flat timing at the 16
-  chain inputs that enter the partitions, five of them by more than 5 ps,
-  while the top's own three chain inputs agree within 1 ps (run r17). It
-  holds their top wires as pin capacitance (found in run r13); in 1.1 four
-  of them were 5.2 to 6.2 ps off. Why the gap grew in 1.2 was not traced.
-  Every other port group agrees within 2.5 ps.
+* The 1.0 GHz grade's slow Liberty of the top is 2.3 to 9.3 ps off the flat
+  timing at the 16 chain inputs that enter the partitions, five of them by
+  more than 5 ps, while the top's own three chain inputs agree within 1 ps
+  (run r17). These 16 inputs have no buffer at the pin: global placement
+  buffered each net part of the way to its partition, and the port
+  buffering then left it alone, so up to 22 fF of bare wire hangs on the
+  pin. A timing view can hold that wire only as pin capacitance, so a chip
+  timer drives it up to 13 ps more slowly than the flat timing does, which
+  is pessimistic for setup and optimistic for hold. How far the gap goes
+  follows where placement put those buffers, which is why it differs from
+  release to release. The 16 inputs keep over 128 ps of setup and hold
+  slack. Speed grade 2's top puts a buffer at each such pin, 50 in all,
+  and its view agrees with the flat timing within 1.6 ps at every port
+  group (run r23). The 1.0 GHz grade's layout stays as release 1.2 built
+  it, so its view keeps the gap.
 * Idle power comes from zero-delay activity, so glitch power is not counted.

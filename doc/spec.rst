@@ -663,13 +663,39 @@ in trials before run r20 the datapath stages came out of synthesis at about
 +4 ps at 30 ps and lost 50 in placement. Placement repair buffers the scan enable as data and then holds
 it at 0 for setup repair, since its 650 ps port budget left 220 ps to some
 5,000 scan pins, a path that ``func`` never times. Each scan chain of both
-levels ends at the flop of its own band nearest its ``scan_out`` pin (review
-row S5), because the path from the last flop to the port is timed in
-``func``. A band need not reach its pin, so the last flop can still lie far
-from it: 6.5 to 46.4 um in the partition and up to 288 um at the top
-(run r20). At the top, the
+levels ends at the flop nearest its ``scan_out`` pin, whichever band it sits
+in (review row S5), because the path from the last flop to the port is
+timed in ``func``. The band that gives it up is one flop shorter. The seven
+chains end 0.9 to 9.5 um from their pins (run r23). At the top, the
 revision read logic's long nets get a buffer every 40 um instead of 60 um,
 since the grade's narrower bands left 102 um of wire after an INVx1.
+
+The clock trees get three changes after the tree builder has run. At the
+top, each buffer below the root takes the clock buffer size that brings its
+registers nearest the partitions' register arrival (the partition pin's
+arrival plus the view's insertion), as long as no register's clock slew
+rises above 60 ps or what it was. The builder had sized the long run from
+the root to the die's centre for its load, so the top's registers came 30 ps
+after the partitions' and skew over both levels rose to 60 ps (run r21).
+Then the registers that launch to the adjacent outputs, the core reset's
+asynchronous stage among them, are moved up the tree until the clock
+reaches them at least 5 ps before that arrival, and a step that overshoots
+by more than the register was late is taken back. The reset's asynchronous
+stage masks the adjacent valids at once, and its path to the ports had
+246 ps of logic and buffering behind a clock 84 ps after the register that
+the port budgets count from (run r21). In the partition, the decision
+loop's valid register, which selects every candidate and lies outside the
+loop's gated branch, is moved up the tree until it is clocked 10 ps before
+the loop's decision registers. These early branches take 17 ps of the flat
+skew: 54.6 ps over every core register, 37.2 ps without them (run r23).
+
+Two more top settings keep the grade's top views and slews whole. Every
+input pin that global placement had buffered part of the way gets a buffer
+at the pin, since the top's timing view holds the bare wire to the first
+buffer as pin capacitance and read the partitions' chain inputs up to
+9.3 ps slow in release 1.2. The revision read logic's chain buffers are
+fixed once placed, since setup repair after the grade's tree removed half
+of them and left 100 um runs at 419 ps of slew (run r23).
 
 Budgets
 ~~~~~~~
@@ -716,6 +742,19 @@ static IR-drop limit of 2.5% per rail is shared as 1.0% inside a partition
 and 1.5% at the top, since the top's share was already 0.91% in release 1.2
 and grows with the clock (review row S3). The cells setting is twice the
 partition's estimate of 45,000, as in the 1.0 GHz grade.
+
+At full load the grade's standard cells draw 128.7 mW at TT, 6.3 mW above
+release 1.2's 110.3 mW scaled to 0.9 ns (122.5 mW, with internal and
+switching power scaled by the clock and leakage as it is), and idle draws
+1.4% of full load against the limit of 18% (run r23). The grade has no
+other power target. Of the difference, repair, hold and port buffers take
+2.8 mW, the larger SLVT share 1.4 mW (mostly internal power), the
+butterfly's and canceller's adders from synthesis with the larger margin
+1.4 mW, the clock tree 1.3 mW and the LMS read-ahead register 0.3 mW, while
+the decision feedback and LMS units draw 0.9 mW less beside their SLVT
+cells (runs r22, r23).
+
+The outlines below are locked as goals in the grade's limits.
 
 The partition's outline comes from 54% of the grade's placed netlist at its
 RTL freeze: 6,312 um2 of cells with the spare clusters, 1,404 um2 of SRAMs and
