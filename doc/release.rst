@@ -13,11 +13,99 @@ breakdown, fails on the release's own power target, which it misses.
 =======  ========  ===  ===================================================
 release  commit    run  what it adds
 =======  ========  ===  ===================================================
+2.0      -         r26  speed grade 2 at 0.9 ns beside the 1.0 GHz grade,
+                        REVISION 0x0300
 1.2      b76fbd9   r17  power recovery on 1.1's footprint, REVISION 0x0200
 1.1      b79c66c   r13  REVISION register, spare-cell clusters, metal-only
                         ECO stage
 1.0      ebef1b4   r10  first hand-off
 =======  ========  ===  ===================================================
+
+Release 2.0
+-----------
+
+Release 2.0 adds speed grade 2, the same block with ``core_clk`` at 0.9 ns
+(1.11 GHz) in ``func``, for 71.1 Gb/s a block, as a part of its own beside
+the 1.0 GHz grade. The 1.0 GHz grade is release 1.2 unchanged: its RTL,
+vectors, netlists and layouts are byte for byte those of b76fbd9, and its
+sign-off verdicts are 1.2's, the power breakdown's miss included. The grade
+keeps the function, latency, ports, pin order, modes, clock entry, port
+budgets and targets of the 1.0 GHz grade, and reads ``REVISION`` 0x0300.
+Its levels are ``mceq_carrier_sg2`` and ``mceq_top_sg2``, with the modules
+``mceq_carrier`` and ``mceq_top``.
+
+What changed
+~~~~~~~~~~~~
+
+* Three units have the grade's own RTL (*Corvina-MCEQ specification*, Speed
+  grade 2): the decision feedback loop decides each slice from its
+  carry-save sum and selects its candidate one-hot (proved equal to the
+  1.0 GHz unit), the LMS engine reads each decision row a cycle ahead into
+  a register and keeps row 0 from its capture write (held to the 1.0 GHz
+  unit by a lockstep bench), and the register file reads 0x0300.
+* The grade's flow: 90 ps of setup margin in the partition's synthesis, the
+  scan enable held at 0 for setup repair, each scan chain ending at the
+  flop nearest its ``scan_out`` pin, a buffer at every input pin of the top,
+  the top's register tree sized to the partitions' register arrival, and
+  early clock branches for the core reset's stages, the registers that
+  launch to the adjacent outputs and the decision loop's valid register
+  (runs r20, r23).
+* Outlines: the partition 109.512 x 131.220 um and the die 231.012 x
+  294.840 um, 2.7 um wider than 1.2's, locked as goals of the grade. The
+  pins keep their names, layers, edges and order.
+* The partition's port budgets are split again at 0.9 ns. The top's budgets
+  keep their absolute values, so the windows outside the block move with
+  the period (*Corvina-MCEQ integration notes*, Speed grade 2).
+* IR drop is shared 1.0% in the partition and 1.5% at the top, and the top's
+  power and IR drop are read in a third mode, ``workload``, with the ring
+  clock at the bench's 9 ns.
+* New checks beside the sign-off: the grade's DFE proof, the LMS lockstep
+  bench, the grade's vectors against the 1.0 GHz grade's, the bridge's ring
+  reset test, the power comparison with 1.2 scaled to 0.9 ns, and the
+  hand-off of the grade with its view timing.
+
+Rebuilding and handing off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clone of the release's commit:
+
+.. code-block:: sh
+
+   make signoff RUN=r26            # both grades, four levels, sign-off and own scripts
+   make handoff RUN=r26            # the 1.0 GHz grade's set into build/handoff/
+   make GRADE=sg2 handoff RUN=r26  # the grade's set into build/handoff_sg2/
+
+A level of either grade alone is ``make GRADE=sg2 carrier-gds carrier-views``
+and ``make GRADE=sg2 top top-views`` (without ``GRADE`` for the 1.0 GHz
+grade).
+
+Known limits of 2.0
+~~~~~~~~~~~~~~~~~~~
+
+* The 1.0 GHz grade keeps every known limit of 1.2 below, its power miss
+  and its top view's chain inputs included. Its layout cannot take the pin
+  buffers that fixed the grade's view without changing.
+* The grade's full-load standard-cell power has no target: 128.7 mW, 6.3 mW
+  above 1.2's scaled to 0.9 ns (run r23; split by cause in runs r22 and
+  r23). Idle is 1.4% of it.
+* The partition's own setup slack is +0.4 ps in its sign-off, on a port
+  budget path into the canceller's first stage gate. Flat, that path has
+  ample slack, and the flat worst is the decision loop at +18.3 ps.
+* The LMS unit is held to the 1.0 GHz unit by a random lockstep test and the
+  locked bench, not by a proof.
+* Top mutant 31 of the grade (a butterfly tap saturated to a wrong low
+  value) is caught only by the LMS lockstep bench, and top mutant 7 (a ring
+  reset that no longer clears a pending bridge error) only by the bridge's
+  own test, since the sign-off's mutant check runs the locked bench alone.
+* The butterfly's 20-bit products wrap when both parts of a tap are -2048
+  and an input lane is -128-128j. The grade keeps it, so that its function
+  stays the 1.0 GHz grade's.
+* Flat skew over both levels is 54.6 ps at SS, of which the early branches
+  take 17 ps by design (37.2 ps without them, against 31.6 ps on run r20's
+  first top, run r23).
+* The grade's full-load figures rest on the SRAM's typical view, as the
+  1.0 GHz grade's do, and the top's power and IR drop are read with the ring
+  clock at the bench's 9 ns.
 
 Release 1.2
 -----------
