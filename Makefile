@@ -266,7 +266,8 @@ carrier-equivalence-final: $(CARRIER)/final.odb flow/common/strip_scan_outputs.t
 carrier-check-floorplan: $(CARRIER)/3_3_dplace.odb
 	python3 scripts/check_floorplan.py carrier $(CARRIER)/3_3_dplace.def $(CARRIER)/scan_chains.tsv
 
-# The floorplan check must fail on a layout whose SRAMs face the wrong way.
+# The floorplan check must fail on a layout whose SRAMs face the wrong way,
+# on a spare cell left loose and on chains ten flops apart.
 carrier-check-selftest: $(CARRIER)/3_2_stitch.odb
 	mkdir -p $(CARRIER)/selftest
 	sed 's/\(fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' $(CARRIER)/3_2_stitch.def \
@@ -281,6 +282,12 @@ carrier-check-selftest: $(CARRIER)/3_2_stitch.odb
 	  --floorplan $(CARRIER)/2_4_scan.def \
 	  > $(CARRIER)/selftest/check_floorplan_spare.txt
 	grep "FAIL.*spare cells fixed" $(CARRIER)/selftest/check_floorplan_spare.txt
+	awk -F'\t' -v OFS='\t' '$$1 == "0" && moved < 10 { $$1 = "1"; moved++ } 1' $(CARRIER)/scan_chains.tsv \
+	  > $(CARRIER)/selftest/unbalanced_chains.tsv
+	! python3 scripts/check_floorplan.py carrier $(CARRIER)/3_2_stitch.def $(CARRIER)/selftest/unbalanced_chains.tsv \
+	  --floorplan $(CARRIER)/2_4_scan.def \
+	  > $(CARRIER)/selftest/check_chains.txt
+	grep "FAIL  chains balanced" $(CARRIER)/selftest/check_chains.txt
 
 # The CI checks must fail on functional constraints without the soft
 # symbols' output delays.

@@ -71,6 +71,8 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(os.path.join(ROOT, "flow", args.level, "settings.tcl"))
+    if os.environ.get("GRADE"):
+        settings.update(read_settings(os.path.join(ROOT, "flow", args.level, f"settings_{os.environ['GRADE']}.tcl")))
     with open(os.path.join(ROOT, LIMITS[args.level]), "rb") as handle:
         limits = tomllib.load(handle)
     spec = importlib.util.spec_from_file_location("pins", os.path.join(ROOT, "flow", args.level, "pins.py"))
@@ -289,9 +291,13 @@ def check_chains(path, layout, cells, settings, report):
                  f"{len(flops)} scan flops, {len(listed)} listed, {len(set(listed))} distinct")
     excluded = [inst for inst in listed if any(fnmatch.fnmatchcase(inst, p) for p in settings.get("scan_exclude", []))]
     report.check("no synchronizer on a chain", not excluded, f"{len(excluded)} found")
+    # A chain that ends at the flop nearest its pin may take it from another
+    # chain's band, which leaves that chain one shorter.
     lengths = [len(chain) for chain in chains.values()]
     if lengths:
-        report.check("chains balanced", max(lengths) - min(lengths) <= 1, f"lengths {min(lengths)} to {max(lengths)}")
+        spread = 1 + (len(lengths) if settings.get("scan_end_at_pin") == "1" else 0)
+        report.check("chains balanced", max(lengths) - min(lengths) <= spread,
+                     f"lengths {min(lengths)} to {max(lengths)}, at most {spread} apart")
 
     for index in sorted(chains):
         order = [inst for _, inst in sorted(chains[index])]
