@@ -181,10 +181,12 @@ with ``--only`` in two parts, the figures renewed with ``--record``::
   PASS  power        4 of 4 items passed
   SIGNOFF PARTIAL mceq_top_sg2 (not signed off): 10 passed
 
-and in a second part ``lock``, ``grid``, ``equiv``, ``rtl``, ``corners``,
-``clocks`` and ``ir`` passed, the IR drop at 0.96% against the top's 1.5%.
-``drc`` and ``lvs`` of that part had not ended when the release commit was
-made.
+and in a second part ``lock``, ``placement``, ``structure``, ``grid``,
+``equiv``, ``crossings``, ``macros``, ``corners``, ``rtl``, ``clocks``,
+``sdc``, ``ir``, ``lvs``, ``drc`` and ``levels`` passed, the IR drop at
+0.96% against the top's 1.5%. Its ``goals`` stopped on the throughput goal,
+since ``bench`` was in the first part and not in this one; the outline goal
+passed. ``drc`` and ``lvs`` ended after the release commit was made.
 
 Its level figures are setup +59.8 ps and hold +7.5 ps. The top's whole
 sign-off on these layouts is in the release run (run r26).
