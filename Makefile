@@ -330,6 +330,7 @@ include flow/grade_cases.mk
 # speed grade 2's decision feedback proved equal to the 1.0 GHz unit's
 include flow/unit_equivalence.mk
 include flow/bridge_reset.mk
+include flow/unit_tests.mk
 
 clean:
 	rm -rf $(CARRIER)

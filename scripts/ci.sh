@@ -50,6 +50,7 @@ step early_top signoff_step signoff/mceq_top.toml --early build/mceq_top/1_synth
 # two instances joined at their adjacent ports
 step linked make test-linked
 step bridge_ring_reset make bridge-ring-reset-test bridge-ring-reset-selftest
+step unit_tests make unit-tests unit-tests-selftest
 
 # speed grade 2: vectors, bench, units against release 1.2's, flow and early
 # sign-off, as for the 1.0 GHz grade
