@@ -270,6 +270,12 @@ $(call selftest_step,power_compare,python3 scripts/power_compare.py --pnr '$(PNR
   --grade-breakdown $(POWER_COMPARE_FAULT) --out $(SELFTEST)/power_compare,^FAIL  grade $(GRADE): breakdown and threshold session agree)
 endef
 
+# The footprint comparison with release 1.1 belongs to the 1.0 GHz grade alone.
+define footprint_selftest
+python3 scripts/plant_faults.py footprint $(SELFTEST)/footprint --top-def $(TOP_DIR)/final.def
+$(call selftest_step,footprint,$(call footprint_compare,mceq_top,$(SELFTEST)/footprint/top.def),^FAIL  pins: 1 difference$(comma) first pin core_clk)
+endef
+
 scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	rm -rf $(SELFTEST)
 	mkdir -p $(SELFTEST)
@@ -312,6 +318,5 @@ scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	  --top-netlist $(FLAT)/mceq_top.v --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef \
 	  --out $(SELFTEST)/power_breakdown,^FAIL  every named instance in a known unit)
 	$(if $(GRADE),$(call power_compare_selftest))
-	python3 scripts/plant_faults.py footprint $(SELFTEST)/footprint --top-def $(TOP_DIR)/final.def
-	$(call selftest_step,footprint,$(call footprint_compare,mceq_top,$(SELFTEST)/footprint/top.def),^FAIL  pins: 1 difference$(comma) first pin core_clk)
+	$(if $(GRADE),,$(call footprint_selftest))
 	! grep -q '^FAIL' $(SELFTEST)/results.txt
