@@ -51,4 +51,8 @@ r22    grade's power against 1.2    6d07abe   r21's           -       -       - 
 r23    grade closure: top tree,     1614682   GDS, sign-off   +18.3   0       +6.0    0         0      14,370 partition,
        early branches, pin                                                                             68,112 top
        buffers, scan chain ends
+r25    hand-off of both grades,     34a1309   hand-off        +27.1   0       +5.8    -         -      unchanged
+       chain inputs' view gap                                  +18.3           +6.0
+r26    release 2.0, fresh clone,    34a1309   GDS, sign-off,  +27.1   0       +5.8    0         0      14,018 / 67,316,
+       both grades, --release                 release         +18.3           +6.0                     14,370 / 68,112
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
