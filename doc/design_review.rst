@@ -123,12 +123,12 @@ records before any work on the grade, and gave S1 to S5.
      - ``REVISION`` comes from one register file and one vector folder, which cannot serve both grades, and at 0.9 ns three bench runs' resets fall under 100 ns.
      - serious
      - The grade has its own register file copy (0x0300) and vector folder; bench runs keep 1.0 ns and only the workload runs at 0.9 ns.
-     - ``make grade-cases-compare`` and its six planted faults; every bench run of both grades (run r20); the 1.0 GHz grade's netlists and layouts byte-identical to release 1.2's (run r21)
+     - ``make grade-cases-compare`` and its six planted faults; every bench run of both grades (run r20); the 1.0 GHz grade's netlists and layouts byte-identical to release 1.2's (runs r21, r26)
    * - S3
      - The top's IR share of 1.0% was at 0.91% in release 1.2 and grows with the clock.
      - serious
      - The 2.5% per rail is shared as 1.0% in the partition and 1.5% at the top.
-     - sign-off ``ir`` at both grade levels (run r20: 0.35% in the partition, 0.85% at the top)
+     - sign-off ``ir`` at both grade levels (run r26: 0.36% in the partition, 0.96% at the top)
    * - S4
      - The cells setting is multiplied by the sign-off's size ratio of 1.5.
      - minor

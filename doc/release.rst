@@ -13,7 +13,7 @@ breakdown, fails on the release's own power target, which it misses.
 =======  ========  ===  ===================================================
 release  commit    run  what it adds
 =======  ========  ===  ===================================================
-2.0      -         r26  speed grade 2 at 0.9 ns beside the 1.0 GHz grade,
+2.0      34a1309   r26  speed grade 2 at 0.9 ns beside the 1.0 GHz grade,
                         REVISION 0x0300
 1.2      b76fbd9   r17  power recovery on 1.1's footprint, REVISION 0x0200
 1.1      b79c66c   r13  REVISION register, spare-cell clusters, metal-only
@@ -94,9 +94,12 @@ Known limits of 2.0
 * The LMS unit is held to the 1.0 GHz unit by a random lockstep test and the
   locked bench, not by a proof.
 * Top mutant 31 of the grade (a butterfly tap saturated to a wrong low
-  value) is caught only by the LMS lockstep bench, and top mutant 7 (a ring
+  value) is caught only by the LMS lockstep bench, top mutant 7 (a ring
   reset that no longer clears a pending bridge error) only by the bridge's
-  own test, since the sign-off's mutant check runs the locked bench alone.
+  own test, and the release draw's survivors 12, 100 and 105 only by the
+  unit tests, since the sign-off's mutant check runs the locked bench alone.
+* The grade's metal-only ECO trials are not made, and the top trial's
+  ``levels`` failure stands for the 1.0 GHz grade as in run r18.
 * The butterfly's 20-bit products wrap when both parts of a tap are -2048
   and an input lane is -128-128j. The grade keeps it, so that its function
   stays the 1.0 GHz grade's.
