@@ -10,12 +10,21 @@ sources. ``flow/eco.mk`` has the rules, and each ECO has its own sign-off
 configuration ``signoff/LEVEL_eco_*.toml`` with the level's locked limits,
 goals and a ``[frozen]`` table against the start layout.
 
+Both speed grades share the change lists, since their levels keep the same
+module and instance names. ``make GRADE=sg2 ...`` replays them on speed
+grade 2's routed levels into ``$(BUILD)/eco_sg2/NAME``, with the grade's
+own configurations (``signoff/mceq_top_sg2_eco_revision.toml`` and the
+like) and, where a patch touches a file that the grade replaces, the
+grade's own patch (``rtl_sg2.patch``, ``bench_sg2.patch``).
+
 ======================  ============  ==============================================
 folder                  level         change
 ======================  ============  ==============================================
 ``top_metal_revision``  mceq_top      metal revision 0 to 1 (REVISION reads 0x0201
                                       on base revision 2), with ``rtl.patch`` and
-                                      ``bench.patch``
+                                      ``bench.patch``, and 0x0301 on speed grade 2's
+                                      base revision 3, with ``rtl_sg2.patch`` and
+                                      ``bench_sg2.patch``
 ``carrier_inverters``   mceq_carrier  one register's output through two spare
                                       inverters, logic unchanged (a trial of the
                                       spare path)
@@ -140,6 +149,7 @@ command                                  what it does
 ``make eco-top-revision``                the top's ECO, its patched sources and their synthesis,
                                          GDS and views
 ``make eco-carrier-inverters``           the partition's ECO, GDS and views
+``make eco-signoff-partition-revision``  the partition's whole sign-off on the top's patched RTL
 ``make eco-signoff-top-revision``        the top's ECO and its whole sign-off
 ``make eco-signoff-carrier-inverters``   the partition's ECO and its whole sign-off
 ``make eco-trials``                      both ECOs with their whole sign-off, the sign-off's slack
@@ -147,10 +157,24 @@ command                                  what it does
 ``make eco-selftest``                    the change-list checks on four bad lists
 =======================================  ==========================================================
 
-``ECO_ONLY=CHECKS`` narrows either sign-off to those checks while a list
-is tried. The top's runs from the patched copy of the sources, whose
-design, bench and vectors are those of the changed RTL, and its
-``levels`` check reads the partition's whole run of ``make signoff``.
+``ECO_ONLY=CHECKS`` narrows each sign-off to those checks while a list is
+tried. ``SIGNOFF_LOCK=FILE`` makes each whole run wait for that lock file,
+for a machine where whole runs must go one at a time.
+
+The top's run goes from the patched copy of the sources, whose design,
+bench and vectors are those of the changed RTL. Its ``levels`` check needs
+a whole run of the partition on that same RTL, because the partition's
+bench runs through the top and its sign-off records the top's register
+file. ``make eco-signoff-partition-revision`` makes that run, and ``make
+eco-trials`` runs it ahead of the top's: the partition's own configuration
+(``signoff/mceq_carrier_eco_revision.toml``, or
+``mceq_carrier_sg2_eco_revision.toml``) runs whole from the patched copy,
+into ``top_metal_revision/signoff_partition``. The sign-off records only
+files inside the folder that it runs from, so make copies the partition's
+unchanged layout and views into the patched copy's own ``build`` folder,
+and both runs read them there. The partition's run keeps the partition's
+name and never records, so its ``record`` check holds it to the
+partition's own figures in ``runs/signoff.csv``.
 
 To pick a register for a spare, ``make eco-candidates`` lists the register
 outputs whose flop lies nearest to each cluster, with one to three loads

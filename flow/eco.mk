@@ -1,10 +1,10 @@
 # Metal-only ECOs on the routed levels. Each takes its level's final layout
 # as the start, applies the change list eco/NAME/changes.toml, routes the
 # touched nets again and writes its own final database, GDS and views into
-# $(BUILD)/eco/NAME. Included from the Makefile after the levels' rules and
-# the sign-off's include.
+# $(BUILD)/eco/NAME, or $(BUILD)/eco_GRADE/NAME for a speed grade. Included
+# from the Makefile after the levels' rules and the sign-off's include.
 
-ECO := $(BUILD)/eco
+ECO := $(BUILD)/eco$(GRADE_SUFFIX)
 ECO_BUILD := $(abspath $(BUILD))
 ECO_LEF := $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
   fakeram_256x64,$(KIT)/lef/$(lef).lef)
@@ -81,10 +81,19 @@ eco-flat-$(1): $$($(1)_FLAT)/mceq_carrier.spef $$($(1)_FLAT)/mceq_top.spef scrip
 	exit $$$$failed
 endef
 
+# Each grade's trials have sign-off configurations of their own, named
+# after its levels.
+ECO_TOP_CONFIG := signoff/$(TOP_NAME)_eco_revision.toml
+ECO_PARTITION_CONFIG := signoff/$(CARRIER_NAME)_eco_revision.toml
+ECO_INVERTERS_CONFIG := signoff/$(CARRIER_NAME)_eco_inverters.toml
+
 # trial (a): bit 0 of the metal revision, at the top
 
 ECO_REVISION := $(ECO)/top_metal_revision
 ECO_SOURCES := $(ECO_REVISION)/src
+# A speed grade has its own register file and model revision, and so its
+# own patches (rtl_sg2.patch, bench_sg2.patch).
+ECO_PATCHES := $(foreach patch,rtl bench,eco/top_metal_revision/$(patch)$(GRADE_SUFFIX).patch)
 $(ECO_REVISION)/%: export PARTITION_LEF := $(PARTITION_LEF)
 $(ECO_REVISION)/%: export PARTITION_LIB := $(PARTITION_LIB)
 $(ECO_REVISION)/%: export PARTITION_FAST_LIB := $(PARTITION_FAST_LIB)
@@ -94,18 +103,34 @@ $(eval $(call eco_stage,top_metal_revision,top,$(TOP),5_2_route_timing.txt,$(TOP
 
 # The RTL and bench patches go into a copy of the checkout's sources, whose
 # vectors are then generated again. The copy's own sign-off reads it.
-ECO_SOURCE_FILES := $(TOP_RTL) $(CARRIER_RTL) design.json signoff/mceq_top_eco_revision.toml signoff/mceq_top.limits.toml \
+ECO_SOURCE_FILES := $(TOP_RTL) $(CARRIER_RTL) $(TOP_DESIGN) designs/$(CARRIER_NAME).json $(ECO_TOP_CONFIG) \
+  $(ECO_PARTITION_CONFIG) signoff/$(TOP_NAME).limits.toml signoff/$(CARRIER_NAME).limits.toml \
   $(wildcard model/*.py tb/*.sv constraints/*.sdc)
-$(ECO_SOURCES)/patched: eco/top_metal_revision/rtl.patch eco/top_metal_revision/bench.patch $(ECO_SOURCE_FILES)
+$(ECO_SOURCES)/patched: $(ECO_PATCHES) $(ECO_SOURCE_FILES)
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	git ls-files -z --cached --others --exclude-standard | while IFS= read -r -d '' file; do \
 	  if [ -e "$$file" ]; then cp --parents "$$file" $(ECO_SOURCES); fi; \
 	done
-	cd $(ECO_SOURCES) && patch -p1 --batch < $(CURDIR)/eco/top_metal_revision/rtl.patch \
-	  && patch -p1 --batch < $(CURDIR)/eco/top_metal_revision/bench.patch
-	cd $(ECO_SOURCES) && python3 model/gen_cases.py > $(abspath $(ECO_REVISION))/gen_cases.log 2>&1 \
-	  || { tail -5 $(ECO_REVISION)/gen_cases.log; exit 1; }
+	for patch in $(ECO_PATCHES); do \
+	  (cd $(ECO_SOURCES) && patch -p1 --batch < $(CURDIR)/$$patch) || exit 1; \
+	done
+	cd $(ECO_SOURCES) && python3 model/gen_cases.py $(if $(GRADE),--grade $(GRADE)) \
+	  > $(abspath $(ECO_REVISION))/gen_cases.log 2>&1 || { tail -5 $(ECO_REVISION)/gen_cases.log; exit 1; }
+	touch $@
+
+# The sign-off records only the files inside the folder that it runs from,
+# and levels at the top compares the partition's GDS with the one that the
+# partition's run recorded. So the partition's layout and views go into the
+# patched copy's own build folder, and both runs from the copy read them
+# there.
+ECO_PARTITION_FILES := 1_synth.v final.def final.gds \
+  $(addprefix views/,mceq_carrier.lef mceq_carrier_slow.lib mceq_carrier_typical.lib mceq_carrier_fast.lib)
+ECO_PARTITION_COPY := $(ECO_SOURCES)/build/$(CARRIER_NAME)
+$(ECO_PARTITION_COPY)/copied: $(ECO_SOURCES)/patched $(addprefix $(CARRIER)/,$(ECO_PARTITION_FILES))
+	rm -rf $(ECO_PARTITION_COPY)
+	mkdir -p $(ECO_PARTITION_COPY)/views
+	for file in $(ECO_PARTITION_FILES); do cp $(CARRIER)/$$file $(ECO_PARTITION_COPY)/$$file; done
 	touch $@
 
 # the patched RTL synthesized as flow/top/top.mk synthesizes the top
@@ -113,7 +138,7 @@ $(ECO_REVISION)/synth/1_synth.v: $(ECO_SOURCES)/patched $(TOP_SDC) $(PARTITION_L
   flow/common/kit.tcl
 	mkdir -p $(ECO_REVISION)/synth/reports
 	rm -rf $(ECO_REVISION)/synth/1_synth_stages
-	$(SYNTH) mceq_top $(ECO_REVISION)/synth constraints/mceq_top_func.sdc $(addprefix $(ECO_SOURCES)/,$(TOP_RTL)) \
+	$(SYNTH) mceq_top $(ECO_REVISION)/synth $(TOP_FUNC_SDC) $(addprefix $(ECO_SOURCES)/,$(TOP_RTL)) \
 	  > $(ECO_REVISION)/synth/1_synth.log 2>&1 || { tail -30 $(ECO_REVISION)/synth/1_synth.log; exit 1; }
 
 $(ECO_REVISION)/final.gds: $(ECO_REVISION)/final.def $(CARRIER)/final.gds $(PARTITION_LEF) flow/common/gds.py
@@ -166,7 +191,8 @@ $(eval $(call eco_flat,carrier_inverters,$(ECO_INVERTERS),$(TOP)))
 # targets
 
 .PHONY: eco-top-revision eco-carrier-inverters eco-trials eco-signoff-top-revision eco-signoff-top-revision-start \
-  eco-signoff-carrier-inverters eco-signoff-carrier-inverters-start eco-selftest eco-candidates
+  eco-signoff-partition-revision eco-signoff-carrier-inverters eco-signoff-carrier-inverters-start eco-selftest \
+  eco-candidates
 
 eco-top-revision: $(ECO_REVISION)/final.gds $(ECO_REVISION)/synth/1_synth.v \
   $(foreach view,mceq_top.lef mceq_top.v mceq_top_slow.lib mceq_top_typical.lib mceq_top_fast.lib,$(ECO_REVISION_VIEWS)/$(view))
@@ -181,38 +207,56 @@ eco-carrier-inverters: $(ECO_INVERTERS)/final.gds \
 # writes; the top's run writes them into its patched copy of the sources.
 ECO_ONLY ?=
 ECO_RECORD ?=
+# With SIGNOFF_LOCK=FILE, each whole run waits for that lock file, so that
+# whole runs on a shared machine go one at a time.
+SIGNOFF_LOCK ?=
 
 # One sign-off run of an ECO, from FOLDER, into OUT and OUT.log, whole
-# unless CHECKS are given, and only a whole run records:
-# $(call eco_signoff,FOLDER,CONFIG,CHECKS,OUT,MORE OPTIONS)
+# unless CHECKS are given, and recording only when whole and RECORD is set.
+# The run starts without this make's flags: a fault's own make command in
+# a copy of the project would otherwise take this make's command line, and
+# with an absolute BUILD every copy would write into the real build folder.
+# $(call eco_signoff,FOLDER,CONFIG,CHECKS,OUT,MORE OPTIONS,RECORD)
 define eco_signoff
-status=0; cd $(1) && signoff run $(2) $(if $(3),--only $(3),$(if $(ECO_RECORD),--record)) -j $(THREADS) \
-  -D build=$(ECO_BUILD) $(5) \
+status=0; cd $(1) && $(if $(3),,$(if $(SIGNOFF_LOCK),flock $(abspath $(SIGNOFF_LOCK)))) env -u MAKEFLAGS -u MFLAGS \
+  signoff run $(2) $(if $(3),--only $(3),$(if $(6),--record)) -j $(THREADS) $(5) \
   --out $(abspath $(4)) > $(abspath $(4)).log 2>&1 || status=$$?; tail -n 40 $(abspath $(4)).log; exit $$status
 endef
+ECO_BUILD_FOLDER := -D build=$(ECO_BUILD)
 
 # The trial at the top runs its sign-off from the patched copy, whose
 # design, bench and vectors are those of the changed RTL. The start
 # layout's slack comes from the same configuration with -D layout=start.
-eco-signoff-top-revision: eco-top-revision
-	$(call eco_signoff,$(ECO_SOURCES),signoff/mceq_top_eco_revision.toml,$(ECO_ONLY),$(ECO_REVISION)/signoff)
+eco-signoff-top-revision: eco-top-revision $(ECO_PARTITION_COPY)/copied
+	$(call eco_signoff,$(ECO_SOURCES),$(ECO_TOP_CONFIG),$(ECO_ONLY),$(ECO_REVISION)/signoff,$(ECO_BUILD_FOLDER),$(ECO_RECORD))
 
-eco-signoff-top-revision-start: $(ECO_REVISION)/start.def $(ECO_SOURCES)/patched
-	$(call eco_signoff,$(ECO_SOURCES),signoff/mceq_top_eco_revision.toml,slack,$(ECO_REVISION)/signoff_start,\
-	  -D layout=start)
+eco-signoff-top-revision-start: $(ECO_REVISION)/start.def $(ECO_PARTITION_COPY)/copied
+	$(call eco_signoff,$(ECO_SOURCES),$(ECO_TOP_CONFIG),slack,$(ECO_REVISION)/signoff_start,\
+	  $(ECO_BUILD_FOLDER) -D layout=start)
+
+# The partition's bench runs through the top, so its sign-off records the
+# top's register file, which trial (a) patches, and the top's levels check
+# needs a whole partition run on the patched RTL. The partition's own
+# configuration runs here from the patched copy, on the partition's layout
+# in the copy's build folder and under the partition's name, so that record
+# holds it to the partition's committed figures. It never records.
+eco-signoff-partition-revision: $(ECO_PARTITION_COPY)/copied
+	$(call eco_signoff,$(ECO_SOURCES),$(ECO_PARTITION_CONFIG),$(ECO_ONLY),$(ECO_REVISION)/signoff_partition)
 
 eco-signoff-carrier-inverters: eco-carrier-inverters
-	$(call eco_signoff,$(CURDIR),signoff/mceq_carrier_eco_inverters.toml,$(ECO_ONLY),$(ECO_INVERTERS)/signoff)
+	$(call eco_signoff,$(CURDIR),$(ECO_INVERTERS_CONFIG),$(ECO_ONLY),$(ECO_INVERTERS)/signoff,$(ECO_BUILD_FOLDER),$(ECO_RECORD))
 
 eco-signoff-carrier-inverters-start: $(ECO_INVERTERS)/start.def
-	$(call eco_signoff,$(CURDIR),signoff/mceq_carrier_eco_inverters.toml,slack,$(ECO_INVERTERS)/signoff_start,\
-	  -D layout=start)
+	$(call eco_signoff,$(CURDIR),$(ECO_INVERTERS_CONFIG),slack,$(ECO_INVERTERS)/signoff_start,\
+	  $(ECO_BUILD_FOLDER) -D layout=start)
 
 # Both trials with their whole sign-off, the start's slack and the flat
-# timing. Every step runs, and the target fails at the end if one of them
-# failed.
-ECO_TRIAL_STEPS := eco-signoff-top-revision eco-signoff-top-revision-start eco-flat-top_metal_revision \
-  eco-signoff-carrier-inverters eco-signoff-carrier-inverters-start eco-flat-carrier_inverters
+# timing, on the grade's levels. The partition's run on the patched RTL
+# goes ahead of the top's run, which reads it. Every step runs, and the
+# target fails at the end if one of them failed.
+ECO_TRIAL_STEPS := eco-signoff-partition-revision eco-signoff-top-revision eco-signoff-top-revision-start \
+  eco-flat-top_metal_revision eco-signoff-carrier-inverters eco-signoff-carrier-inverters-start \
+  eco-flat-carrier_inverters
 eco-trials:
 	failed=0; \
 	for step in $(ECO_TRIAL_STEPS); do \

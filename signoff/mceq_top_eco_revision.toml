@@ -8,6 +8,9 @@ design = "design.json"
 [vars]
 build = "build"
 layout = "final"
+# the partition's layout and views as make copies them into the patched
+# copy's own build folder, where the partition's run recorded them
+partition = "build/mceq_carrier"
 
 [files]
 synth = "$build/eco/top_metal_revision/synth/1_synth.v"
@@ -33,12 +36,13 @@ model = ["tb/fakeram_256x64.sv"]
 
 [[macro]]
 name = "mceq_carrier"
-lef = "$build/mceq_carrier/views/mceq_carrier.lef"
-gds = "$build/mceq_carrier/final.gds"
-lib = { slow = "$build/mceq_carrier/views/mceq_carrier_slow.lib", typical = "$build/mceq_carrier/views/mceq_carrier_typical.lib", fast = "$build/mceq_carrier/views/mceq_carrier_fast.lib" }
-# The run from the patched copy has no build folder of its own, so levels
-# reads the partition's whole run of make signoff here.
-report = "$build/signoff/mceq_carrier/report.json"
+lef = "$partition/views/mceq_carrier.lef"
+gds = "$partition/final.gds"
+lib = { slow = "$partition/views/mceq_carrier_slow.lib", typical = "$partition/views/mceq_carrier_typical.lib", fast = "$partition/views/mceq_carrier_fast.lib" }
+# levels reads the partition's whole run from the same patched copy
+# (signoff/mceq_carrier_eco_revision.toml), since the partition's bench
+# runs through the top's patched register file.
+report = "$build/eco/top_metal_revision/signoff_partition/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
