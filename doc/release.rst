@@ -98,8 +98,10 @@ Known limits of 2.0
   reset that no longer clears a pending bridge error) only by the bridge's
   own test, and the release draw's survivors 12, 100 and 105 only by the
   unit tests, since the sign-off's mutant check runs the locked bench alone.
-* The grade's metal-only ECO trials are not made, and the top trial's
-  ``levels`` failure stands for the 1.0 GHz grade as in run r18.
+* The ECO trials came after the release commit (run r24, ``make GRADE=sg2
+  eco-trials``): both passed their whole sign-off on the grade, ``levels``
+  included. The 1.0 GHz top trial's whole run was not repeated; its
+  ``levels`` passed alone.
 * The butterfly's 20-bit products wrap when both parts of a tap are -2048
   and an input lane is -128-128j. The grade keeps it, so that its function
   stays the 1.0 GHz grade's.

@@ -51,6 +51,8 @@ r22    grade's power against 1.2    6d07abe   r21's           -       -       - 
 r23    grade closure: top tree,     1614682   GDS, sign-off   +18.3   0       +6.0    0         0      14,370 partition,
        early branches, pin                                                                             68,112 top
        buffers, scan chain ends
+r24    ECO trials on the grade,     34a1309+  metal ECO,      +18.3   0       +6.0    0         0      unchanged
+       whole sign-off, levels                 whole runs
 r25    hand-off of both grades,     34a1309   hand-off        +27.1   0       +5.8    -         -      unchanged
        chain inputs' view gap                                  +18.3           +6.0
 r26    release 2.0, fresh clone,    34a1309   GDS, sign-off,  +27.1   0       +5.8    0         0      14,018 / 67,316,
