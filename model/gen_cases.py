@@ -2,14 +2,17 @@
 """Write the bench runs' vectors from the reference model into tests/cases, or tests/cases_GRADE for a speed grade."""
 
 import argparse
+import contextlib
 import multiprocessing
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel  # noqa: E402
-from mceq_model import GRADE_REVISIONS, STATUS_OK, STATUS_ERROR, Top, use_grade  # noqa: E402
+from mceq_model import (GRADE_REVISIONS, LATENCY, STATUS_OK, STATUS_ERROR, Carrier, Top, lanes_of, sext,  # noqa: E402
+                        slice_index, use_grade)
 from ring_packets import read, write, packet, carrier_address  # noqa: E402
 from stimulus import Run, simulate, write_vectors, symbol_errors  # noqa: E402
 
@@ -1109,6 +1112,209 @@ def check_linked(results):
     return figures
 
 
+# wrap_corners: butterfly products at the corner of their range
+CORNER_TAP = (-2048, -2048)
+CORNER_SAMPLE = (-128, -128)
+NEAR_TAPS = [(-2048, -2047), (-2047, -2048)]
+NEAR_SAMPLES = [(-128, -127), (-127, -128)]
+
+# Lanes for the product that is not at the corner, across the sample range
+OTHER_SAMPLES = [(0, 0), (-128, -127), (127, 127), (-128, 127), (-127, -128), (127, -128), (-1, -1), (64, -96)]
+
+# Canceller taps k = 0 of polarization X that put a neighbour's tentative
+# decisions of both polarizations into the own soft symbols, one part each.
+EXPOSE_TAPS = [(16, 0), (0, 16)]
+
+CORNER_PATTERNS = ('X', 'Y', 'XY')
+
+
+def lane_bits(value):
+    return (value[0] & 0xFF) | ((value[1] & 0xFF) << 8)
+
+
+def pack_lanes(lanes):
+    return sum(lane_bits(value) << (16 * lane) for lane, value in enumerate(lanes))
+
+
+class CornerStimulus:
+    """Input words of wrap_corners: small random lanes, with the corner blocks written over them."""
+
+    def __init__(self, seed, cycles):
+        rng = random.Random(seed)
+        self.words = [[pack_lanes([(rng.randint(-8, 8), rng.randint(-8, 8)) for _ in range(4)])
+                       for _ in range(cycles)] for _ in range(4)]
+
+    def word(self, carrier, cycle):
+        return self.words[carrier][cycle]
+
+    def junk_word(self, carrier, cycle):
+        # Every lane of an invalid word sits at the corner, which the input station must not take.
+        return pack_lanes([CORNER_SAMPLE] * 4)
+
+    def decisions(self, carrier, cycle):
+        return 0
+
+
+def corner_burst(run, stimulus, carrier, start, taps):
+    """Every pair of slot patterns twice, then two blocks next to the corner, with one gap.
+
+    A slot pattern puts input lane X, Y or both of one symbol slot at the
+    corner. Each block is recorded with the products at the corner of each
+    output lane (p, s), by input polarization q.
+    """
+    pairs = [(first, second) for first in CORNER_PATTERNS for second in CORNER_PATTERNS] * 2
+    pairs += [('near', 'near')] * 2
+    T = start
+    for index, pair in enumerate(pairs):
+        if index == 5:
+            run.valid[carrier][T] = 0
+            T += 1
+        lanes = [None] * 4
+        for s, pattern in enumerate(pair):
+            other = OTHER_SAMPLES[(2 * index + s + carrier) % len(OTHER_SAMPLES)]
+            lanes[s], lanes[2 + s] = {'X': (CORNER_SAMPLE, other), 'Y': (other, CORNER_SAMPLE),
+                                      'XY': (CORNER_SAMPLE, CORNER_SAMPLE), 'near': NEAR_SAMPLES}[pattern]
+        stimulus.words[carrier][T] = pack_lanes(lanes)
+        corners = {}
+        for p in range(2):
+            for s in range(2):
+                corners[(p, s)] = [q for q in range(2)
+                                   if taps[2 * p + q] == CORNER_TAP and lanes[2 * q + s] == CORNER_SAMPLE]
+        run.blocks.append((carrier, T, corners))
+        T += 1
+    return T
+
+
+def make_wrap_corners(K):
+    N = 4000
+    stimulus = CornerStimulus(seed=1313, cycles=N)
+    run = Run('wrap_corners', N, node_id=14, channel=stimulus, cancel_taps=K)
+    run.traffic(range(4), 200, N)
+    run.blocks = []
+    run.reads = []
+
+    # every butterfly tap at the corner, the neighbours' decisions into carriers 0 and 3
+    m = enable_all(run, 20)
+    for c in range(4):
+        m = configure(run, m, c, [(index, CORNER_TAP) for index in range(4)])
+    m = configure(run, m, 0, [(c_tap(K, 0, 1, q, 0), EXPOSE_TAPS[q]) for q in range(2)])
+    m = configure(run, m, 3, [(c_tap(K, 0, 0, q, 0), EXPOSE_TAPS[q]) for q in range(2)])
+    T = carrier_performed(write_made(m - 8)) + 10
+    for c in range(4):
+        T = corner_burst(run, stimulus, c, T, [CORNER_TAP] * 4) + 10
+
+    # Tap c of carrier c next to the corner, written once every block above has
+    # read its taps in stage 2, so that a corner lane meets it in one product.
+    m = max(m, -(-(T + 2 - 15) // 10) - 8)
+    for c in range(4):
+        m = run.carrier_write(m, c, TAP + c, tap_word(NEAR_TAPS[c % 2]))
+    T = carrier_performed(write_made(m - 8)) + 10
+    for c in range(4):
+        taps = [CORNER_TAP] * 4
+        taps[c] = NEAR_TAPS[c % 2]
+        T = corner_burst(run, stimulus, c, T, taps) + 10
+    expect(T + LATENCY < N, 'wrap_corners: the last corner block leaves after the run')
+
+    # The LMS engine stays idle, so the taps read back as written.
+    for c in range(4):
+        for index, value in ((c, NEAR_TAPS[c % 2]), ((c + 1) % 4, CORNER_TAP)):
+            run.reads.append((m, tap_readback(index, tap_word(value))))
+            m = run.carrier_read(m, c, TAP + index)
+        run.reads.append((m, 0))
+        m = run.carrier_read(m, c, STATUS)
+    expect(m + 15 < run.M, 'wrap_corners: the last read leaves after the run')
+    return [run]
+
+
+def wrapped_butterfly(self, block):
+    """The butterfly of release 2.0: products kept in 20 bits and their sums in 21, so the corner wraps."""
+    lanes = lanes_of(block.word)
+    taps = [self.live(i) for i in range(4)]
+    y = []
+    dec = 0
+    for p in range(2):
+        for s in range(2):
+            acc_re = 0
+            acc_im = 0
+            for q in range(2):
+                h = taps[self.h_index(p, q)]
+                x = lanes[2 * q + s]
+                acc_re += sext(h[0] * x[0] - h[1] * x[1], 20)
+                acc_im += sext(h[0] * x[1] + h[1] * x[0], 20)
+            value = (sext(sext(acc_re, 21) >> 8, 14), sext(sext(acc_im, 21) >> 8, 14))
+            y.append(value)
+            nibble = slice_index(value[0], 256) | (slice_index(value[1], 256) << 2)
+            dec |= nibble << (4 * (2 * p + s))
+    block.y = y
+    block.dec = dec
+
+
+@contextlib.contextmanager
+def wrapping_products():
+    exact = Carrier.butterfly
+    Carrier.butterfly = wrapped_butterfly
+    try:
+        yield
+    finally:
+        Carrier.butterfly = exact
+
+
+def lane_of(word, lane, bits=16):
+    return (word >> (bits * lane)) & ((1 << bits) - 1)
+
+
+def check_wrap_corners(results):
+    """Every output lane meets each kind of corner, and wrapped products change what the bench compares."""
+    result = results[0]
+    run = result.run
+    for item in served(result):
+        expect(item.status == STATUS_OK, 'wrap_corners: packet at %d status %s' % (item.t0, item.status))
+    for t0, value in run.reads:
+        expect_on_time(result, t0, data=value)
+    no_assumption_events(result)
+
+    with wrapping_products():
+        wrapped = simulate([run])[0]
+
+    # decisions of carriers 0 and 3 leave on the adjacent outputs, those of
+    # carriers 1 and 2 reach the X lanes of carriers 0 and 3 through their cancellers
+    kinds = {}
+    lanes_hit = 0
+    for carrier, T, corners in run.blocks:
+        expect(result.taken[carrier][T], 'wrap_corners: carrier %d block of cycle %d not taken' % (carrier, T))
+        for (p, s), products in corners.items():
+            if not products:
+                continue
+            kind = 'both' if len(products) == 2 else 'q%d' % products[0]
+            kinds.setdefault((carrier, p, s), set()).add(kind)
+            lanes_hit += 1
+            lane = 2 * p + s
+            soft = [r.soft_word[carrier][T + LATENCY] for r in (result, wrapped)]
+            expect(lane_of(soft[0], lane) != lane_of(soft[1], lane),
+                   'wrap_corners: carrier %d lane %d of cycle %d: soft symbol unchanged' % (carrier, lane, T))
+            if carrier in (0, 3):
+                side = 'adjw' if carrier == 0 else 'adje'
+                outputs = [r.core_out[T + 5][side] for r in (result, wrapped)]
+                expect(outputs[0][0] and lane_of(outputs[0][1], lane, 4) != lane_of(outputs[1][1], lane, 4),
+                       'wrap_corners: carrier %d lane %d of cycle %d: decision unchanged' % (carrier, lane, T))
+            else:
+                neighbour = 0 if carrier == 1 else 3
+                soft = [r.soft_word[neighbour][T + LATENCY] for r in (result, wrapped)]
+                expect(lane_of(soft[0], s) != lane_of(soft[1], s),
+                       'wrap_corners: carrier %d lane %d of cycle %d: decision not seen by carrier %d' % (
+                           carrier, lane, T, neighbour))
+    for carrier in range(4):
+        for p in range(2):
+            for s in range(2):
+                found = kinds.get((carrier, p, s), set())
+                expect(found == {'q0', 'q1', 'both'},
+                       'wrap_corners: carrier %d lane (%d, %d) meets only %s' % (carrier, p, s, sorted(found)))
+    changed = sum(1 for c in range(4) for T in range(run.N) if result.soft_word[c][T] != wrapped.soft_word[c][T])
+    run.notes.append('%d corner blocks, %d output lanes with a product at the corner; wrapped products change '
+                     '%d soft words' % (len(run.blocks), lanes_hit, changed))
+    return []
+
+
 RUNS = {
     'workload': (make_workload, check_workload),
     'reset_core': (make_reset_core, check_reset_core),
@@ -1122,6 +1328,7 @@ RUNS = {
     'valid_gaps': (make_valid_gaps, check_valid_gaps),
     'monitor': (make_monitor, check_monitor),
     'linked': (make_linked, check_linked),
+    'wrap_corners': (make_wrap_corners, check_wrap_corners),
 }
 
 
