@@ -70,3 +70,21 @@ proc eco_release {instance} {
   }
   $inst setDoNotTouch 0
 }
+
+# A new cell, centred where the edits put it; the functional stage
+# legalizes it with every other cell locked.
+proc eco_create_inst {name master x y} {
+  if {[$::eco_block findInst $name] ne "NULL"} {
+    error "eco: the new instance $name is in the database already"
+  }
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no cell $master in the libraries"
+  }
+  set inst [odb::dbInst_create $::eco_block $cell $name]
+  set dbu [$::eco_block getDbUnitsPerMicron]
+  $inst setLocation [expr {round(($x - [$cell getWidth] / 2.0 / $dbu) * $dbu)}] \
+    [expr {round(($y - [$cell getHeight] / 2.0 / $dbu) * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
