@@ -121,6 +121,76 @@ value. Its sign bit is 1 where the error is negative. An error pair
 ``[1:0]`` with eI in bit 0. For the update below, a sign bit of 0 counts +1 and
 a sign bit of 1 counts -1.
 
+Arithmetic widths
+~~~~~~~~~~~~~~~~~
+
+From release 2.1, each stage of the datapath is wide enough for the exact
+value of the sums above, so only the soft symbol, the tap accumulators and
+``MON_POWER`` saturate, where the specification says so. The ranges take every tap value
+that a configuration write can set or an update can reach, every step from 0
+to 15 and every sample, at K = 2, the value both grades are built with. The values in parentheses reach the end of
+the range, with taps in live-bit units and ``x`` an input lane. Release 2.0
+held the imaginary part of a butterfly product in 20 bits, which wraps at one
+corner of the tap and sample ranges.
+
+===============================  ==========  ======  ======================================  ========================
+stage                            unit        bits    worst-case range (reached by)           result
+===============================  ==========  ======  ======================================  ========================
+``Re(h*x)``, one product         butterfly   20      -524160 .. +524160                      exact
+                                                     (h = -2048+2047j, x = -128-128j)
+``Im(h*x)``, one product         butterfly   20      -524032 .. +524288                      wraps at +2^19
+                                                     (h = -2048-2048j, x = -128-128j)        (release 2.0), fixed
+                                                                                             in 2.1
+real sum of two products         butterfly   21      -1048320 .. +1048320                    exact
+imaginary sum of two products    butterfly   21      -1048064 .. +1048576                    wraps at +2^20
+                                                     (both products at the corner above)     (release 2.0), fixed
+                                                                                             in 2.1
+``y``                            butterfly   14      -4095 .. +4096                          exact
+                                                     (imaginary, both products at the
+                                                     corner)
+``c*v`` or ``b*v``, one operand  canceller,  12      -1536 .. +1536                          exact
+                                 feedback            (tap part -512, v = -3)
+side sum of 2K terms             canceller   15      -12288 .. +12288                        exact
+                                                     (imaginary, every c = -512-512j,
+                                                     every d = -3-3j)
+``u``                            canceller   16      -28671 .. +28672                        exact
+                                                     (y at +4096j, every c = -512-512j,
+                                                     every d = +3+3j)
+``z`` and the 16 candidates      feedback    17      -40959 .. +40960                        exact
+                                                     (u at +28672j, every b = -512-512j,
+                                                     every f = +3+3j)
+soft symbol ``z >>> 2``          feedback    8       -128 .. +127                            saturates (as
+                                                                                             specified)
+error sign of ``z - 128*v``      feedback    17      ``128*v`` within -384 .. +384           exact
+gradient g of ``h``              LMS         11      -512 .. +512                            exact
+                                                     (both samples at -128-128j)
+gradient g of ``c`` and ``b``    LMS         11      -12 .. +12                              exact
+                                                     (both regressors at +3+3j,
+                                                     both errors at +1+1j), in 5 bits
+                                                     in speed grade 2
+``g << s``                       LMS         26      -2^24 .. +2^24 (g = +-512, s = 15)      exact
+accumulator plus ``g << s``      LMS         26      -25165824 .. +25165823                  exact
+                                                     (``h`` accumulator at either end,
+                                                     g = +-512, s = 15)
+tap accumulator                  LMS         24, 22  -2^23 .. 2^23-1 for ``h``,              saturates (as
+                                                     -2^21 .. 2^21-1 for ``c`` and ``b``     specified)
+squared error, one part          monitor     11      0 .. 1024 (soft part at -128)           exact
+power of one block               monitor     14      0 .. 8192                               exact
+window sum                       monitor     34      0 .. 2^33 (W = 20, a block of 8192      exact
+                                                     in every cycle)
+``MON_POWER``                    monitor     32      sum reaches 2^31 from W = 18            saturates (as
+                                                                                             specified)
+===============================  ==========  ======  ======================================  ========================
+
+Only the side sums, ``u`` and ``z`` depend on K. Their widths are derived from
+K and hold the range for every K from 2 to 5. At K = 3 they take 16, 17 and
+17 bits for ranges up to 18432, 40960 and 53248, and at K = 5 they take 16,
+18 and 18 bits for 30720, 65536 and 77824. Speed grade 2 slices ``z`` in the
+loop from its low 17 bits, which holds the range for K up to 3 only. At K = 4
+a ``z`` of +65536 would slice as level 0 instead of 3. No built configuration
+has K above 2, so release 2.1 leaves that slicer as it is, and a build at
+K = 4 or 5 needs it widened first.
+
 Pipeline
 --------
 
