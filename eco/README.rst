@@ -17,18 +17,26 @@ own configurations (``signoff/mceq_top_sg2_eco_revision.toml`` and the
 like) and, where a patch touches a file that the grade replaces, the
 grade's own patch (``rtl_sg2.patch``, ``bench_sg2.patch``).
 
-======================  ============  ==============================================
-folder                  level         change
-======================  ============  ==============================================
-``top_metal_revision``  mceq_top      metal revision 0 to 1 (REVISION reads 0x0201
-                                      on base revision 2), with ``rtl.patch`` and
-                                      ``bench.patch``, and 0x0301 on speed grade 2's
-                                      base revision 3, with ``rtl_sg2.patch`` and
-                                      ``bench_sg2.patch``
-``carrier_inverters``   mceq_carrier  one register's output through two spare
-                                      inverters, logic unchanged (a trial of the
-                                      spare path)
-======================  ============  ==============================================
+========================  ============  ==============================================
+folder                    level         change
+========================  ============  ==============================================
+``top_metal_revision``    mceq_top      metal revision 0 to 1 (REVISION reads 0x0201
+                                        on base revision 2), with ``rtl.patch`` and
+                                        ``bench.patch``, and 0x0301 on speed grade 2's
+                                        base revision 3, with ``rtl_sg2.patch`` and
+                                        ``bench_sg2.patch``
+``carrier_inverters``     mceq_carrier  one register's output through two spare
+                                        inverters, logic unchanged (a trial of the
+                                        spare path)
+``carrier_product_wrap``  mceq_carrier  release 2.1's product wrap fix, a functional
+                                        ECO (below), with ``rtl.patch``,
+                                        ``bench.patch`` and ``signoff.patch``
+========================  ============  ==============================================
+
+Release 2.1 is made of two of them: ``carrier_product_wrap`` on each grade's
+partition and ``top_metal_revision`` on each grade's top, whose
+``signoff.patch`` gives the tops' configurations their ``[frozen]`` tables.
+``flow/release.mk`` builds it (below).
 
 Change lists
 ------------
@@ -183,3 +191,58 @@ over both corners (``flow/common/eco_candidates.tcl``), into
 ``$(BUILD)/eco/carrier_candidates.txt``. After a rebuild the list should be
 read again for the register of a change list, since its slack moves with
 the layout, while the list itself still applies.
+
+Functional ECO
+--------------
+
+The product wrap fix adds logic, so it is not metal-only. Its RTL change
+adds one unit, ``mceq_butterfly_corner`` (instance ``u_butterfly/u_corner``),
+whose inputs are registers and the sign of the imaginary 21-bit sums that
+the 2.0 adders already give to the sum registers' D pins, and whose outputs
+take those D pins. The unit alone is synthesized from the fixed RTL and its
+cells are added to the released routed partition, so the 2.0 logic stays
+exactly as it was built. ``changes.toml`` binds each bit of the unit's ports
+to the partition:
+
+======================  =====================================================
+key                     the port bit is
+======================  =====================================================
+``register``            the output net of that register (Q, or QN with the
+                        bit inverted in the wrapper)
+``register_input``      the net now on that register's D pin
+``register_input_new``  an output that takes that register's D pin
+``clock_of``            for each new register, the clock net of the nearest
+                        register whose name matches the pattern
+======================  =====================================================
+
+Bit ``i`` of a port is written with fields ``{i ...}`` of integer arithmetic,
+such as ``u_lms/g_tap[{i // 24}].g_butterfly.accumulator[{i % 24 // 12 * 24 +
+12 + i % 12}]``. ``delay_pct`` gives a port's input or output delay as a share
+of the period for the unit's synthesis, so that the late sign passes only the
+fastest gates.
+
+``scripts/eco_patch.py wrapper`` writes a wrapper of the unit with each port
+in the polarity of its net, and its SDC. The unit is synthesized from it as
+the flow synthesizes a level. ``scripts/eco_patch.py edits`` then writes the
+database edits: the new nets and cells, each placed at the centre of what it
+connects to, the registers' D pins, the new registers on the clock net of
+their nearest neighbour and the scan twin of their cell, each stitched into
+the chain where it lengthens the wiring least, ahead of the flop whose SI and
+SE it takes. The new registers keep the names that the full synthesis of the
+fixed RTL gives them, so that the sign-off pairs them with the RTL. It writes
+the new chain order too.
+
+``flow/common/eco_functional.tcl`` runs the stage on the start database.
+Fill goes only around the new cells, the new cells are legalized with every
+start cell locked, and a setup repair may size the new cells and buffer their
+own nets while every start cell and net is held with dont_touch. The stage
+stops if a start cell moved. The touched nets lose their wires and are
+routed again, the fill comes back, and the slack at every pin of the touched
+nets is written before and after.
+
+``flow/release.mk`` takes each grade's released levels as the start, the
+copy of the sources with every patch of the release, the fixed RTL's
+synthesis in that copy, the stage, the GDS and the views, and the top with
+its metal revision beside the new partition. The copy's own make then runs
+the sign-off and the project's scripts on them (``make GRADE=... release-judge``),
+and ``make signoff`` runs all of it for both grades.
