@@ -318,6 +318,10 @@ include flow/handoff.mk
 # metal-only ECOs on the routed levels
 include flow/eco.mk
 
+# release 2.1: the product wrap fix on release 2.0's levels, and its proofs
+include flow/release.mk
+include flow/corner_equivalence.mk
+
 # the footprint of both levels against release 1.1
 include flow/footprint.mk
 

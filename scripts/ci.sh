@@ -68,6 +68,11 @@ step sg2_early_carrier signoff_step signoff/mceq_carrier_sg2.toml --early build/
 step sg2_early_top signoff_step signoff/mceq_top_sg2.toml --early build/mceq_top_sg2/1_synth.v
 step sg2_linked make GRADE=sg2 test-linked
 
+# release 2.1: the butterfly corner proofs, and the fixed RTL's bench at both grades
+step corner_equivalence make corner-equivalence corner-equivalence-selftest
+step release_bench make release-bench
+step sg2_release_bench make GRADE=sg2 release-bench
+
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"

@@ -45,7 +45,7 @@ SIGNOFF_SCRIPTS := utilization spares revision-ties cell-mix latency scan-shift-
   reset-xcheck-netlist flat-timing clock-table idle-power power-breakdown $(if $(GRADE),power-compare,footprint) \
   equivalence-final bench-checks
 
-.PHONY: signoff signoff-grade signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
+.PHONY: signoff signoff-2.0 signoff-grade signoff-judge signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
   signoff-simulator signoff-always
 
 signoff-always:
@@ -70,9 +70,16 @@ SIGNOFF_STEPS := signoff-$(CARRIER_NAME) signoff-$(TOP_NAME) utilization spares_
   flat_timing_shift_ss flat_timing_shift_ff flat_timing_excerpt clock_table_ss clock_table_ff idle_power \
   power_breakdown $(if $(GRADE),power_compare,footprint_carrier footprint_top) equivalence_final bench_checks
 
-# Both grades, the 1.0 GHz grade first; each is built and judged whole even
-# where the other fails.
+# Both grades of release 2.1 (flow/release.mk), the 1.0 GHz grade first;
+# each is built and judged whole even where the other fails.
 signoff:
+	status=0; \
+	$(SIGNOFF_MAKE) GRADE= release-signoff-grade || status=1; \
+	$(SIGNOFF_MAKE) GRADE=sg2 release-signoff-grade || status=1; \
+	exit $$status
+
+# release 2.0's levels, as they were signed off
+signoff-2.0:
 	status=0; \
 	$(SIGNOFF_MAKE) GRADE= signoff-grade || status=1; \
 	$(SIGNOFF_MAKE) GRADE=sg2 signoff-grade || status=1; \
@@ -83,6 +90,11 @@ signoff-grade:
 	mkdir -p $(REPORTS)
 	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(REPORTS)/build.log 2>&1 \
 	  || { tail -20 $(REPORTS)/build.log; echo "signoff: building the levels failed: $(SIGNOFF_BUILD)" >&2; exit 1; }
+	$(SIGNOFF_MAKE) signoff-judge
+
+# the sign-off of both built levels and the scripts, with the summary
+signoff-judge:
+	mkdir -p $(REPORTS)
 	-$(SIGNOFF_MAKE) -k signoff-levels
 	-$(SIGNOFF_MAKE) -k signoff-scripts
 	python3 scripts/signoff_summary.py $(REPORTS) $(SIGNOFF_STEPS) > $(SIGNOFF_SUMMARY)

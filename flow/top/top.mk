@@ -79,13 +79,14 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/5_1_grt.odb flow/top/
 
 # The GDS is streamed by KLayout from the final DEF, with the partition's
 # own routed GDS in place of its abstract.
-# $(call top_gds,FOLDER) streams FOLDER/final.def to FOLDER/final.gds
+# $(call top_gds,FOLDER[,PARTITION LEF,PARTITION GDS]) streams FOLDER/final.def to
+# FOLDER/final.gds, with the partition as its own flow builds it unless given
 define top_gds
 $(KLAYOUT_PYTHON) flow/common/gds.py $(1)/final.def $(1)/final.gds --tech $(KIT)/KLayout/asap7.lyt \
   $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a \
-    asap7sc7p5t_28_SL_1x_220121a,--lef $(KIT)/lef/$(lef).lef) --lef $(PARTITION_LEF) \
+    asap7sc7p5t_28_SL_1x_220121a,--lef $(KIT)/lef/$(lef).lef) --lef $(or $(2),$(PARTITION_LEF)) \
   $(foreach vt,L R SL,--cells $(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-  --cells $(CARRIER)/final.gds > $(1)/final_gds.log 2>&1 || { tail -5 $(1)/final_gds.log; exit 1; }
+  --cells $(or $(3),$(CARRIER)/final.gds) > $(1)/final_gds.log 2>&1 || { tail -5 $(1)/final_gds.log; exit 1; }
 endef
 
 $(TOP)/final.gds: $(TOP)/final.def $(CARRIER)/final.gds $(PARTITION_LEF) flow/common/gds.py
