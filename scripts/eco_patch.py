@@ -31,6 +31,10 @@ def read_changes(path):
             raise ChangeError(f"{path}: port {port} needs exactly one of {', '.join(KINDS)}")
         if "width" not in binding:
             raise ChangeError(f"{path}: port {port} has no width")
+    for resize in changes.get("resize", []):
+        for key in ("instance", "cell", "grades", "reason"):
+            if key not in resize:
+                raise ChangeError(f"{path}: a resize has no {key}")
     return changes
 
 
@@ -219,8 +223,9 @@ def edits(args):
         net_map[net] = f"{prefix}_net_{re.sub(r'[^A-Za-z0-9]+', '_', net).strip('_')}"
     new_nets = sorted(net_map.values())
 
-    # New instances. Registers take the names that the fixed RTL's own
-    # synthesis gives them, the other cells the change list's prefix.
+    # New instances, under the unit's instance. Registers take the names
+    # that the fixed RTL's own synthesis gives them, the other cells the
+    # change list's prefix.
     synthesized = {}
     with open(args.synth) as handle:
         for match in re.finditer(r"\\(\S+\$_[A-Z]+_[A-Z0-9]+_)\s", handle.read()):
@@ -243,7 +248,7 @@ def edits(args):
                 raise ChangeError(f"{args.patch}: register {name} is a {cell}, which has no scan twin")
             cell = cell.replace(plain, twins[plain], 1)
         else:
-            new_name = f"{prefix}_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}"
+            new_name = f"{changes['instance']}/{prefix}_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}"
         if new_name in level.netlist.instances:
             raise ChangeError(f"the new instance {new_name} is in the start netlist already")
         instances[name] = {"name": new_name, "cell": cell, "register": bool(register)}
@@ -340,6 +345,17 @@ def edits(args):
                 target = port_net[net]["net"]
                 touched.add(target)
             out.append(f"eco_connect {tcl_word(instance['name'])} {pin} {tcl_word(target)}")
+    out += ["", "# start cells of another threshold or size, each for a reason of the change list"]
+    for resize in changes.get("resize", []):
+        if args.grade not in resize["grades"]:
+            continue
+        instance = level.netlist.instances.get(resize["instance"])
+        if instance is None:
+            raise ChangeError(f"resize: no instance {resize['instance']} in {args.netlist}")
+        if resize["cell"] not in level.pins or set(level.pins[resize["cell"]]) != set(level.pins[instance["cell"]]):
+            raise ChangeError(f"resize: {resize['cell']} is no cell with the pins of {instance['cell']}")
+        out.append(f"eco_resize {tcl_word(resize['instance'])} {instance['cell']} {resize['cell']}")
+        print(f"eco_patch: {resize['instance']} from {instance['cell']} to {resize['cell']}")
     out += ["", "# new registers into the scan chains"]
     for name, index, position, flop in scan:
         instance = instances[name]
@@ -395,6 +411,7 @@ def main():
     run.add_argument("--nets", required=True)
     run.add_argument("--cells", required=True)
     run.add_argument("--chains-out", required=True)
+    run.add_argument("--grade", default="", help="the speed grade, empty for the 1.0 GHz grade")
     run.set_defaults(function=edits)
     args = parser.parse_args()
     try:

@@ -81,10 +81,29 @@ proc eco_create_inst {name master x y} {
   if {$cell eq "NULL"} {
     error "eco: no cell $master in the libraries"
   }
-  set inst [odb::dbInst_create $::eco_block $cell $name]
+  # A flat name keeps its hierarchy characters escaped, as synthesis wrote
+  # the level's own names, so that the DEF and netlist readers take it whole.
+  set inst [odb::dbInst_create $::eco_block $cell [string map {/ \\/ [ \\[ ] \\]} $name]]
   set dbu [$::eco_block getDbUnitsPerMicron]
   $inst setLocation [expr {round(($x - [$cell getWidth] / 2.0 / $dbu) * $dbu)}] \
     [expr {round(($y - [$cell getHeight] / 2.0 / $dbu) * $dbu)}]
   $inst setPlacementStatus PLACED
   return $inst
+}
+
+# A start cell swapped for another threshold or size of the same footprint
+# and pins, in place, so that its wires stay.
+proc eco_resize {instance from to} {
+  set inst [$::eco_block findInst $instance]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $instance in the database"
+  }
+  if {[[$inst getMaster] getName] ne $from} {
+    error "eco: $instance is a [[$inst getMaster] getName], not a $from"
+  }
+  set cell [[ord::get_db] findMaster $to]
+  if {$cell eq "NULL" || [$cell getWidth] != [[$inst getMaster] getWidth]} {
+    error "eco: $to is no cell of the footprint of $from"
+  }
+  $inst swapMaster $cell
 }

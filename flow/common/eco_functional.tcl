@@ -147,7 +147,7 @@ foreach inst [$block getInsts] {
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $places $name] && $name ni $new_cells} {
+  if {![dict exists $places $name] && [string map {\\ ""} $name] ni $new_cells} {
     lappend repaired $name
   }
 }
@@ -194,3 +194,15 @@ write_verilog -remove_cells $fill_cells $stage_dir/final.v
 # timing on extracted wires, as the level's last step reports it
 touched_slack final
 corner_timing_report eco_final_timing
+
+# clock arrival at each new register, latest at SS and earliest at FF
+set out [open $stage_dir/reports/eco_new_registers.txt w]
+puts $out [format "%-48s %-20s %-28s %10s %10s" register cell "clock net" "SS ps" "FF ps"]
+foreach name $new_cells {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] findMTerm CLK] eq "NULL"} continue
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]/CLK]
+  puts $out [format "%-48s %-20s %-28s %10.1f %10.1f" $name [[$inst getMaster] getName] \
+    [[[$inst findITerm CLK] getNet] getName] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+close $out
