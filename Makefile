@@ -41,7 +41,10 @@ help:
 	@echo "carrier-gds      final.gds and the picture of the routed partition"
 	@echo "carrier-views    hand-off views for the top: LEF, Liberty, SPEF, netlist, SDC"
 	@echo "carrier-ci       synthesis through scan stitching, CI checks and equivalence"
-	@echo "handoff          both levels' views, parasitics and constraints into build/handoff, after make signoff"
+	@echo "handoff          both levels' views, parasitics and constraints into build/handoff, after make signoff-2.0"
+	@echo "signoff          release 2.1 of both grades: release 2.0's levels, the ECOs, sign-off and own scripts"
+	@echo "release-levels   the grade's release 2.1 levels (GRADE=sg2 for speed grade 2), in build/release_2_1/src"
+	@echo "release-handoff  the grade's release 2.1 hand-off, in the release's sources"
 	@echo "ci               what CI runs"
 
 ci:

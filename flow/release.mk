@@ -88,6 +88,11 @@ $(RELEASE_CARRIER)/final.odb $(RELEASE_CARRIER)/final.def $(RELEASE_CARRIER)/fin
 	  CELLS=$(RELEASE_ECO)/cells.txt $(PNR) flow/common/eco_functional.tcl > $(RELEASE_CARRIER)/eco.log 2>&1 \
 	  || { tail -30 $(RELEASE_CARRIER)/eco.log; exit 1; }
 	cat $(RELEASE_ECO)/touched_nets.txt $(RELEASE_CARRIER)/reports/eco_repair_cells.txt > $(RELEASE_ECO)/changed.txt
+	awk '!/^#/ { count[$$1]++ } END { for (chain in count) print chain, count[chain] }' \
+	  $(RELEASE_CARRIER)/start_chains.tsv | sort -n > $(RELEASE_ECO)/chains_start.txt
+	awk '!/^#/ { count[$$1]++ } END { for (chain in count) print chain, count[chain] }' \
+	  $(RELEASE_CARRIER)/scan_chains.tsv | sort -n | join $(RELEASE_ECO)/chains_start.txt - \
+	  | awk 'BEGIN { print "chain  start  final" } { print $$1, $$2, $$3 }' > $(RELEASE_CARRIER)/reports/eco_chains.txt
 	python3 scripts/eco_edit.py figures $(RELEASE_CARRIER)/start.def $(RELEASE_CARRIER)/final.def \
 	  --nets $(RELEASE_ECO)/touched_nets.txt \
 	  --timing $(RELEASE_CARRIER)/start_timing.txt $(RELEASE_CARRIER)/reports/eco_final_timing.txt \
@@ -123,10 +128,12 @@ RELEASE_CARRIER_FILES := $(RELEASE_CARRIER)/final.gds $(RELEASE_CARRIER)/final.p
 # The top keeps its released layout but for the metal revision, whose stage
 # (flow/eco.mk) writes it from the released top. The partition's abstract
 # is the same before and after its ECO, which make checks.
-RELEASE_TOP_COPIES := $(ECO_REVISION)/final.odb:final.odb $(ECO_REVISION)/final.def:final.def \
-  $(ECO_REVISION)/final.v:final.v $(ECO_REVISION)/synth/1_synth.v:1_synth.v $(TOP)/final.def:start.def \
-  $(TOP)/scan_chains.tsv:scan_chains.tsv $(TOP)/2_1_floorplan.def:2_1_floorplan.def $(TOP)/2_4_scan.def:2_4_scan.def \
-  $(TOP)/3_3_dplace.def:3_3_dplace.def
+# The copies go in flow order, so that the copy's make finds each newer than
+# what it is built from.
+RELEASE_TOP_COPIES := $(ECO_REVISION)/synth/1_synth.v:1_synth.v $(TOP)/2_1_floorplan.def:2_1_floorplan.def \
+  $(TOP)/2_4_scan.def:2_4_scan.def $(TOP)/3_3_dplace.def:3_3_dplace.def $(TOP)/scan_chains.tsv:scan_chains.tsv \
+  $(TOP)/final.def:start.def $(ECO_REVISION)/final.odb:final.odb $(ECO_REVISION)/final.def:final.def \
+  $(ECO_REVISION)/final.v:final.v
 $(RELEASE_TOP)/final.odb $(RELEASE_TOP)/final.def $(RELEASE_TOP)/final.v &: $(ECO_REVISION)/final.odb $(ECO_REVISION)/synth/1_synth.v $(RELEASE_CARRIER_VIEWS)/mceq_carrier.lef \
   $(RELEASE_SOURCES)/patched
 	cmp $(PARTITION_LEF) $(RELEASE_CARRIER_VIEWS)/mceq_carrier.lef \
@@ -166,7 +173,7 @@ RELEASE_TOP_FILES := $(RELEASE_TOP)/final.gds $(RELEASE_TOP)/final.png \
   $(foreach view,mceq_top.lef mceq_top.v mceq_top_slow.lib mceq_top_typical.lib mceq_top_fast.lib,$(RELEASE_TOP_VIEWS)/$(view))
 
 .PHONY: release-levels release-judge release-signoff-grade release-handoff release-view-timing release-bench \
-  release-bars
+  release-bars release-selftest release-unit-checks
 
 # both of the grade's 2.1 levels with their views
 release-levels: $(RELEASE_CARRIER_FILES) $(RELEASE_TOP_FILES)
@@ -182,6 +189,8 @@ release-signoff-grade:
 	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(RELEASE)/build$(GRADE_SUFFIX).log 2>&1 \
 	  || { tail -20 $(RELEASE)/build$(GRADE_SUFFIX).log; echo "signoff: building release 2.0's levels failed" >&2; exit 1; }
 	$(SIGNOFF_MAKE) release-levels
+	$(SIGNOFF_MAKE) release-selftest > $(RELEASE)/selftest$(GRADE_SUFFIX).log 2>&1 \
+	  || { tail -20 $(RELEASE)/selftest$(GRADE_SUFFIX).log; echo "signoff: the ECO script's self-test failed" >&2; exit 1; }
 	$(SIGNOFF_MAKE) release-judge
 
 # hand-off and view timing of the grade's 2.1 levels, from the copy
@@ -210,3 +219,34 @@ release-bars: release-levels
 	  tail -n 1 $(RELEASE)/release_bars_$$level.log; \
 	done; \
 	exit $$status
+
+# scripts/eco_patch.py must refuse, each with its own message, a binding to a
+# register that the start lacks (the taps' first hierarchy level renamed) and
+# a resize to a cell with other pins.
+RELEASE_SELFTEST := $(RELEASE_ECO)/selftest
+release-selftest: $(RELEASE_ECO)/bindings.json $(RELEASE_ECO)/synth/1_synth.v
+	mkdir -p $(RELEASE_SELFTEST)
+	sed 's|"u_lms/|"u_lms_renamed/|' $(WRAP_ECO)/changes.toml > $(RELEASE_SELFTEST)/missing_register.toml
+	! python3 scripts/eco_patch.py wrapper $(RELEASE_SELFTEST)/missing_register.toml \
+	  --netlist $(RELEASE_CARRIER)/start.v $(RELEASE_LEF) --period-ps $(CORE_PERIOD_PS) --out $(RELEASE_SELFTEST) \
+	  > $(RELEASE_SELFTEST)/missing_register.log 2>&1
+	grep "eco_patch: register u_lms_renamed/g_tap\[0\].g_butterfly.accumulator\[12\]: 0 flops" \
+	  $(RELEASE_SELFTEST)/missing_register.log
+	sed 's|^cell = "ICGx2_ASAP7_75t_SL"|cell = "BUFx2_ASAP7_75t_SL"|; s|^grades = \["sg2"\]|grades = ["", "sg2"]|' \
+	  $(WRAP_ECO)/changes.toml > $(RELEASE_SELFTEST)/other_pins.toml
+	! python3 scripts/eco_patch.py edits $(RELEASE_SELFTEST)/other_pins.toml --patch $(RELEASE_ECO)/synth/1_synth.v \
+	  --synth $(RELEASE_CARRIER)/1_synth.v --bindings $(RELEASE_ECO)/bindings.json --netlist $(RELEASE_CARRIER)/start.v \
+	  --def $(RELEASE_CARRIER)/start.def $(RELEASE_LEF) --chains $(RELEASE_CARRIER)/start_chains.tsv \
+	  --twins '$(KIT_SCAN_TWINS)' --tcl $(RELEASE_SELFTEST)/other_pins.tcl --nets $(RELEASE_SELFTEST)/other_pins.txt \
+	  --cells $(RELEASE_SELFTEST)/other_pins_cells.txt --chains-out $(RELEASE_SELFTEST)/other_pins_chains.tsv \
+	  --grade '$(GRADE)' > $(RELEASE_SELFTEST)/other_pins.log 2>&1
+	grep "eco_patch: resize: BUFx2_ASAP7_75t_SL is no cell with the pins of ICGx[0-9]*_ASAP7_75t_[A-Z]*$$" \
+	  $(RELEASE_SELFTEST)/other_pins.log
+
+# Speed grade 2's unit proof, its LMS lockstep bench and its vectors against
+# the 1.0 GHz grade's, run again on the release's sources, where the
+# product wrap fix is in and every vector is generated again.
+release-unit-checks: $(RELEASE_SOURCES)/patched
+	$(RELEASE_COPY_MAKE) sg2-dfe-equivalence sg2-lms-lockstep grade-cases-compare \
+	  > $(abspath $(RELEASE))/unit_checks.log 2>&1 || { tail -20 $(abspath $(RELEASE))/unit_checks.log; exit 1; }
+	grep -h "Verdict\|BENCH PASS\|PASS  compare_cases" $(RELEASE)/unit_checks.log

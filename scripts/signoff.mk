@@ -76,6 +76,7 @@ signoff:
 	status=0; \
 	$(SIGNOFF_MAKE) GRADE= release-signoff-grade || status=1; \
 	$(SIGNOFF_MAKE) GRADE=sg2 release-signoff-grade || status=1; \
+	$(SIGNOFF_MAKE) release-unit-checks || status=1; \
 	exit $$status
 
 # release 2.0's levels, as they were signed off
@@ -103,7 +104,11 @@ signoff-judge:
 
 # A level passes only with the verdict PASS: OPEN leaves pending misses.
 # The top's run reads the partition's, so the partition goes first.
-signoff_verdict = signoff run signoff/$(1).toml; \
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv from a run that moved the
+# figures, and SIGNOFF_OPTIONS=--release runs each level against the release
+# bars.
+SIGNOFF_OPTIONS ?=
+signoff_verdict = signoff run signoff/$(1).toml $(SIGNOFF_OPTIONS); \
   python3 -c 'import json, sys; sys.exit(json.load(open("$(BUILD)/signoff/$(1)/report.json"))["verdict"] != "PASS")'
 
 signoff-levels:
