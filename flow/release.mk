@@ -34,7 +34,7 @@ $(RELEASE_SOURCES)/patched: $(RELEASE_PATCHES) $(ECO_SOURCE_FILES)
 # Make in the copy must never start a layout step: the levels that make
 # writes there count as up to date.
 RELEASE_LEVEL_FILES = $(foreach level,$(CARRIER_NAME) $(TOP_NAME),$(addprefix build/$(level)/,final.odb final.def \
-  final.v final.gds 1_synth.v scan_chains.tsv 2_1_floorplan.def 2_4_scan.def 3_3_dplace.def))
+  final.v final.gds 1_synth.v 1_synth_eco.v scan_chains.tsv 2_1_floorplan.def 2_4_scan.def 3_3_dplace.def))
 RELEASE_COPY_MAKE = cd $(RELEASE_SOURCES) && env -u MAKEFLAGS -u MFLAGS $(MAKE) BUILD=build GRADE=$(GRADE) \
   THREADS=$(THREADS)
 RELEASE_MAKE = $(RELEASE_COPY_MAKE) $(addprefix -o ,$(RELEASE_LEVEL_FILES))
@@ -81,6 +81,16 @@ $(RELEASE_ECO)/edits.tcl $(RELEASE_ECO)/touched_nets.txt $(RELEASE_ECO)/cells.tx
 	  --cells $(RELEASE_ECO)/cells.txt --chains-out $(RELEASE_CARRIER)/scan_chains.tsv --grade '$(GRADE)' \
 	  | tee $(RELEASE_ECO)/edits.log
 
+# Release 2.0's synthesized partition with the unit added as the edits add it,
+# which the sign-off's equivalence takes as the fixed RTL's synthesis: a new
+# synthesis of the whole partition comes out 1,500 cells smaller and too far
+# from the layout for the proof to decide.
+$(RELEASE_CARRIER)/1_synth_eco.v: $(CARRIER)/1_synth.v $(RELEASE_ECO)/synth/1_synth.v $(RELEASE_CARRIER)/1_synth.v \
+  $(RELEASE_ECO)/bindings.json
+	python3 scripts/eco_patch.py netlist $(WRAP_ECO)/changes.toml --patch $(RELEASE_ECO)/synth/1_synth.v \
+	  --synth $(RELEASE_CARRIER)/1_synth.v --bindings $(RELEASE_ECO)/bindings.json --netlist $(CARRIER)/1_synth.v \
+	  $(RELEASE_LEF) --out $@ | tee $(RELEASE_ECO)/netlist.log
+
 # the stage on the start database, then its figures against the start
 $(RELEASE_CARRIER)/final.odb $(RELEASE_CARRIER)/final.def $(RELEASE_CARRIER)/final.v &: $(RELEASE_ECO)/edits.tcl \
   flow/common/eco_functional.tcl flow/common/eco_edits.tcl $(CARRIER_REPORTS) $(CARRIER_SDC)
@@ -121,7 +131,7 @@ $(RELEASE_CARRIER_VIEWS)/mceq_carrier.v: $(RELEASE_CARRIER)/final.v
 	mkdir -p $(RELEASE_CARRIER_VIEWS)
 	cp $< $@
 
-RELEASE_CARRIER_FILES := $(RELEASE_CARRIER)/final.gds $(RELEASE_CARRIER)/final.png \
+RELEASE_CARRIER_FILES := $(RELEASE_CARRIER)/final.gds $(RELEASE_CARRIER)/final.png $(RELEASE_CARRIER)/1_synth_eco.v \
   $(foreach view,mceq_carrier.lef mceq_carrier.v mceq_carrier_slow.lib mceq_carrier_typical.lib \
     mceq_carrier_fast.lib,$(RELEASE_CARRIER_VIEWS)/$(view))
 

@@ -1,9 +1,16 @@
-Release 2.1: the partitions' sign-off configurations take a [frozen] table against
-release 2.0's routed partition, for the functional ECO of the product wrap fix.
+Release 2.1: the partitions' sign-off configurations take release 2.0's synthesis
+with the ECO's unit as their synthesis, and a [frozen] table against release 2.0's
+routed partition, for the functional ECO of the product wrap fix.
 
 --- a/signoff/mceq_carrier.toml	2026-12-25 17:28:48.314448369 +0000
-+++ b/signoff/mceq_carrier.toml	2026-12-25 17:46:09.386970599 +0000
-@@ -6,6 +6,27 @@
++++ b/signoff/mceq_carrier.toml	2026-12-25 19:08:12.662838127 +0000
+@@ -2,10 +2,32 @@
+ design = "designs/mceq_carrier.json"
+ 
+ [files]
+-synth = "build/mceq_carrier/1_synth.v"
++# release 2.0's synthesis with the ECO's unit, as make writes it
++synth = "build/mceq_carrier/1_synth_eco.v"
  def = "build/mceq_carrier/final.def"
  gds = "build/mceq_carrier/final.gds"
  
@@ -32,8 +39,14 @@ release 2.0's routed partition, for the functional ECO of the product wrap fix.
  name = "func"
  sdc = ["constraints/mceq_carrier_func.sdc"]
 --- a/signoff/mceq_carrier_sg2.toml	2026-12-25 17:28:48.320387595 +0000
-+++ b/signoff/mceq_carrier_sg2.toml	2026-12-25 18:01:07.456668044 +0000
-@@ -6,6 +6,29 @@
++++ b/signoff/mceq_carrier_sg2.toml	2026-12-25 19:08:12.663325862 +0000
+@@ -2,10 +2,34 @@
+ design = "designs/mceq_carrier_sg2.json"
+ 
+ [files]
+-synth = "build/mceq_carrier_sg2/1_synth.v"
++# release 2.0's synthesis with the ECO's unit, as make writes it
++synth = "build/mceq_carrier_sg2/1_synth_eco.v"
  def = "build/mceq_carrier_sg2/final.def"
  gds = "build/mceq_carrier_sg2/final.gds"
  
