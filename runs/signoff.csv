@@ -76,7 +76,7 @@ mceq_top,hold_slack_ns,0.00742
 mceq_top,max_delays_ns,30
 mceq_top,period_ns,1
 mceq_top,power_mw,134.16
-mceq_top,setup_slack_ns,0.09876
+mceq_top,setup_slack_ns,0.076238
 mceq_top,synth_cells,6650
 mceq_top,timed_endpoints,8595
 mceq_top,wire_length_um,196311
@@ -118,7 +118,7 @@ mceq_top_sg2,hold_slack_ns,0.007502
 mceq_top_sg2,max_delays_ns,29.8
 mceq_top_sg2,period_ns,0.9
 mceq_top_sg2,power_mw,154.442
-mceq_top_sg2,setup_slack_ns,0.059757
+mceq_top_sg2,setup_slack_ns,0.059611
 mceq_top_sg2,synth_cells,6807
 mceq_top_sg2,timed_endpoints,12898
 mceq_top_sg2,wire_length_um,204698
