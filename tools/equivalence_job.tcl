@@ -17,7 +17,14 @@ puts "golden_x: free"
 puts "coarse_cells: true"
 puts "clock: \[[join $clocks {, }]\]"
 puts "constants: {scan_en: 0}"
-puts "hints: \['in/stages'\]"
+# env(EQUIV_HINTS) names more hint files or folders, copied beside in/stages
+set hints [list 'in/stages']
+if {[info exists ::env(EQUIV_HINTS)]} {
+  foreach hint $::env(EQUIV_HINTS) {
+    lappend hints "'in/[file tail $hint]'"
+  }
+}
+puts "hints: \[[join $hints {, }]\]"
 puts "report_json: 'report.json'"
 puts "log_file: 'eqcheck.log'"
 puts "threads: 8"
