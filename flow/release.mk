@@ -52,6 +52,8 @@ RELEASE_START := final.odb:start.odb final.def:start.def final.v:start.v scan_ch
 $(RELEASE_CARRIER)/start.odb: $(CARRIER)/final.odb $(CARRIER)/final.def $(CARRIER)/final.v $(RELEASE_SOURCES)/patched
 	mkdir -p $(RELEASE_CARRIER)/reports
 	for pair in $(RELEASE_START); do cp $(CARRIER)/$${pair%%:*} $(RELEASE_CARRIER)/$${pair#*:}; done
+	rm -rf $(RELEASE_CARRIER)/1_synth_stages_2_0
+	cp -r $(CARRIER)/1_synth_stages $(RELEASE_CARRIER)/1_synth_stages_2_0
 
 # The new unit's ports bound to the start's nets, and the unit synthesized
 # from the fixed RTL with its inputs in the polarity of those nets.
@@ -192,8 +194,9 @@ release-levels: $(RELEASE_CARRIER_FILES) $(RELEASE_TOP_FILES)
 # the sign-off of both levels, with their [frozen] tables from the patches,
 # and the project's scripts. Records of a run go into this checkout's runs/.
 release-judge: release-levels
-	$(RELEASE_MAKE) RUN_COMMIT='$(RUN_COMMIT) (release 2.1 sources)' \
-	  $(if $(RUN),RUN_RECORDS=$(CURDIR)/runs/$(RUN)_$(if $(GRADE),$(GRADE)_)) signoff-judge
+	$(RELEASE_MAKE) RUN_COMMIT='$(RUN_COMMIT) (release 2.1 sources)' SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)' \
+	  EQUIV_HINTS='build/$(CARRIER_NAME)/1_synth_stages_2_0 build/$(CARRIER_NAME)/1_synth_eco.v' \
+	  $(if $(RUN),RUN='$(RUN)' RUN_RECORDS=$(CURDIR)/runs/$(RUN)_$(if $(GRADE),$(GRADE)_)) signoff-judge
 
 release-signoff-grade:
 	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(RELEASE)/build$(GRADE_SUFFIX).log 2>&1 \
