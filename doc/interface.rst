@@ -123,17 +123,20 @@ address           name             access    reset         fields
 ``0x0002``        CARRIER_STATE    R         0             carrier c in bits 2c+1:2c, 0 OFF, 1 RESET, 2 RUN, 3 DRAIN
 ``0x0003``        LINK_EN          RW        0             bit 0 the west link, bit 1 the east link
 ``0x0004``        MON_CTRL         RW        10            bits 4:0, the window W
-``0x0005``        REVISION         R         0x0200        bits 15:8 base revision, 7:0 metal revision
+``0x0005``        REVISION         R         0x0201        bits 15:8 base revision, 7:0 metal revision
 ``0x0010 + c``    MON_POWER        R         0             carrier c, bits 30:0 the last window's sum, bit 31 saturated
 ================  ===============  ========  ============  ==============================================================
 
 Unused bits of a read are 0, and unused bits of a write are ignored.
 
-REVISION names the layout that answers. The base revision changes with the
-base layers and the metal revision with each change made in metal alone, so
-release 1.2 reads base revision 2 and metal revision 0 (0x0200), and
-release 1.1 read 0x0100. A write to
-REVISION gives the error status and changes nothing.
+REVISION names the top's layout that answers. The base revision changes with
+the top's base layers, and the metal revision counts the released changes
+that keep them. Release 1.1 read 0x0100, release 1.2 and the 1.0 GHz grade of
+release 2.0 read 0x0200, and speed grade 2 of release 2.0 reads 0x0300.
+Release 2.1 reads 0x0201 and 0x0301. Its partitions compute the butterfly's
+products exactly (specification, Arithmetic widths), so software tells a part
+with that fix by a metal revision of 1 or more on base revision 2 or 3. A
+write to REVISION gives the error status and changes nothing.
 
 Carrier registers
 ~~~~~~~~~~~~~~~~~

@@ -263,6 +263,14 @@ run               cycles  contents                                              
                           window ends, a noisy carrier and one with gaps.
 ``linked``        4,000   Two instances joined through their adjacent ports with  R3
                           both links on and every carrier adapting.
+``wrap_corners``  4,000   Every butterfly tap written to -2048-2048j and two       Arithmetic widths
+                          canceller taps of carriers 0 and 3 set to show the
+                          neighbours' decisions, the LMS engine idle. Each
+                          carrier gets a burst of blocks whose lanes of
+                          -128-128j put one product of each output lane at the
+                          corner from X, from Y or both, with the other lane
+                          across its range, and a second burst after tap c of
+                          carrier c moves next to the corner. Release 2.1 only.
 ================  ======  ======================================================  ======================
 
 Model assumptions

@@ -224,8 +224,8 @@ fastest gates.
 ``scripts/eco_patch.py wrapper`` writes a wrapper of the unit with each port
 in the polarity of its net, and its SDC. The unit is synthesized from it as
 the flow synthesizes a level. ``scripts/eco_patch.py edits`` then writes the
-database edits: the new nets and cells, each placed at the centre of what it
-connects to, the registers' D pins, the new registers on the clock net of
+database edits: the new nets and cells, named under the unit's instance and
+each placed at the centre of what it connects to, the registers' D pins, the new registers on the clock net of
 their nearest neighbour and the scan twin of their cell, each stitched into
 the chain where it lengthens the wiring least, ahead of the flop whose SI and
 SE it takes. The new registers keep the names that the full synthesis of the
