@@ -199,6 +199,7 @@ release-judge: release-levels
 	  $(if $(RUN),RUN='$(RUN)' RUN_RECORDS=$(CURDIR)/runs/$(RUN)_$(if $(GRADE),$(GRADE)_)) signoff-judge
 
 release-signoff-grade:
+	mkdir -p $(RELEASE)
 	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(RELEASE)/build$(GRADE_SUFFIX).log 2>&1 \
 	  || { tail -20 $(RELEASE)/build$(GRADE_SUFFIX).log; echo "signoff: building release 2.0's levels failed" >&2; exit 1; }
 	$(SIGNOFF_MAKE) release-levels
