@@ -190,12 +190,19 @@ RELEASE_TOP_FILES := $(RELEASE_TOP)/final.gds $(RELEASE_TOP)/final.png \
 # both of the grade's 2.1 levels with their views
 release-levels: $(RELEASE_CARRIER_FILES) $(RELEASE_TOP_FILES)
 
+# The final equivalence of the grade's partition proves only with release
+# 2.0's synthesis stages and the merged synthesis as hints beside the fixed
+# RTL's (undecided in 600 s without them, proved in 9.5 minutes with them),
+# while the 1.0 GHz grade's proves in 19 s with the fixed RTL's alone and is
+# left undecided with all three (run r28).
+RELEASE_EQUIV_HINTS := $(if $(GRADE),build/$(CARRIER_NAME)/1_synth_stages_2_0 build/$(CARRIER_NAME)/1_synth_eco.v)
+
 # The copy's own make judges the levels as make signoff judges release 2.0's:
 # the sign-off of both levels, with their [frozen] tables from the patches,
 # and the project's scripts. Records of a run go into this checkout's runs/.
 release-judge: release-levels
 	$(RELEASE_MAKE) RUN_COMMIT='$(RUN_COMMIT) (release 2.1 sources)' SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)' \
-	  EQUIV_HINTS='build/$(CARRIER_NAME)/1_synth_stages_2_0 build/$(CARRIER_NAME)/1_synth_eco.v' \
+	  EQUIV_HINTS='$(RELEASE_EQUIV_HINTS)' \
 	  $(if $(RUN),RUN='$(RUN)' RUN_RECORDS=$(CURDIR)/runs/$(RUN)_$(if $(GRADE),$(GRADE)_)) signoff-judge
 
 release-signoff-grade:
