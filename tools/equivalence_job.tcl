@@ -28,4 +28,9 @@ puts "hints: \[[join $hints {, }]\]"
 puts "report_json: 'report.json'"
 puts "log_file: 'eqcheck.log'"
 puts "threads: 8"
-puts "budget_wall_s: 600"
+# env(EQUIV_BUDGET_S) gives the proof more wall time than the 600 s default
+set budget 600
+if {[info exists ::env(EQUIV_BUDGET_S)] && $::env(EQUIV_BUDGET_S) ne ""} {
+  set budget $::env(EQUIV_BUDGET_S)
+}
+puts "budget_wall_s: $budget"
