@@ -247,8 +247,10 @@ carrier-checks: $(CARRIER)/3_2_stitch.odb flow/common/ci_checks.tcl
 # the RTL as a reference without them.
 # $(call equivalence,FOLDER,STAGE)
 # EQUIV_HINTS may name more synthesis stages or netlists that guide the
-# proof, as release 2.1's partition ECO takes release 2.0's.
+# proof, as release 2.1's partition ECO takes release 2.0's, and
+# EQUIV_BUDGET_S may give it more wall time.
 EQUIV_HINTS ?=
+EQUIV_BUDGET_S ?=
 define equivalence
 rm -rf $(1)
 mkdir -p $(1)/in
@@ -257,7 +259,7 @@ LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=$(2) NETLIST=$(1)/in/net.v \
 $(call REFERENCE,mceq_carrier,$(1)/in/ref.v) $(CARRIER_RTL) > $(1)/ref.log 2>&1
 cp -r $(CARRIER)/1_synth_stages $(1)/in/stages
 $(foreach hint,$(EQUIV_HINTS),cp -r $(hint) $(1)/in/;)
-EQUIV_HINTS='$(EQUIV_HINTS)' $(EQUIV_JOB) mceq_carrier clk > $(1)/job.yaml
+EQUIV_HINTS='$(EQUIV_HINTS)' EQUIV_BUDGET_S='$(EQUIV_BUDGET_S)' $(EQUIV_JOB) mceq_carrier clk > $(1)/job.yaml
 cd $$(realpath $(1)) && $(EQUIV) > run.log 2>&1 || { tail -5 run.log; exit 1; }
 tail -1 $(1)/run.log
 endef

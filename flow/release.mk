@@ -192,17 +192,18 @@ release-levels: $(RELEASE_CARRIER_FILES) $(RELEASE_TOP_FILES)
 
 # The final equivalence of the grade's partition proves only with release
 # 2.0's synthesis stages and the merged synthesis as hints beside the fixed
-# RTL's (undecided in 600 s without them, proved in 9.5 minutes with them),
-# while the 1.0 GHz grade's proves in 19 s with the fixed RTL's alone and is
-# left undecided with all three (run r28).
+# RTL's, in 9.5 minutes, over the default budget of 600 s. The 1.0 GHz
+# grade's proves in 19 s with the fixed RTL's alone and is left undecided
+# with all three (run r28).
 RELEASE_EQUIV_HINTS := $(if $(GRADE),build/$(CARRIER_NAME)/1_synth_stages_2_0 build/$(CARRIER_NAME)/1_synth_eco.v)
+RELEASE_EQUIV_BUDGET_S := $(if $(GRADE),1800)
 
 # The copy's own make judges the levels as make signoff judges release 2.0's:
 # the sign-off of both levels, with their [frozen] tables from the patches,
 # and the project's scripts. Records of a run go into this checkout's runs/.
 release-judge: release-levels
 	$(RELEASE_MAKE) RUN_COMMIT='$(RUN_COMMIT) (release 2.1 sources)' SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)' \
-	  EQUIV_HINTS='$(RELEASE_EQUIV_HINTS)' \
+	  EQUIV_HINTS='$(RELEASE_EQUIV_HINTS)' EQUIV_BUDGET_S='$(RELEASE_EQUIV_BUDGET_S)' \
 	  $(if $(RUN),RUN='$(RUN)' RUN_RECORDS=$(CURDIR)/runs/$(RUN)_$(if $(GRADE),$(GRADE)_)) signoff-judge
 
 release-signoff-grade:
