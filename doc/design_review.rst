@@ -140,3 +140,46 @@ records before any work on the grade, and gave S1 to S5.
      - Release 1.2's routed levels are timed at 0.9 ns first; each chain ends at the flop nearest its scan pins; scan ports keep the 450 ps budget at the top.
      - run r19 (3,302 endpoints sorted into five groups); flat timing of the grade (run r23: +18.3 ps setup at SS, hold +10.1 and +6.0 ps at SS and FF, after -4.8 ps in run r21); chain ends in run r23, all seven within 9.5 um of their pins, with the slack at each ``scan_out`` in its record
 
+
+Release 2.1
+-----------
+
+Release 2.0's RTL was read against the specification's exact arithmetic,
+stage by stage, which gave W1 and W2 (specification, Arithmetic widths).
+E1 to E3 are the risks of fixing W1 by a functional ECO on the released
+partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The butterfly keeps a product in 20 bits. At h = -2048-2048j and x = -128-128j the imaginary part is +2^19 and reads -2^19, so y reads -2048j (one product) or -4096j (both products of a lane) where the exact sum gives +2048j or +4096j, and the tentative decision, the neighbours' cancellers and the soft symbol differ. Both grades.
+     - serious
+     - The unit ``mceq_butterfly_corner`` registers one flag a product for that corner and adds 4096 to the imaginary y for each flag, through the sign of the 21-bit sum (eight registers).
+     - bench run ``wrap_corners`` (296 mismatches on release 2.0's RTL, pass on 2.1's at both grades); ``make corner-equivalence`` (the fixed butterfly equals the specification's arithmetic, and equals 2.0's wherever no product is at the corner); the sign-off's ``equiv`` and ``rtl`` on both ECO'd partitions and the project's final equivalence of their routed netlists against the fixed RTL (run r28)
+   * - W2
+     - Speed grade 2's loop slicer reads bits 16:0 of z, which holds z only for K up to 3. At K = 4 a z of +65536 would slice as level 0 instead of 3.
+     - minor
+     - None in 2.1: both grades are built with K = 2, where z fits 17 bits. A build at K = 4 or 5 needs the slicer widened first.
+     - the width table's derivation at K = 2 to 5; no run, since no built configuration reaches it
+   * - E1
+     - New registers outside the scan chains, or chains whose order file no longer matches the netlist, leave flops untested or break the shift simulation.
+     - serious
+     - Each new register is the scan twin of its flop, stitched ahead of the chain flop where it lengthens the wiring least, with that flop's scan enable, and the ECO writes the new chain order.
+     - the scan shift simulation through every chain of both levels on the ECO'd netlists, and the sign-off's ``frozen`` (only the eight successors' logic differs), run r28
+   * - E2
+     - New registers on a clock net of their own, or loading the clock tree, move the insertion and the skew that release 2.0 met.
+     - serious
+     - Each new register takes the clock net of its nearest product register, behind the same gate, and no tree buffer is added or moved.
+     - the sign-off's ``clocks`` and the insertion table of both levels, and ``frozen`` clock_tree (only the eight new sinks, and the grade's one SLVT gate), run r28; the new registers' arrival in the release notes' ECO figures
+   * - E3
+     - Hold at the new registers, in their shift paths from the previous chain flop and at the sum registers whose D pins they now drive.
+     - serious
+     - The ECO times the touched nets before and after, and the sign-off's hold at SS and FF covers both modes.
+     - the sign-off's ``slack`` in both modes and flat timing of both grades, run r28

@@ -262,6 +262,36 @@ on the north and south edges lie 1.344 um further east with the spine, the
 east pins 2.7 um further east, and the west pins where they were. Every pin
 keeps its height.
 
+Release 2.1
+-----------
+
+Release 2.1 changes the partition's logic in both grades by a functional ECO
+and the top's metal by the revision bit, and keeps every pin, outline,
+budget and mode. A chip that holds release 2.0 reads again the views that
+the table marks. Both grades' views keep the module and library names of
+2.0.
+
+=================================  ==========================================
+view                               release 2.1 against 2.0
+=================================  ==========================================
+GDS, partition                     new cells and wires of the ECO
+GDS, top                           the revision bit's metal, and the
+                                   partitions' GDS inside it
+netlist, both levels               changed (the partition's new unit, the
+                                   top's tie)
+SPEF, both levels                  changed on the touched nets
+Liberty, both levels, 3 corners    written again from the new layouts, one
+                                   corner a session
+LEF, both levels                   byte for byte 2.0's
+SDC, pins, port budgets            unchanged
+``REVISION``                       0x0201 (1.0 GHz grade), 0x0301 (grade)
+=================================  ==========================================
+
+``make release-handoff`` (``GRADE=sg2`` for the grade) collects the set of a
+grade from the release's sources into ``build/release_2_1/src/build/handoff``
+(``handoff_sg2``), with its manifest and read-back, as ``make handoff`` did
+for 2.0.
+
 What rests on an estimate or went unchecked
 -------------------------------------------
 

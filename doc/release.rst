@@ -13,6 +13,9 @@ breakdown, fails on the release's own power target, which it misses.
 =======  ========  ===  ===================================================
 release  commit    run  what it adds
 =======  ========  ===  ===================================================
+2.1      0368ae5   r28  exact butterfly products in both grades, a
+                        functional ECO on 2.0's partitions, REVISION
+                        0x0201 and 0x0301
 2.0      34a1309   r26  speed grade 2 at 0.9 ns beside the 1.0 GHz grade,
                         REVISION 0x0300
 1.2      b76fbd9   r17  power recovery on 1.1's footprint, REVISION 0x0200
@@ -20,6 +23,151 @@ release  commit    run  what it adds
                         ECO stage
 1.0      ebef1b4   r10  first hand-off
 =======  ========  ===  ===================================================
+
+Release 2.1
+-----------
+
+Release 2.1 fixes one functional defect of release 2.0 in both grades, as a
+change to the layouts that integration already holds. The butterfly kept
+each complex product in 20 bits, and the imaginary part of ``h*x`` wraps
+from +2^19 to -2^19 when both parts of the tap are -2048 and the input lane
+is -128-128j. The sum of a lane's two products then reads -2048j, or -4096j
+when both are at that corner, where the specification's exact sum gives
++2048j or +4096j, and the tentative decision, the neighbours' cancellers and
+the soft symbols differ. Software can write such a tap, and the LMS engine
+can reach it by saturation. The specification's table of arithmetic widths
+(*Corvina-MCEQ specification*, Arithmetic widths) checks every stage of both
+levels and grades against the exact arithmetic: this product and its sum are
+the only stages that wrap. Speed grade 2's loop slicer would wrap at K = 4 or
+5, which no built configuration has.
+
+What changed
+~~~~~~~~~~~~
+
+* RTL (``eco/carrier_product_wrap/rtl.patch``): the unit
+  ``mceq_butterfly_corner`` in ``u_butterfly`` registers one flag for each
+  product at the corner, beside the product registers and on their gate, and
+  adds 4096 for each flag to the imaginary y through the sign of the 21-bit
+  sum. Eight registers, and the 2.0 logic stays as it was built.
+* Each grade's partition takes the unit as a functional ECO on its released
+  routed database (``make GRADE=... release-levels``, ``flow/release.mk``):
+  the unit synthesized alone from the fixed RTL, its cells placed beside the
+  registers they read with every start cell locked, the new registers
+  stitched into the nearest chain, and only the touched nets routed again.
+  Speed grade 2 also takes its canceller's first stage gate in SLVT, because
+  the new registers' clock wires moved the mean register arrival and took
+  the 0.4 ps that its nlo_valid budget path had.
+* The tops keep their 2.0 layouts, but for the metal revision: ``REVISION``
+  reads 0x0201 on the 1.0 GHz grade and 0x0301 on the grade
+  (``eco/top_metal_revision``). Software tells a part with exact products by
+  a metal revision of 1 or more (*Corvina-MCEQ interface*, Top registers).
+* Bench: the run ``wrap_corners`` reaches the corner on every output lane,
+  polarization and symbol slot of every carrier, with one product and with
+  both. Release 2.0's RTL fails it with 296 mismatches.
+* Proofs: the fixed butterfly equals 2.0's wherever no product is at the
+  corner, and equals the specification's arithmetic
+  (``make corner-equivalence``, in SymbiYosys since the equivalence tool
+  takes no such assumption).
+
+ECO figures
+~~~~~~~~~~~
+
+Figures from the ECO stage's reports and the sign-off's ``frozen`` check
+(run r28). Setup and hold are the level's own, on extracted wires, before
+and after the ECO.
+
+=======================================  ====================  ====================
+figure                                   1.0 GHz grade         speed grade 2
+=======================================  ====================  ====================
+cells added (the unit, 8 registers)      96                    96
+start cells moved or removed             0                     0
+start cells resized                      0                     1 (the clock gate)
+fill cells removed, added                565, 178              586, 198
+nets routed again (of them untouched     286 (9)               293 (16)
+by the edits, moved by the router)
+scan chains, flops before and after      1232, 1233, 1232,     1233, 1230, 1234,
+                                         1233 to 1236, 1237,   1234 to 1241, 1230,
+                                         1232, 1233            1234, 1234
+new registers' clock arrival, SS / FF    188.0 to 190.9 /      186.6 to 189.2 /
+                                         102.8 to 104.5 ps     106.7 to 109.3 ps
+setup at SS, before and after            +27.1, +25.9 ps       +2.6, +5.7 ps
+hold at SS, before and after             +19.4, +19.4 ps       +10.1, +10.1 ps
+hold at FF, before and after             +5.8, +5.8 ps         +5.2, +5.2 ps
+=======================================  ====================  ====================
+
+The flow's own timing of the grade reads +2.6 ps before the ECO where the
+sign-off read +0.4 ps on the same path, since the sign-off counts the port
+budget from the mean register arrival as the SDC's helper gives it.
+
+What stayed frozen
+~~~~~~~~~~~~~~~~~~
+
+Each partition's outline, pins, pin order, power grid, every start cell and
+its place, and its clock tree but for the eight new sinks (and the grade's
+one gate in SLVT), as each level's ``[frozen]`` table in its sign-off
+configuration checks them against 2.0's routed database, with only the ECO's
+registers, the eight sum registers whose D pins the unit takes and the eight
+chain flops that now follow a new register as exceptions. The tops' cells,
+places, pins and outlines are 2.0's, and only the metal of one revision bit
+differs. The LEF views of both levels are byte for byte 2.0's.
+
+What an integrator must read again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The GDS of both levels, the netlists, SPEF and Liberty views of both levels,
+and ``REVISION``. The LEF views, SDC, pins and port budgets are unchanged
+(*Corvina-MCEQ integration notes*, Release 2.1).
+
+Rebuilding and handing off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From a clone of the release's commit, ``make signoff RUN=r28
+SIGNOFF_OPTIONS=--release`` builds release 2.0's levels of both grades,
+replays both ECOs on them into ``build/release_2_1``, and runs the sign-off
+against the release bars and the project's scripts in the release's sources
+there. ``make release-handoff`` and ``make GRADE=sg2
+release-handoff`` collect the hand-off of each grade from those sources, and
+``make release-view-timing`` checks its views against the flat timing.
+Release 2.0 is rebuilt from its own commit, 34a1309, with ``make signoff``
+there (``make signoff-2.0`` on this commit builds and judges the same
+levels).
+
+Known limits of 2.1
+~~~~~~~~~~~~~~~~~~~
+
+* Both grades keep every known limit of 2.0 below that this list does not
+  close, the 1.0 GHz grade's power miss (110.4 mW against 104.4 mW) and its
+  top view's chain inputs among them.
+* The grade's flat setup is +5.7 ps at SS, on the new path into bits 13:12
+  of the imaginary sums, where 2.0's worst was the decision loop at +18.3 ps.
+  The 1.0 GHz grade's is +25.9 ps, against +27.1 ps.
+* The partitions' sign-off takes release 2.0's synthesis with the unit added
+  as the fixed RTL's synthesis (``1_synth_eco.v``). A new whole synthesis of
+  the fixed RTL comes out 1,500 cells smaller, and the equivalence between
+  it and the layout did not finish on the grade.
+* In the release run the project's final equivalence of each partition's
+  routed netlist against the fixed RTL ended undecided: the 1.0 GHz grade's
+  with release 2.0's stages and the merged synthesis as extra hints, the
+  grade's at the default 600 s. The same netlists prove equal in 19 s with
+  the fixed RTL's synthesis stages alone and in 9.5 minutes with all three
+  hints, and the build after the release commit (57e8fd9) gives each grade
+  its own (run r28).
+* The fixed butterfly is proved against release 2.0's and against the
+  specification in SymbiYosys, since the equivalence tool takes no relation
+  between inputs as an assumption.
+* The new registers joined the nearest chains: on the grade all eight went
+  into chain 0 (1,241 flops against 1,230 to 1,234 in the others), on the
+  1.0 GHz grade four each into chains 0 and 1.
+* The release's sources carry no lock beside them, so the sign-off's ``lock``
+  was not applicable there. Their limits, bench and locked test files are
+  the checkout's unchanged, which the checkout's own lock check compares.
+* Speed grade 2's loop slicer holds z only for K up to 3. No built
+  configuration has more, and a build at K = 4 or 5 needs it widened.
+* ``REVISION``'s metal revision names a change that kept the top's base
+  layers, while 2.1 changed the partitions' cells. The register section
+  states that rule, and the base revision stays 2 and 3.
+* The ECO trials of 2.0 (``make eco-trials``) are not part of 2.1 and were
+  not run again on it.
 
 Release 2.0
 -----------

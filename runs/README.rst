@@ -43,7 +43,7 @@ r18    ECO trials on the 1.2        b76fbd9   metal ECO,      +27.1   0       +5
 r19    release 1.2 timed flat at    55040b1   r17's           -72.9   -95589  +5.8    -         -      unchanged
        0.9 ns, endpoints grouped              databases
 r20    speed grade 2, first full    6d07abe   GDS, level      +11.7   0       +5.1    0         0      14,370 partition,
-       pass (flat on the first top)           sign-off                                                 68,112 top
+       pass (flat on first top)               sign-off                                                 68,112 top
 r21    make signoff, both grades,   6d07abe   GDS, sign-off   -4.8    -8.4    +5.1    0         0      14,370 partition,
        fresh clone (grade's flat)                                                                      68,112 top
 r22    grade's power against 1.2    6d07abe   r21's           -       -       -       -         -      unchanged
@@ -57,4 +57,8 @@ r25    hand-off of both grades,     34a1309   hand-off        +27.1   0       +5
        chain inputs' view gap                                  +18.3           +6.0
 r26    release 2.0, fresh clone,    34a1309   GDS, sign-off,  +27.1   0       +5.8    0         0      14,018 / 67,316,
        both grades, --release                 release         +18.3           +6.0                     14,370 / 68,112
+r27    product wrap fix as a        4afc55c-  functional      +25.9   0       +5.8    0         0      unchanged
+       functional ECO, both grades  35de291   ECO, sign-off   +5.7            +6.0
+r28    release 2.1, fresh clone,    0368ae5   GDS, sign-off,  +25.9   0       +5.8    0         0      unchanged
+       both grades, --release                 release         +5.7            +6.0
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
