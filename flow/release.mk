@@ -204,7 +204,7 @@ RELEASE_EQUIV_BUDGET_S := $(if $(GRADE),1800)
 release-judge: release-levels
 	$(RELEASE_MAKE) RUN_COMMIT='$(RUN_COMMIT) (release 2.1 sources)' SIGNOFF_OPTIONS='$(SIGNOFF_OPTIONS)' \
 	  EQUIV_HINTS='$(RELEASE_EQUIV_HINTS)' EQUIV_BUDGET_S='$(RELEASE_EQUIV_BUDGET_S)' \
-	  $(if $(RUN),RUN='$(RUN)' RUN_RECORDS=$(CURDIR)/runs/$(RUN)_$(if $(GRADE),$(GRADE)_)) signoff-judge
+	  $(RELEASE_RUN_RECORDS) signoff-judge
 
 release-signoff-grade:
 	mkdir -p $(RELEASE)
@@ -215,12 +215,16 @@ release-signoff-grade:
 	  || { tail -20 $(RELEASE)/selftest$(GRADE_SUFFIX).log; echo "signoff: the ECO script's self-test failed" >&2; exit 1; }
 	$(SIGNOFF_MAKE) release-judge
 
-# hand-off and view timing of the grade's 2.1 levels, from the copy
+# Hand-off and view timing of the grade's 2.1 levels, from the copy. With
+# RUN set, the hand-off takes the run's insertion table and flat timing
+# excerpt from this checkout's runs/, where the run wrote them.
+RELEASE_RUN_RECORDS = $(if $(RUN),RUN='$(RUN)' RUN_RECORDS=$(CURDIR)/runs/$(RUN)_$(if $(GRADE),$(GRADE)_))
+
 release-handoff: release-levels
-	$(RELEASE_MAKE) handoff
+	$(RELEASE_MAKE) $(RELEASE_RUN_RECORDS) handoff
 
 release-view-timing: release-levels
-	$(RELEASE_MAKE) handoff-view-timing
+	$(RELEASE_MAKE) $(RELEASE_RUN_RECORDS) handoff-view-timing
 
 # The 2.1 sources' design and bench checks on the fixed RTL, the run
 # wrap_corners among them, for CI. The lock is checked in the checkout.
