@@ -155,6 +155,10 @@ Known limits of 2.1
 * The fixed butterfly is proved against release 2.0's and against the
   specification in SymbiYosys, since the equivalence tool takes no relation
   between inputs as an assumption.
+* The hand-off rule of the release commit does not find the run's records,
+  which the run writes into ``runs/``: the release's hand-off was collected
+  in its clone with the rule fixed after the commit (68486ce, run r28). The
+  1.0 GHz grade's view timing still fails at the chain inputs, as since 1.2.
 * The new registers joined the nearest chains: on the grade all eight went
   into chain 0 (1,241 flops against 1,230 to 1,234 in the others), on the
   1.0 GHz grade four each into chains 0 and 1.

@@ -3,8 +3,7 @@ Run r28: release 2.1 from a fresh clone
 
 A fresh clone of commit 0368ae5 ran ``make signoff RUN=r28
 SIGNOFF_OPTIONS=--release THREADS=8`` from start to finish on that commit,
-then ``make release-handoff`` and ``make release-view-timing`` for each grade,
-and ``.ci/run`` passed on a second fresh clone of the same commit (24 of 24
+then the hand-off and view timing of each grade (below), and ``.ci/run`` passed on a second fresh clone of the same commit (24 of 24
 steps, 34 minutes at six threads beside the release run).
 
 What the run did
@@ -108,6 +107,23 @@ which ``make bridge-ring-reset-test`` catches; and carrier 3's clock enable
 through a core reset (top 106 and 105), which ``make unit-tests`` catches.
 The draws put two mutants into the new unit at each grade (partition mutant 5, a count bit stuck in the correction, and top mutant 14, a flag stuck at 1), and every one was caught. The sign-off's mutant
 check runs only the locked bench, so these stay listed as survivors.
+
+Hand-off and view timing
+------------------------
+
+``make release-handoff`` at 0368ae5 stopped at the collection in both
+grades: the hand-off looks for the run's insertion table and flat timing
+excerpt under the copy's reports, and the run had written them into the
+checkout's ``runs/``. The rule was fixed after the release run (68486ce), and
+the copy's own ``make handoff`` then ran in the release clone with the run's
+records, as the fixed rule passes them. Both grades' sets were collected,
+and every view and read-back passed (``PASS views``, ``PASS handoff
+readback`` of both levels, ``PASS handoff collect``).
+
+``make handoff-view-timing`` passed on the grade. On the 1.0 GHz grade it
+fails at the chain inputs, as it has since release 1.2, whose top layout 2.1
+keeps (5 of 19 ``scan_in`` ports off by more than 5 ps, the most at
+``scan_in[4]``: view 138.1 ps, flat 147.4 ps of setup slack).
 
 Pictures: ``r28_carrier_routed.png`` and ``r28_carrier_sg2_routed.png``, the
 partitions after the ECO.
