@@ -191,6 +191,47 @@ def write_chains(chains, path):
                 handle.write(f"{index}\t{chains[index]['clock']}\t{position}\t{instance}\t{position % 2}\n")
 
 
+def new_net_name(prefix, net):
+    return f"{prefix}_net_{re.sub(r'[^A-Za-z0-9]+', '_', net).strip('_')}"
+
+
+def port_nets(patch, bindings, path):
+    """{patch net: binding} of each port bit, least significant bit first."""
+    port_net = {}
+    for port, bits in bindings.items():
+        names = sorted(patch.bits(port), key=lambda name: int(re.search(r"\[(\d+)\]$", name).group(1)) if "[" in name else 0)
+        if len(names) != len(bits):
+            raise ChangeError(f"{path}: port {port} has {len(names)} bits, the binding {len(bits)}")
+        port_net.update(zip(names, bits))
+    return port_net
+
+
+def new_names(changes, patch, patch_path, synth_path):
+    """{patch cell: its name in the level}, all under the unit's instance.
+    Registers take the names that the fixed RTL's own synthesis gives them,
+    the other cells the change list's prefix."""
+    unit_instance = changes["instance"].split("/")[-1]
+    synthesized = {}
+    with open(synth_path) as handle:
+        for match in re.finditer(r"\\(\S+\$_[A-Z]+_[A-Z0-9]+_)\s", handle.read()):
+            register = REGISTER.fullmatch(match.group(1))
+            if register and register.group(1).startswith(changes["instance"] + "/"):
+                synthesized[register.group(1)] = match.group(1)
+    names = {}
+    for name in patch.order:
+        register = REGISTER.fullmatch(name)
+        if register:
+            if not name.startswith(unit_instance + "/"):
+                raise ChangeError(f"{patch_path}: register {name} is not inside {unit_instance}")
+            base = changes["instance"] + register.group(1)[len(unit_instance):]
+            if base not in synthesized:
+                raise ChangeError(f"register {base} is not in the fixed RTL's synthesis {synth_path}")
+            names[name] = synthesized[base]
+        else:
+            names[name] = f"{changes['instance']}/{changes['prefix']}_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}"
+    return names
+
+
 def edits(args):
     changes = read_changes(args.changes)
     prefix = changes["prefix"]
@@ -200,19 +241,11 @@ def edits(args):
         bindings = json.load(handle)
     patch = Netlist(args.patch, level.pins)
     twins = dict(zip(args.twins.split()[0::2], args.twins.split()[1::2]))
-    unit_instance = changes["instance"].split("/")[-1]
     start_nets = level.netlist.connections()
 
     # patch nets: an input port bit takes the level's net, every other net
     # is new, and an output port bit's new net goes onto the register's D
-    port_net = {}
-    for port, bits in bindings.items():
-        names = patch.bits(port)
-        names = sorted(names, key=lambda name: int(re.search(r"\[(\d+)\]$", name).group(1)) if "[" in name else 0)
-        if len(names) != len(bits):
-            raise ChangeError(f"{args.patch}: port {port} has {len(names)} bits, the binding {len(bits)}")
-        for name, bit in zip(names, bits):
-            port_net[name] = bit
+    port_net = port_nets(patch, bindings, args.patch)
     clock_bits = {name for name, bit in port_net.items() if bit["kind"] == "clock_of"}
     net_map = {}
     for net in sorted({net for instance in patch.instances.values() for net in instance["pins"].values()}):
@@ -220,38 +253,23 @@ def edits(args):
             continue
         if re.fullmatch(r"\d+'[bB][01]", net):
             raise ChangeError(f"{args.patch}: constant {net} on a cell pin; the synthesis must tie it with a cell")
-        net_map[net] = f"{prefix}_net_{re.sub(r'[^A-Za-z0-9]+', '_', net).strip('_')}"
+        net_map[net] = new_net_name(prefix, net)
     new_nets = sorted(net_map.values())
 
-    # New instances, under the unit's instance. Registers take the names
-    # that the fixed RTL's own synthesis gives them, the other cells the
-    # change list's prefix.
-    synthesized = {}
-    with open(args.synth) as handle:
-        for match in re.finditer(r"\\(\S+\$_[A-Z]+_[A-Z0-9]+_)\s", handle.read()):
-            register = REGISTER.fullmatch(match.group(1))
-            if register and register.group(1).startswith(changes["instance"] + "/"):
-                synthesized[register.group(1)] = match.group(1)
+    # new instances, registers as their scan twins
+    names = new_names(changes, patch, args.patch, args.synth)
     instances = {}
     for name in patch.order:
         cell = patch.instances[name]["cell"]
         register = REGISTER.fullmatch(name)
         if register:
-            if not name.startswith(unit_instance + "/"):
-                raise ChangeError(f"{args.patch}: register {name} is not inside {unit_instance}")
-            base = changes["instance"] + REGISTER.fullmatch(name).group(1)[len(unit_instance):]
-            if base not in synthesized:
-                raise ChangeError(f"register {base} is not in the fixed RTL's synthesis {args.synth}")
-            new_name = synthesized[base]
             plain = next((plain for plain in twins if cell.startswith(plain + "_")), None)
             if plain is None:
                 raise ChangeError(f"{args.patch}: register {name} is a {cell}, which has no scan twin")
             cell = cell.replace(plain, twins[plain], 1)
-        else:
-            new_name = f"{changes['instance']}/{prefix}_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}"
-        if new_name in level.netlist.instances:
-            raise ChangeError(f"the new instance {new_name} is in the start netlist already")
-        instances[name] = {"name": new_name, "cell": cell, "register": bool(register)}
+        if names[name] in level.netlist.instances:
+            raise ChangeError(f"the new instance {names[name]} is in the start netlist already")
+        instances[name] = {"name": names[name], "cell": cell, "register": bool(register)}
 
     # positions: existing cells from the start DEF, new cells at the centre
     # of what they connect to, repeated until they settle
@@ -393,7 +411,6 @@ def netlist(args):
     database edits, the registers unswapped and no scan."""
     changes = read_changes(args.changes)
     prefix = changes["prefix"]
-    unit_instance = changes["instance"].split("/")[-1]
     base = Level(args.netlist, args.lef)
     with open(args.bindings) as handle:
         bindings = json.load(handle)
@@ -403,10 +420,7 @@ def netlist(args):
         for bit, here in zip(bits, resolved[port]):
             if bit.get("inverted") != here.get("inverted"):
                 raise ChangeError(f"port {port}: {here.get('register')} has another output polarity in {args.netlist}")
-    port_net = {}
-    for port, bits in resolved.items():
-        names = sorted(patch.bits(port), key=lambda name: int(re.search(r"\[(\d+)\]$", name).group(1)) if "[" in name else 0)
-        port_net.update(zip(names, bits))
+    port_net = port_nets(patch, resolved, args.patch)
     clock_nets = set()
     for bit in port_net.values():
         if bit["kind"] == "clock_of":
@@ -420,22 +434,13 @@ def netlist(args):
         if net in port_net and port_net[net]["kind"] != "register_input_new":
             net_map[net] = clock_net if port_net[net]["kind"] == "clock_of" else port_net[net]["net"]
         else:
-            net_map[net] = f"{prefix}_net_{re.sub(r'[^A-Za-z0-9]+', '_', net).strip('_')}"
+            net_map[net] = new_net_name(prefix, net)
     new_nets = sorted({net_map[net] for net in net_map if net not in port_net or port_net[net]["kind"] == "register_input_new"})
-    synthesized = {}
-    with open(args.synth) as handle:
-        for match in re.finditer(r"\\(\S+\$_[A-Z]+_[A-Z0-9]+_)\s", handle.read()):
-            register = REGISTER.fullmatch(match.group(1))
-            if register and register.group(1).startswith(changes["instance"] + "/"):
-                synthesized[register.group(1)] = match.group(1)
+    names = new_names(changes, patch, args.patch, args.synth)
     lines = []
     for name in patch.order:
         instance = patch.instances[name]
-        register = REGISTER.fullmatch(name)
-        if register:
-            new_name = synthesized[changes["instance"] + register.group(1)[len(unit_instance):]]
-        else:
-            new_name = f"{changes['instance']}/{prefix}_{re.sub(r'[^A-Za-z0-9]+', '_', name).strip('_')}"
+        new_name = names[name]
         pins = ",\n    ".join(f".{pin}({verilog_name(net_map[net], base.netlist.buses)})"
                                for pin, net in instance["pins"].items())
         lines.append(f" {instance['cell']} {verilog_name(new_name, {})} ({pins});")
@@ -475,14 +480,16 @@ def main():
     run.add_argument("--period-ps", required=True)
     run.add_argument("--out", required=True)
     run.set_defaults(function=wrapper)
-    run = commands.add_parser("edits")
-    run.add_argument("changes")
-    run.add_argument("--patch", required=True)
-    run.add_argument("--synth", required=True)
-    run.add_argument("--bindings", required=True)
-    run.add_argument("--netlist", required=True)
+    # the options that the edits and the merged netlist share
+    patched = argparse.ArgumentParser(add_help=False)
+    patched.add_argument("changes")
+    patched.add_argument("--patch", required=True)
+    patched.add_argument("--synth", required=True)
+    patched.add_argument("--bindings", required=True)
+    patched.add_argument("--netlist", required=True)
+    patched.add_argument("--lef", action="append", required=True)
+    run = commands.add_parser("edits", parents=[patched])
     run.add_argument("--def", dest="def_file", required=True)
-    run.add_argument("--lef", action="append", required=True)
     run.add_argument("--chains", required=True)
     run.add_argument("--twins", required=True)
     run.add_argument("--tcl", required=True)
@@ -491,13 +498,7 @@ def main():
     run.add_argument("--chains-out", required=True)
     run.add_argument("--grade", default="", help="the speed grade, empty for the 1.0 GHz grade")
     run.set_defaults(function=edits)
-    run = commands.add_parser("netlist")
-    run.add_argument("changes")
-    run.add_argument("--patch", required=True)
-    run.add_argument("--synth", required=True)
-    run.add_argument("--bindings", required=True)
-    run.add_argument("--netlist", required=True)
-    run.add_argument("--lef", action="append", required=True)
+    run = commands.add_parser("netlist", parents=[patched])
     run.add_argument("--out", required=True)
     run.set_defaults(function=netlist)
     args = parser.parse_args()

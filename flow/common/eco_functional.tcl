@@ -62,6 +62,23 @@ proc check_unmoved {} {
   }
 }
 
+# Legalization in which only the new cells move: every start cell is
+# locked for it and takes its own status back after.
+proc legalize_new_cells {} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::places [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::places $name]} {
+      $inst setPlacementStatus [lindex [dict get $::places $name] 3]
+    }
+  }
+}
+
 global_route -start_incremental
 source flow/common/eco_edits.tcl
 source $::env(EDITS)
@@ -93,19 +110,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $cleared fill cells cleared around the new cells"
 
-# Only the new cells move in legalization.
-foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name]} {
-    $inst setPlacementStatus [lindex [dict get $places $name] 3]
-  }
-}
+legalize_new_cells
 # Setup repair on the new cells alone: every start cell and net is held
 # with dont_touch, so the repair can only size the new cells and buffer
 # their own nets. The adder's sign that the new cells read leaves little
@@ -132,18 +137,7 @@ foreach inst $held_insts {
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
-foreach inst [$block getInsts] {
-  if {[dict exists $places [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name]} {
-    $inst setPlacementStatus [lindex [dict get $places $name] 3]
-  }
-}
+legalize_new_cells
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
