@@ -95,6 +95,11 @@ CARRIER_FUNC_SDC := constraints/$(CARRIER_NAME)_func.sdc
 CARRIER_SDC := $(CARRIER_FUNC_SDC) constraints/$(CARRIER_NAME)_shift.sdc \
   $(or $(wildcard constraints/$(CARRIER_NAME)_common.sdc),constraints/mceq_carrier_common.sdc)
 CARRIER_FLOW := $(FLOW_COMMON) flow/carrier/settings.tcl $(if $(GRADE),flow/carrier/settings_$(GRADE).tcl) $(CARRIER_SDC)
+# A part's own units that the shared RTL has no file for (outline W's
+# butterfly corner) follow the package.
+GRADE_ONLY_RTL := $(if $(GRADE),$(wildcard rtl/$(GRADE)/mceq_butterfly_corner.sv))
+CARRIER_RTL := $(filter %/mceq_carrier_pkg.sv,$(CARRIER_RTL)) $(GRADE_ONLY_RTL) \
+  $(filter-out %/mceq_carrier_pkg.sv,$(CARRIER_RTL))
 
 carrier: carrier-place carrier-timing-shift carrier-picture carrier-check-floorplan
 carrier-synth: $(CARRIER)/1_synth.v
@@ -114,7 +119,7 @@ carrier-ci: carrier-checks carrier-equivalence carrier-ci-selftest carrier-check
 # the SDC's 30. In trials before run r20, its datapath stages came out at
 # +4 ps in synthesis at 30 and lost 50 in placement; 90 cost 0.9% of area.
 SG2_SETUP_MARGIN := 90
-CARRIER_SETUP_MARGIN := $(if $(GRADE),$(SG2_SETUP_MARGIN))
+CARRIER_SETUP_MARGIN := $(if $(filter sg2,$(GRADE)),$(SG2_SETUP_MARGIN))
 
 $(CARRIER)/1_synth.v: $(CARRIER_RTL) $(CARRIER_SDC) tools/synth.tcl flow/common/kit.tcl
 	mkdir -p $(CARRIER)/reports
@@ -344,6 +349,7 @@ include flow/grade_cases.mk
 include flow/unit_equivalence.mk
 include flow/bridge_reset.mk
 include flow/unit_tests.mk
+include flow/outline_w.mk
 
 clean:
 	rm -rf $(CARRIER)

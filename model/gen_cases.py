@@ -1372,7 +1372,7 @@ def build(task):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument('--grade', default='', choices=sorted(GRADE_REVISIONS),
-                        help="speed grade: sg2, or '' for the 1.0 GHz grade")
+                        help="part: sg2 for speed grade 2, w for outline W, or '' for the 1.0 GHz grade")
     parser.add_argument('--out', help='default tests/cases, or tests/cases_GRADE for a speed grade')
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--cancel-taps', type=int, default=2)

@@ -34,6 +34,13 @@ GRADE_REVISIONS = {
     'sg2': (SG2_BASE_REVISION << 8) | SG2_METAL_REVISION,
 }
 
+# Outline W, the 1.0 GHz block re-implemented for a slot at most 240 um tall,
+# is a base layer of its own with exact butterfly products: base revision 4,
+# metal revision 0 (rtl/w/mceq_top_regs.sv).
+W_BASE_REVISION = 4
+W_METAL_REVISION = 0
+GRADE_REVISIONS['w'] = (W_BASE_REVISION << 8) | W_METAL_REVISION
+
 OP_READ = 1
 OP_WRITE = 2
 
@@ -543,7 +550,7 @@ def pulses(levels):
 
 
 def use_grade(grade):
-    """Model the speed grade named grade ('' for the 1.0 GHz grade, 'sg2')."""
+    """Model the part named grade ('' for the 1.0 GHz grade, 'sg2' for speed grade 2, 'w' for outline W)."""
     Top.revision = GRADE_REVISIONS[grade]
 
 
