@@ -165,7 +165,7 @@ $(CARRIER_ACTIVITY): $(TOP_DESIGN) $(DESIGN_FILES) tb/mceq_tb.sv tb/fakeram_256x
 	tail -n 1 $(CARRIER)/workload_ports.log | grep -qx 'BENCH PASS' || { tail -20 $(CARRIER)/workload_ports.log; exit 1; }
 	grep -q '^#$(WORKLOAD_FULL_END)000$$' $@ || { echo "$@ ends before the full-load window does" >&2; exit 1; }
 
-$(CARRIER)/3_1_gplace.odb: $(CARRIER)/2_4_scan.odb flow/carrier/gplace.tcl $(CARRIER_ACTIVITY)
+$(CARRIER)/3_1_gplace.odb: $(CARRIER)/2_4_scan.odb flow/carrier/gplace.tcl flow/carrier/regions.tcl $(CARRIER_ACTIVITY)
 	$(call layout,$(CARRIER),carrier,gplace,3_1_gplace)
 
 $(CARRIER)/3_2_stitch.odb: $(CARRIER)/3_1_gplace.odb flow/carrier/stitch.tcl flow/common/scan.tcl
@@ -259,8 +259,8 @@ EQUIV_BUDGET_S ?=
 define equivalence
 rm -rf $(1)
 mkdir -p $(1)/in
-LEVEL=carrier STAGE_DIR=$(CARRIER) STAGE=$(2) NETLIST=$(1)/in/net.v \
-  $(PNR) flow/common/strip_scan_outputs.tcl > $(1)/strip.log 2>&1
+LEVEL=carrier STAGE_DIR=$(CARRIER) $(if $(filter 1_synth,$(2)),SYNTH_NETLIST=$(CARRIER)/1_synth.v,STAGE=$(2)) \
+  NETLIST=$(1)/in/net.v $(PNR) flow/common/strip_scan_outputs.tcl > $(1)/strip.log 2>&1
 $(call REFERENCE,mceq_carrier,$(1)/in/ref.v) $(CARRIER_RTL) > $(1)/ref.log 2>&1
 cp -r $(CARRIER)/1_synth_stages $(1)/in/stages
 $(foreach hint,$(EQUIV_HINTS),cp -r $(hint) $(1)/in/;)
@@ -276,6 +276,13 @@ carrier-equivalence: $(CARRIER)/3_2_stitch.odb flow/common/strip_scan_outputs.tc
 
 carrier-equivalence-final: $(CARRIER)/final.odb flow/common/strip_scan_outputs.tcl tools/equivalence_job.tcl
 	$(call equivalence,$(CARRIER)/equivalence_final,final)
+
+# The first synthesis, before any floorplan work: the synthesis that every
+# later stage starts from, against the RTL. Its own stages are the hints; a
+# proof that ends undecided within the budget (600 s unless EQUIV_BUDGET_S
+# gives more) fails.
+carrier-equivalence-synth: $(CARRIER)/1_synth.v flow/common/strip_scan_outputs.tcl tools/equivalence_job.tcl
+	$(call equivalence,$(CARRIER)/equivalence_synth,1_synth)
 
 carrier-check-floorplan: $(CARRIER)/3_3_dplace.odb
 	python3 scripts/check_floorplan.py carrier $(CARRIER)/3_3_dplace.def $(CARRIER)/scan_chains.tsv

@@ -3,8 +3,10 @@
 # scripts/footprint.py wrote from the 1.1 layouts. The sign-off runs the
 # comparison and its self-test as two of the project's own steps.
 
-FOOTPRINT_OUT ?= $(BUILD)/footprint
-footprint_reference = signoff/footprint/$(1)_1.1.toml
+FOOTPRINT_OUT ?= $(BUILD)/footprint$(GRADE_SUFFIX)
+# outline W is held to its own freeze, the 1.0 GHz grade to release 1.1
+FOOTPRINT_TAG := $(if $(filter w,$(GRADE)),w_freeze,1.1)
+footprint_reference = signoff/footprint/$(1)_$(FOOTPRINT_TAG).toml
 
 # each level's final DEF and abstracts
 FOOTPRINT_DEF_mceq_carrier = $(CARRIER)/final.def

@@ -40,9 +40,11 @@ SIGNOFF_BUILD ?= carrier-final carrier-gds carrier-views top-route top-gds top-v
 comma := ,
 
 # The footprint is compared with release 1.1's, which only the 1.0 GHz grade
-# keeps.
+# keeps, and outline W's with its own frozen outline and pins; speed grade 2
+# compares its power with the 1.0 GHz grade's instead.
+POWER_COMPARED := $(filter sg2,$(GRADE))
 SIGNOFF_SCRIPTS := utilization spares revision-ties cell-mix latency scan-shift-carrier scan-shift-top reset-xcheck-rtl \
-  reset-xcheck-netlist flat-timing clock-table idle-power power-breakdown $(if $(GRADE),power-compare,footprint) \
+  reset-xcheck-netlist flat-timing clock-table idle-power power-breakdown $(if $(POWER_COMPARED),power-compare,footprint) \
   equivalence-final bench-checks
 
 .PHONY: signoff signoff-2.0 signoff-grade signoff-judge signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
@@ -68,7 +70,8 @@ SIGNOFF_MAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST))
 SIGNOFF_STEPS := signoff-$(CARRIER_NAME) signoff-$(TOP_NAME) utilization spares_carrier spares_top revision_ties cell_mix \
   latency scan_shift_carrier scan_shift_top reset_xcheck_rtl reset_xcheck_netlist flat_timing_func_ss flat_timing_func_ff \
   flat_timing_shift_ss flat_timing_shift_ff flat_timing_excerpt clock_table_ss clock_table_ff idle_power \
-  power_breakdown $(if $(GRADE),power_compare,footprint_carrier footprint_top) equivalence_final bench_checks
+  power_breakdown $(if $(POWER_COMPARED),power_compare,footprint_carrier footprint_top $(if $(filter w,$(GRADE)),slot)) \
+  equivalence_final bench_checks
 
 # Both grades of release 2.1 (flow/release.mk), the 1.0 GHz grade first;
 # each is built and judged whole even where the other fails.
@@ -246,7 +249,7 @@ POWER_COMPARE_INPUTS = --grade $(GRADE) --base-flat $(BASE_SCRIPTS_OUT)/flat \
   --base-activity $(BASE_SCRIPTS_OUT)/idle_power --base-breakdown $(BASE_SCRIPTS_OUT)/power_breakdown \
   --grade-flat $(FLAT) --grade-activity $(SCRIPTS_OUT)/idle_power
 
-ifneq ($(GRADE),)
+ifneq ($(POWER_COMPARED),)
 .PHONY: power-compare
 power-compare: script-power-compare
 
@@ -255,10 +258,12 @@ script-power-compare: script-power-breakdown
 	  --grade-breakdown $(SCRIPTS_OUT)/power_breakdown --note '$(RUN_NOTE)' --out $(SCRIPTS_OUT)/power_compare)
 endif
 
-# outlines, pins, clock entry, grid and spares of both levels against 1.1
+# outlines, pins, clock entry, grid and spares of both levels against 1.1,
+# or outline W's against its freeze, and W's die in its slot
 script-footprint:
 	$(call signoff_step,footprint_carrier,$(call footprint_compare,mceq_carrier))
 	$(call signoff_step,footprint_top,$(call footprint_compare,mceq_top))
+	$(if $(filter w,$(GRADE)),$(call signoff_step,slot,python3 scripts/check_slot.py $(TOP_DIR)/final.def $(PARTITION_ABSTRACT)))
 
 # Each script must fail on a copy of a real input with one fault planted.
 # A step passes here when its script fails with the expected FAIL line.
@@ -287,7 +292,7 @@ $(call selftest_step,power_compare,python3 scripts/power_compare.py --pnr '$(PNR
   --grade-breakdown $(POWER_COMPARE_FAULT) --out $(SELFTEST)/power_compare,^FAIL  grade $(GRADE): breakdown and threshold session agree)
 endef
 
-# The footprint comparison with release 1.1 belongs to the 1.0 GHz grade alone.
+# The footprint comparison belongs to the 1.0 GHz grade and outline W.
 define footprint_selftest
 python3 scripts/plant_faults.py footprint $(SELFTEST)/footprint --top-def $(TOP_DIR)/final.def
 $(call selftest_step,footprint,$(call footprint_compare,mceq_top,$(SELFTEST)/footprint/top.def),^FAIL  pins: 1 difference$(comma) first pin core_clk)
@@ -334,6 +339,6 @@ scripts-selftest: $(CELL_MODELS) $(FLAT_FILES) signoff-simulator
 	  --activity $(SCRIPTS_OUT)/idle_power --partition-netlist $(SELFTEST)/power_breakdown/partition.v \
 	  --top-netlist $(FLAT)/mceq_top.v --partition-spef $(FLAT)/mceq_carrier.spef --top-spef $(FLAT)/mceq_top.spef \
 	  --out $(SELFTEST)/power_breakdown,^FAIL  every named instance in a known unit)
-	$(if $(GRADE),$(call power_compare_selftest))
-	$(if $(GRADE),,$(call footprint_selftest))
+	$(if $(POWER_COMPARED),$(call power_compare_selftest))
+	$(if $(POWER_COMPARED),,$(call footprint_selftest))
 	! grep -q '^FAIL' $(SELFTEST)/results.txt

@@ -39,11 +39,17 @@ set macro_area [expr {$macro_area / $dbu / $dbu}]
 # Outline at the specification's utilization: cells, taps and SRAMs over the
 # core, with the width on the site grid and the height in whole row pairs,
 # so that both outer rails are ground. The taps are counted as placed, so
-# the outline is sized once with an estimate and again with the count.
+# the outline is sized once with an estimate and again with the count. A
+# part whose height is fixed (core_row_pairs) takes the width from it.
 proc outline_for {used} {
   set core_area [expr {$used / $::core_utilization}]
-  set width [expr {round(sqrt($core_area / $::core_aspect) / $::site_width) * $::site_width}]
-  set height [expr {round($core_area / $width / (2 * $::row_height)) * 2 * $::row_height}]
+  if {[info exists ::core_row_pairs]} {
+    set height [expr {$::core_row_pairs * 2 * $::row_height}]
+    set width [expr {round($core_area / $height / $::site_width) * $::site_width}]
+  } else {
+    set width [expr {round(sqrt($core_area / $::core_aspect) / $::site_width) * $::site_width}]
+    set height [expr {round($core_area / $width / (2 * $::row_height)) * 2 * $::row_height}]
+  }
   list $width $height
 }
 

@@ -92,6 +92,25 @@ endef
 $(TOP)/final.gds: $(TOP)/final.def $(CARRIER)/final.gds $(PARTITION_LEF) flow/common/gds.py
 	$(call top_gds,$(TOP))
 
+# Outline W's floorplan against its slot: the die inside it and every
+# partition pin on the top's tracks. The self-test must see the check fail
+# on a partition 0.012 um off its tracks and on a die over 240 um tall.
+TOP_SLOT_OUT := $(TOP)/check_slot
+.PHONY: top-check-slot top-check-slot-selftest
+top-check-slot: $(TOP)/2_1_floorplan.odb scripts/check_slot.py
+	mkdir -p $(TOP_SLOT_OUT)
+	python3 scripts/check_slot.py $(TOP)/2_1_floorplan.def $(PARTITION_LEF) | tee $(TOP_SLOT_OUT)/check.txt
+
+top-check-slot-selftest: $(TOP)/2_1_floorplan.odb scripts/check_slot.py
+	mkdir -p $(TOP_SLOT_OUT)
+	awk '$$2 == "u_carrier0" && $$5 == "FIXED" { $$8 += 12 } 1' $(TOP)/2_1_floorplan.def > $(TOP_SLOT_OUT)/off_track.def
+	! python3 scripts/check_slot.py $(TOP_SLOT_OUT)/off_track.def $(PARTITION_LEF) > $(TOP_SLOT_OUT)/off_track.txt
+	grep '^FAIL  u_carrier0 pins on the top.s tracks' $(TOP_SLOT_OUT)/off_track.txt
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) [0-9]+ \)/DIEAREA ( 0 0 ) ( \1 240048 )/' $(TOP)/2_1_floorplan.def \
+	  > $(TOP_SLOT_OUT)/tall.def
+	! python3 scripts/check_slot.py $(TOP_SLOT_OUT)/tall.def $(PARTITION_LEF) > $(TOP_SLOT_OUT)/tall.txt
+	grep '^FAIL  die height within the slot' $(TOP_SLOT_OUT)/tall.txt
+
 # pictures come from openroad, which reads the DEF and the partition's abstract
 $(TOP)/%.png: $(TOP)/%.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$*.def IMAGE=$@ \

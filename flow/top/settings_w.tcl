@@ -1,0 +1,12 @@
+# mceq_top_w: what outline W changes in the top's settings
+
+set level_sdc constraints/mceq_top_w_func.sdc
+set level_shift_sdc constraints/mceq_top_w_shift.sdc
+
+# scan: each chain ends at the flop nearest its scan output pin, from any
+# band, since the path from the last flop to the port is timed in func
+set scan_end_at_pin 1
+
+# the slot that the second chip's floorplan leaves for the block (um)
+set slot_height_max 240.0
+set slot_width_max 320.0
