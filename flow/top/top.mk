@@ -111,6 +111,32 @@ top-check-slot-selftest: $(TOP)/2_1_floorplan.odb scripts/check_slot.py
 	! python3 scripts/check_slot.py $(TOP_SLOT_OUT)/tall.def $(PARTITION_LEF) > $(TOP_SLOT_OUT)/tall.txt
 	grep '^FAIL  die height within the slot' $(TOP_SLOT_OUT)/tall.txt
 
+# The top's side of the adjacent-instance crossings on a stage
+# (CROSSING_STAGE, the placed one unless given), against what the
+# partition's exchange budgets leave it beyond the block's 550 ps.
+CROSSING_STAGE ?= 3_3_dplace
+CROSSING_BUDGETS = $(shell sed -nE 's/.*-max ([0-9]+) \[get_ports \{(nlo_valid|dec_valid) .*/\1/p' $(CARRIER_FUNC_SDC))
+.PHONY: top-crossings top-crossings-selftest
+top-crossings: $(TOP)/$(CROSSING_STAGE).odb scripts/crossing_sides.tcl scripts/crossing_sides.py
+	LEVEL=top STAGE_DIR=$(TOP) STAGE=$(CROSSING_STAGE) OUT=$(TOP)/crossings_$(CROSSING_STAGE) \
+	  PARTITION_LEF=$(PARTITION_LEF) PARTITION_LIB=$(PARTITION_LIB) $(PNR) scripts/crossing_sides.tcl \
+	  > $(TOP)/crossings_$(CROSSING_STAGE).log 2>&1 || { tail -20 $(TOP)/crossings_$(CROSSING_STAGE).log; exit 1; }
+	test "$(words $(CROSSING_BUDGETS))" = 2
+	python3 scripts/crossing_sides.py $(TOP)/crossings_$(CROSSING_STAGE) --input-budget-ps $(word 1,$(CROSSING_BUDGETS)) \
+	  --output-budget-ps $(word 2,$(CROSSING_BUDGETS)) | tee $(TOP)/crossings_$(CROSSING_STAGE)/summary.txt
+
+# The check must fail where the budgets are the 1.0 GHz grade's 700 ps, which
+# leave the top 150 ps outward, less than the placed crossings take.
+top-crossings-selftest: top-crossings
+	! python3 scripts/crossing_sides.py $(TOP)/crossings_$(CROSSING_STAGE) --input-budget-ps 700 --output-budget-ps 700 \
+	  > $(TOP)/crossings_$(CROSSING_STAGE)/selftest.txt
+	grep '^FAIL  west_out' $(TOP)/crossings_$(CROSSING_STAGE)/selftest.txt
+
+# the routed crossings by layer and repeater, for the run record
+.PHONY: top-crossing-routes
+top-crossing-routes: $(TOP)/final.def scripts/crossing_routes.py
+	python3 scripts/crossing_routes.py $(TOP)/final.def --out $(TOP)/reports/crossing_routes.txt
+
 # pictures come from openroad, which reads the DEF and the partition's abstract
 $(TOP)/%.png: $(TOP)/%.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/$*.def IMAGE=$@ \
