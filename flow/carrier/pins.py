@@ -31,6 +31,9 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    grade = os.environ.get("GRADE")
+    if grade:
+        settings.update(read_settings(os.path.join(os.path.dirname(args.settings), f"settings_{grade}.tcl")))
     top = settings["level_top"]
     layer = settings["pin_layer"]
     pitch = float(settings["pin_pitch"])

@@ -118,8 +118,8 @@ set reach [expr {round($exchange_reach * $dbu)}]
 region exchange [list [expr {[$core xMax] - $reach}] [expr {max([$core yMin], $low - $reach)}] \
   [$core xMax] [expr {min([$core yMax], $high + $reach)}]] $exchange
 
-# The butterfly and the canceller, with the logic that feeds their
-# registers, toward the pin edge
+# The datapath units, with the logic that feeds their registers, toward the
+# pin edge
 set datapath [matching $datapath_cells]
 set members [dict create]
 foreach inst [concat $datapath [fanin_logic $datapath]] {
