@@ -73,6 +73,28 @@ step corner_equivalence make corner-equivalence corner-equivalence-selftest
 step release_bench make release-bench
 step sg2_release_bench make GRADE=sg2 release-bench
 
+# outline W: vectors, unit proofs and bench, then the first synthesis's
+# equivalence, the partition's flow through placement, the top's floorplan
+# in its slot and its placed crossings, and early sign-off
+step w_cases make w-cases-compare w-cases-selftest
+step w_unit_equivalence make w-butterfly-equivalence w-butterfly-equivalence-selftest \
+  w-regs-equivalence w-regs-equivalence-selftest
+step w_bench_top signoff_step signoff/mceq_top_w.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff_top_w
+step w_bench_carrier signoff_step signoff/mceq_carrier_w.toml --only lock,design,bench,mutants,coverage \
+  --out build/ci/signoff_carrier_w
+step w_bench_checks make GRADE=w bench-checks
+step w_linked make GRADE=w test-linked
+step w_bridge_ring_reset make GRADE=w bridge-ring-reset-test bridge-ring-reset-selftest
+step w_unit_tests make GRADE=w unit-tests unit-tests-selftest
+step w_synth_equivalence make GRADE=w carrier-equivalence-synth
+step w_flow_carrier make GRADE=w carrier-ci carrier-check-floorplan
+step w_synth_top make GRADE=w carrier-views top-synth
+step w_slot make GRADE=w top-check-slot top-check-slot-selftest
+step w_place_top make GRADE=w top-crossings top-crossings-selftest
+step w_early_carrier signoff_step signoff/mceq_carrier_w.toml --early build/mceq_carrier_w/3_3_dplace.def
+step w_early_top signoff_step signoff/mceq_top_w.toml --early build/mceq_top_w/1_synth.v
+
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
