@@ -183,3 +183,59 @@ partitions.
      - serious
      - The ECO times the touched nets before and after, and the sign-off's hold at SS and FF covers both modes.
      - the sign-off's ``slack`` in both modes and flat timing of both grades, run r28
+
+Outline W
+---------
+
+The O rows come from the review of the plan's section on outline W, before
+any work on outline W. Run r30 is outline W's first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A partition of 189 row pairs (102.06 um) with 11.88 um gaps puts the north partitions' M4 pins 0.012 um off the top's M4 tracks, since their origin at 125.82 um is not a multiple of 0.048 um, and the mirrored south ones likewise (top edge at 113.94 um). Every partition pin then meets a top wire off its track, as a merged shape 0.036 um wide or a gap of 0.012 um.
+     - serious
+     - The partition is 188 row pairs (101.52 um, a multiple of 0.048 um) with 11.88 um gaps, and the top's floorplan takes only gaps that put every pin on a track.
+     - ``scripts/check_slot.py`` (``make GRADE=w top-check-slot``) with its self-tests on an off-track offset and a die over 240 um (``top-check-slot-selftest``), in CI; the sign-off's ``drc`` of ``mceq_top_w`` (run r30)
+   * - O2
+     - Moving the head's ``rtl/`` to the fixed RTL breaks the rebuild of releases 2.0 and 2.1, which synthesize the frozen RTL and apply release 2.1's patch to a copy.
+     - serious
+     - The frozen RTL and the patch stay. Outline W has its own files only where it differs (``rtl/w/``), as speed grade 2 does.
+     - ``make signoff`` of releases 2.0 and 2.1 byte for byte from a clean checkout (run r29, release 2.1.1)
+   * - O3
+     - A shared register file would read 0x0201 where outline W's vectors expect 0x0400, and the register section's rule would class a part on base revision 4 as lacking exact products.
+     - serious
+     - Outline W has its own register file at 0x0400, proved equal to the 1.0 GHz grade's but for ``REVISION``, and the rule covers every part from base revision 4 on.
+     - outline W's bench runs; the register-file proof (``make w-regs-equivalence``); the interface specification's rule (Top registers)
+   * - O4
+     - Release 2.1 left the final equivalence of a whole synthesis of the fixed RTL undecided with the wrong hints, so CI's proof on outline W's placed netlist could fail at every landing.
+     - serious
+     - The proof takes the fixed RTL's own synthesis stages as hints with a stated budget, and runs on outline W's first synthesis before any floorplan work.
+     - ``make GRADE=w carrier-equivalence-synth`` on the first synthesis of outline W (EQUIVALENT in 18 s, within the default budget of 600 s); the proof of the final netlist in run r30
+   * - O5
+     - Outline W would inherit two own steps that it fails by design, the footprint comparison with release 1.1's 108.162 x 129.600 um outline and the full-load target of 104.4 mW, which the same logic misses at 110.4 mW (run r28).
+     - serious
+     - The footprint comparison uses outline W's own frozen outline and pins, with the slot check beside it. The power breakdown is recorded without the 104.4 mW target, and idle power keeps its 18% limit.
+     - outline W's own steps in ``make GRADE=w signoff-grade`` (run r30)
+   * - O6
+     - The plan misstated the split of an adjacent crossing's 420 ps, which gives the top 150 ps and the partition 270 ps, not 120 and 300. The top's side took 131.0 ps inward and 154.6 ps outward over about 110 um in run r17, about 164 and 194 ps over outline W's 138 um.
+     - minor
+     - The partition's exchange budgets are split again, 715 ps for ``nlo_*`` and ``nhi_*`` and 745 ps for ``dec_*``, with the exchange registers held against the pins.
+     - the sign-off's ``slack`` of outline W's partition and top, and flat timing of the adjacent ports (run r30)
+   * - O7
+     - M7 is vertical in the kit, so it cannot carry the exchange along the horizontal channel.
+     - minor
+     - The channel's exchange runs on M6 with repeaters.
+     - placement and routing of ``mceq_top_w`` and flat timing of the adjacent ports (run r30)
+   * - O8
+     - Two distances were understated, from the die's north edge to the south partitions' clock pins (about 125 um, against 153 um in the 1.0 GHz grade) and from the SRAM column to the pin edge (about 119 um).
+     - minor
+     - Figures corrected in the specification (Outline W). The conclusions stand.
+     - outline W's placement record (run r30)

@@ -133,10 +133,13 @@ REVISION names the top's layout that answers. The base revision changes with
 the top's base layers, and the metal revision counts the released changes
 that keep them. Release 1.1 read 0x0100, release 1.2 and the 1.0 GHz grade of
 release 2.0 read 0x0200, and speed grade 2 of release 2.0 reads 0x0300.
-Release 2.1 reads 0x0201 and 0x0301. Its partitions compute the butterfly's
-products exactly (specification, Arithmetic widths), so software tells a part
-with that fix by a metal revision of 1 or more on base revision 2 or 3. A
-write to REVISION gives the error status and changes nothing.
+Release 2.1 reads 0x0201 and 0x0301, and outline W reads 0x0400 (base
+revision 4, metal revision 0). Release 2.1's partitions and every part from
+base revision 4 on compute the butterfly's products exactly (specification,
+Arithmetic widths). Software therefore tells a part with exact products by a
+base revision of 4 or more, or by a metal revision of 1 or more on base
+revision 2 or 3. A write to REVISION gives the error status and changes
+nothing.
 
 Carrier registers
 ~~~~~~~~~~~~~~~~~

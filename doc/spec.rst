@@ -30,6 +30,11 @@ the value whose first synthesis came nearest 30,000 cells, because the top
 instantiates the partition without overrides. The count for each value tried
 is in the runs table.
 
+Speed grade 2 and outline W build the same modules and instances as levels
+of their own, ``mceq_carrier_sg2`` and ``mceq_top_sg2``, and
+``mceq_carrier_w`` and ``mceq_top_w`` (sections *Speed grade 2* and
+*Outline W*).
+
 Data format
 -----------
 
@@ -833,3 +838,158 @@ RTL freeze: 6,312 um2 of cells with the spare clusters, 1,404 um2 of SRAMs and
 spine of 11.988 um across, 231.012 um, and two partitions, a channel of
 11.880 um and two bands of 10.260 um down, 294.840 um, for 68,111.6 um2
 (run r20).
+
+Outline W
+---------
+
+Outline W is the 1.0 GHz block built again for a second chip, whose
+floorplan leaves it a slot at most 240.0 um tall and 320.0 um wide, where the
+1.0 GHz grade is 294.84 um tall. It is a new base-layer part beside the
+1.0 GHz grade and speed grade 2, which stay as release 2.1 built them. Its
+levels are ``mceq_carrier_w`` and ``mceq_top_w``, which ``make GRADE=w``
+builds into their own folders.
+
+What stays and what changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The function is release 2.1's bit for bit and cycle for cycle, with the
+butterfly's exact products (Arithmetic widths). The clocks, modes, ports,
+interface, pin order, budgets at the block's ports, margins, targets and
+topology are the 1.0 GHz grade's, and the bench is locked. The frozen RTL and
+release 2.1's patch stay as they are, so that make still rebuilds releases
+2.0 and 2.1 from a clean checkout, and outline W has its own RTL in
+``rtl/w/`` where it differs. Its butterfly and corner unit hold release
+2.1's fix and are proved equal to release 2.1's patched butterfly
+(``make w-butterfly-equivalence``). Its top register file reads
+``REVISION`` as 0x0400 (base revision 4, metal revision 0) and is proved
+equal to the 1.0 GHz grade's but for ``REVISION``
+(``make w-regs-equivalence``), and its vectors differ only in the two reads
+of ``REVISION`` (``make w-cases-compare``).
+
+The partition's synthesis is proved equal to its RTL with the fixed RTL's
+own synthesis stages as hints and a budget of 600 s. Release 2.1 found that
+the hints decide whether this proof finishes, so it runs on the first
+synthesis before any floorplan work (``make GRADE=w
+carrier-equivalence-synth``), where it proved equal in 18 s.
+
+Height
+~~~~~~
+
+Two partitions, the channel and two bands share the slot's 240 um. With each
+gap at 44 rows (11.88 um), the most that fits in 12 um, a partition may be
+(240 - 3 x 11.88) / 2 = 102.18 um tall, or 189 row pairs of 0.54 um. The
+tracks bind it further. The partition's pins are on M4 (pitch 0.048 um,
+offset 0.012 um), and the top places the partitions so that every pin lies
+on a top M4 track. A north partition (R0) needs its origin on a multiple of
+0.048 um, and a mirrored south one (MX) its top edge 0.024 um past one.
+
+At 189 row pairs (102.06 um) with 11.88 um gaps, the north origin is at
+125.82 um and the south top edge at 113.94 um. Both are 0.012 um off, and
+every partition pin would meet a top wire off its track (review row O1). A
+gap of 11.88 um lies 0.024 um past a multiple of 0.048 um, so both
+conditions hold when the height is a multiple of 0.048 um, which takes a
+multiple of four row pairs (2.16 um, 45 tracks). The tallest under
+102.18 um is 188 row pairs, 101.52 um. The top's floorplan takes each gap as
+the widest in whole rows, up to 12 um, that puts its copies on their tracks.
+At this height it finds 11.88 um for the channel and both bands, with the
+north origin at 125.28 um (2,610 tracks) and the south top edge at
+113.40 um (run r30).
+
+Width and die
+~~~~~~~~~~~~~
+
+The width follows from 54% utilization as *Sizes and margins* defines it.
+The first synthesis of outline W has 40,383 logic cells (the 1.0 GHz grade
+had 41,820), which come to 5,967.4 um2 with every flop at its scan twin, and
+18.8 um2 of spare cells in 17 clusters. With 44.9 um2 of taps and end caps
+and 1,404.5 um2 for the two SRAMs that makes 7,435.6 um2, which needs
+13,769.6 um2 at 54%, or 135.63 um at a height of 101.52 um. On the site grid
+the partition is 135.648 x 101.520 um (13,771.0 um2, 53.99%), with an aspect
+of 1.34 against the 1.0 GHz grade's 0.83. The die is two partitions and an
+11.988 um spine across and two partitions, the channel and two bands down,
+283.284 x 238.680 um (67,614.2 um2), which leaves 1.32 um of the slot's
+height and 36.7 um of its width (run r30).
+
+Floorplan
+~~~~~~~~~
+
+The partition keeps the 1.0 GHz grade's arrangement. Its 268 pins stay on
+the spine-facing edge in the same order from the inner corner, at a pitch of
+0.144 um (every third M4 track), and end 40.3 um up the 101.52 um edge. At
+the 1.0 GHz grade's 0.192 um they would end at 53.8 um, past the middle of
+the edge, where the floorplan check holds them. The two
+SRAMs stand stacked against the outer edge with their pins facing inwards,
+and the datapath between them and the pin edge is 118.9 um long instead of
+91.4 um.
+
+Two placement regions keep the exchange and the datapath near the pin edge.
+They steer global placement only and are removed before the cells are
+legalized. The registers at the ``dec_*``, ``nlo_*`` and ``nhi_*`` ports,
+traced from the ports through any buffers, are held in a strip 6 um wide
+along the pin edge that reaches 6 um past the exchange pins. The butterfly,
+the canceller and the decision feedback, with the logic that feeds their
+registers, are held beyond 38% of the width from the outer edge. The LMS
+engine has no region and stays beside the memories that it reads and
+writes.
+
+At the top the spine is shorter and the channel and bands are longer, and
+the units at each end of the spine stay where they were. The channel carries
+the adjacent-instance decisions about 135.6 um from the west or east port to
+the inner corner. M7 is vertical in the kit, so they run on M6 with
+repeaters (review row O7).
+
+Exchange budgets
+~~~~~~~~~~~~~~~~
+
+An adjacent crossing has 420 ps from the block's port to the partition's
+flop, which is 1.0 ns less the port's 550 ps and 30 ps of uncertainty. With
+the 1.0 GHz grade's 700 ps partition budgets the top's side gets 150 ps and
+the partition's 270 ps. In run r17 the top's side took 131.0 ps inward and
+154.6 ps outward over about 110 um, which scales to about 164 and 194 ps at
+the 138 um planned for outline W. We give the top 165 and 195 ps, so the
+partition's input budget for ``nlo_*`` and ``nhi_*`` is 715 ps and its
+output budget for ``dec_*`` 745 ps. That leaves the partition 255 ps from
+pin to flop and 225 ps from flop to pin, and the exchange registers are
+placed against the pins to keep within them. The floorplan's channel is a
+little shorter, at 135.6 um, than the 138 um that the budgets assume.
+
+==============================  =========  ============  ===========  =============
+partition ports                 1.0 GHz    top side      outline W    partition
+                                budget     in r17        budget       side
+==============================  =========  ============  ===========  =============
+``nlo_*``, ``nhi_*``            700        681.0         715          255
+``dec_*``                       700        704.6         745          225
+==============================  =========  ============  ===========  =============
+
+Figures are in ps, as input or output delays against the partition's mean
+register clock. Every other partition budget is the 1.0 GHz grade's, and the
+exchange between neighbours at the centre keeps its hold fixing at the port
+flops.
+
+Clock tree and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunks down the spine are about 28 um shorter than in the 1.0 GHz grade
+(125.5 um from the die's north edge to the south clock pins instead of
+153.6 um), and the partition's own tree crosses 135.6 um of width to the SRAMs'
+clock pins instead of 108.2 um, so more of the insertion lies in the
+partition. The top's tree balances against each partition view's insertion
+as before, within the same 100 ps of skew and 600 ps of insertion. The
+partition's M6 straps and the top's M7 straps, with M8 and M9 above, keep
+their pitches over the new shape. The static IR-drop limit stays shared as
+1.5% in the partition and 1.0% at the top, with 3 mW per SRAM.
+
+Sign-off
+~~~~~~~~
+
+The locked limits of ``mceq_carrier_w`` and ``mceq_top_w`` are the 1.0 GHz
+grade's under their own names, and the outline goals join them at outline
+W's RTL freeze. Outline W's own steps are the 1.0 GHz grade's with two
+differences (review row O5). The footprint comparison takes outline W's own
+frozen outline and pins as its references instead of release 1.1's, and the
+slot check (``scripts/check_slot.py``) holds the die inside the slot and
+every partition signal pin on a top track of its layer. The power breakdown
+records its figures without the 1.0 GHz grade's full-load target of
+104.4 mW, which the same logic misses at 110.4 mW (run r28). Idle power
+keeps its limit of 18% of full load. Outline W has its own hand-off views,
+insertion table and flat timing.
