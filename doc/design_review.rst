@@ -188,7 +188,8 @@ Outline W
 ---------
 
 The O rows come from the review of the plan's section on outline W, before
-any work on outline W. Run r30 is outline W's first full pass.
+any work on outline W. Run r30 is outline W's first full pass, and run r32
+signs off its fixed top at the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +229,12 @@ any work on outline W. Run r30 is outline W's first full pass.
      - The plan misstated the split of an adjacent crossing's 420 ps, which gives the top 150 ps and the partition 270 ps, not 120 and 300. The top's side took 131.0 ps inward and 154.6 ps outward over about 110 um in run r17, about 164 and 194 ps over outline W's 138 um.
      - minor
      - The partition's exchange budgets are split again, 715 ps for ``nlo_*`` and ``nhi_*`` and 745 ps for ``dec_*``, with the exchange registers held against the pins.
-     - the sign-off's ``slack`` of outline W's partition and top, and flat timing of the adjacent ports (run r30)
+     - the top's side of each crossing at placement against what the budgets leave it (``make GRADE=w top-crossings``, 137 to 138 ps of 165 inward and 178 to 181 ps of 195 outward in run r30, with a self-test at 700 ps budgets), the sign-off's ``slack`` of both levels and flat timing (run r30)
    * - O7
      - M7 is vertical in the kit, so it cannot carry the exchange along the horizontal channel.
      - minor
      - The channel's exchange runs on M6 with repeaters.
-     - placement and routing of ``mceq_top_w`` and flat timing of the adjacent ports (run r30)
+     - the routed crossings by layer (``make GRADE=w top-crossing-routes``: 63 to 76% of each crossing's wire on M6, one or two repeaters a bit, run r30) and flat timing (run r30)
    * - O8
      - Two distances were understated, from the die's north edge to the south partitions' clock pins (about 125 um, against 153 um in the 1.0 GHz grade) and from the SRAM column to the pin edge (about 119 um).
      - minor

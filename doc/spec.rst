@@ -975,9 +975,18 @@ The trunks down the spine are about 28 um shorter than in the 1.0 GHz grade
 clock pins instead of 108.2 um, so more of the insertion lies in the
 partition. The top's tree balances against each partition view's insertion
 as before, within the same 100 ps of skew and 600 ps of insertion. The
-partition's M6 straps and the top's M7 straps, with M8 and M9 above, keep
-their pitches over the new shape. The static IR-drop limit stays shared as
-1.5% in the partition and 1.0% at the top, with 3 mW per SRAM.
+partition's M6 straps keep their pitch. The IR-drop limit stays shared as
+1.5% in the partition and 1.0% at the top, with 3 mW per SRAM, and the
+top's share needs a denser grid than the 1.0 GHz grade's, because the
+placement regions gather the partitions' datapath next to the spine. At
+the 1.0 GHz grade's 10.8 um pitch the top's static drop was 1.03% on both
+rails (run r30), so the top's M7, M8 and M9 straps stand at 8.64 um. At
+that pitch the spine still holds exactly one strap pair, as its buses need,
+where wider M7 straps overflowed the spine's global route.
+
+The north band is 55 um wider than the 1.0 GHz grade's, so the revision
+read nets are buffered every 40 um, as in speed grade 2, and their stops
+are fixed once placed.
 
 Sign-off
 ~~~~~~~~
@@ -993,3 +1002,16 @@ records its figures without the 1.0 GHz grade's full-load target of
 104.4 mW, which the same logic misses at 110.4 mW (run r28). Idle power
 keeps its limit of 18% of full load. Outline W has its own hand-off views,
 insertion table and flat timing.
+
+Freeze
+~~~~~~
+
+Outline W froze at run r32, on the layouts of commit 84b7a94. Its outlines
+are the partition at 135.648 x 101.520 um (13,771.0 um2) and the die at
+283.284 x 238.680 um (67,614.2 um2), which are outline W's outline goals,
+as 14,090.3 and 67,379.2 um2 are the 1.0 GHz grade's. The footprint
+references in ``signoff/footprint`` (``*_w_freeze.toml``) hold the outline,
+pins, clock entry, power grid and spare clusters of both levels, and W's
+footprint steps compare every later layout with them. From the freeze on, a
+change to outline W's RTL needs a reason from a report, a review or a
+failing test.
