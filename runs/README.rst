@@ -61,4 +61,9 @@ r27    product wrap fix as a        4afc55c-  functional      +25.9   0       +5
        functional ECO, both grades  35de291   ECO, sign-off   +5.7            +6.0
 r28    release 2.1, fresh clone,    0368ae5   GDS, sign-off,  +25.9   0       +5.8    0         0      unchanged
        both grades, --release                 release         +5.7            +6.0
+r29    release 2.1 again on the     9a67e00   GDS, sign-off,  +25.9   0       +5.8    0         0      unchanged
+       fixed settings; CI failed              release         +5.7            +6.0
+       lock there
+r30    outline W, first full pass,  7020c51   GDS, sign-off   +12.5   0       +6.7    0         0      13,771 partition,
+       top's slew and IR missed                                                                        67,614 top
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
