@@ -66,4 +66,8 @@ r29    release 2.1 again on the     9a67e00   GDS, sign-off,  +25.9   0       +5
        lock there
 r30    outline W, first full pass,  7020c51   GDS, sign-off   +12.5   0       +6.7    0         0      13,771 partition,
        top's slew and IR missed                                                                        67,614 top
+r31    release 2.1.1, fresh clone,  7020c51   GDS, sign-off,  +25.9   0       +5.8    0         0      unchanged
+       both grades, --release                 release         +5.7            +6.0
+r32    outline W at its freeze,     4a4d614   GDS, sign-off   +12.5   0       +6.7    0         0      13,771 partition,
+       both levels SIGNOFF PASS                                                                        67,614 top
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================

@@ -59,6 +59,26 @@ mceq_carrier_sg2,setup_slack_ns,0.000428
 mceq_carrier_sg2,synth_cells,43736
 mceq_carrier_sg2,timed_endpoints,20346
 mceq_carrier_sg2,wire_length_um,272283
+mceq_carrier_w,bench_cycles,8000
+mceq_carrier_w,bench_full_end_ns,5295
+mceq_carrier_w,bench_full_start_ns,2936
+mceq_carrier_w,bench_half_end_ns,8000
+mceq_carrier_w,bench_half_start_ns,6227
+mceq_carrier_w,bench_idle_end_ns,6193
+mceq_carrier_w,bench_idle_start_ns,5327
+mceq_carrier_w,bench_throughput_gbps,64
+mceq_carrier_w,cell_area_um2,6459.8
+mceq_carrier_w,core_area_um2,13771
+mceq_carrier_w,die_area_um2,13771
+mceq_carrier_w,excepted_endpoints,0
+mceq_carrier_w,exceptions,2
+mceq_carrier_w,hold_slack_ns,0.00671
+mceq_carrier_w,period_ns,1
+mceq_carrier_w,power_mw,32.3908
+mceq_carrier_w,setup_slack_ns,0.016037
+mceq_carrier_w,synth_cells,40383
+mceq_carrier_w,timed_endpoints,20372
+mceq_carrier_w,wire_length_um,287832
 mceq_top,bench_cycles,8000
 mceq_top,bench_full_end_ns,5295
 mceq_top,bench_full_start_ns,2936
@@ -122,3 +142,24 @@ mceq_top_sg2,setup_slack_ns,0.059611
 mceq_top_sg2,synth_cells,6807
 mceq_top_sg2,timed_endpoints,12898
 mceq_top_sg2,wire_length_um,204698
+mceq_top_w,bench_cycles,8000
+mceq_top_w,bench_full_end_ns,5295
+mceq_top_w,bench_full_start_ns,2936
+mceq_top_w,bench_half_end_ns,8000
+mceq_top_w,bench_half_start_ns,6227
+mceq_top_w,bench_idle_end_ns,6193
+mceq_top_w,bench_idle_start_ns,5327
+mceq_top_w,bench_throughput_gbps,64
+mceq_top_w,cell_area_um2,1377.23
+mceq_top_w,core_area_um2,67461.3
+mceq_top_w,die_area_um2,67614.2
+mceq_top_w,excepted_endpoints,2880
+mceq_top_w,exceptions,13
+mceq_top_w,hold_slack_ns,0.007618
+mceq_top_w,max_delays_ns,30
+mceq_top_w,period_ns,1
+mceq_top_w,power_mw,134.428
+mceq_top_w,setup_slack_ns,0.093815
+mceq_top_w,synth_cells,6985
+mceq_top_w,timed_endpoints,8596
+mceq_top_w,wire_length_um,179119
