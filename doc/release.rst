@@ -13,6 +13,8 @@ breakdown, fails on the release's own power target, which it misses.
 =======  ========  ===  ===================================================
 release  commit    run  what it adds
 =======  ========  ===  ===================================================
+2.1.1    7020c51   r31  release 2.1's layouts from one commit with the
+                        final equivalence settings and hand-off rule
 2.1      0368ae5   r28  exact butterfly products in both grades, a
                         functional ECO on 2.0's partitions, REVISION
                         0x0201 and 0x0301
@@ -23,6 +25,34 @@ release  commit    run  what it adds
                         ECO stage
 1.0      ebef1b4   r10  first hand-off
 =======  ========  ===  ===================================================
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 holds release 2.1's layouts byte for byte, built again from
+one commit that carries the settings and the rule that release 2.1 took
+after its own commit: the final equivalence of each partition with its own
+hints and time, and the hand-off rule that finds the run's records. On a
+fresh clone of 7020c51, ``make signoff RUN=r31 SIGNOFF_OPTIONS=--release``
+ran from start to finish: SIGNOFF PASS at all four levels, every final DEF,
+GDS and netlist of releases 2.0 and 2.1 as in run r28, and every own step
+passed but the 1.0 GHz grade's power breakdown against release 1.2's
+target (110.4 mW against 104.4 mW, as in 2.0 and 2.1). Both final
+equivalences were decided in the run (433 and 436 compare points, 16 s
+each). ``make release-handoff`` collected both grades' hand-off sets with
+no step by hand, and ``.ci/run`` passed on the same commit (39 of 39 steps).
+
+An integrator who holds release 2.1 has every file of 2.1.1 already. Of
+the 33 files of each grade's hand-off set, only the manifest, the run's
+insertion table and flat timing excerpt (which name run r31 and its commit)
+and the SPEF files' date lines differ from release 2.1's. Release 2.1's known limits
+stand, but for the two that 2.1.1 closes (the undecided equivalences and
+the hand-off rule). The commit also holds outline W's first work, which
+builds nothing of the released levels.
+
+A first try on 9a67e00 (run r29) gave the same verdicts and layouts, but
+``.ci/run`` failed there: outline W's limits were locked after that commit,
+so the sign-off's ``lock`` found two locked files missing.
 
 Release 2.1
 -----------
