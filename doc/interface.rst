@@ -123,7 +123,7 @@ address           name             access    reset         fields
 ``0x0002``        CARRIER_STATE    R         0             carrier c in bits 2c+1:2c, 0 OFF, 1 RESET, 2 RUN, 3 DRAIN
 ``0x0003``        LINK_EN          RW        0             bit 0 the west link, bit 1 the east link
 ``0x0004``        MON_CTRL         RW        10            bits 4:0, the window W
-``0x0005``        REVISION         R         0x0201        bits 15:8 base revision, 7:0 metal revision
+``0x0005``        REVISION         R         by part       bits 15:8 base revision, 7:0 metal revision (below)
 ``0x0010 + c``    MON_POWER        R         0             carrier c, bits 30:0 the last window's sum, bit 31 saturated
 ================  ===============  ========  ============  ==============================================================
 
