@@ -165,7 +165,8 @@ $(CARRIER_ACTIVITY): $(TOP_DESIGN) $(DESIGN_FILES) tb/mceq_tb.sv tb/fakeram_256x
 	tail -n 1 $(CARRIER)/workload_ports.log | grep -qx 'BENCH PASS' || { tail -20 $(CARRIER)/workload_ports.log; exit 1; }
 	grep -q '^#$(WORKLOAD_FULL_END)000$$' $@ || { echo "$@ ends before the full-load window does" >&2; exit 1; }
 
-$(CARRIER)/3_1_gplace.odb: $(CARRIER)/2_4_scan.odb flow/carrier/gplace.tcl flow/carrier/regions.tcl $(CARRIER_ACTIVITY)
+$(CARRIER)/3_1_gplace.odb: $(CARRIER)/2_4_scan.odb flow/carrier/gplace.tcl flow/carrier/regions.tcl flow/common/regions.tcl \
+  $(CARRIER_ACTIVITY)
 	$(call layout,$(CARRIER),carrier,gplace,3_1_gplace)
 
 $(CARRIER)/3_2_stitch.odb: $(CARRIER)/3_1_gplace.odb flow/carrier/stitch.tcl flow/common/scan.tcl

@@ -10,17 +10,18 @@ GRADE_CASES_REVISIONS := $(shell python3 -c 'import sys; sys.path.insert(0, "mod
 
 .PHONY: grade-cases-compare grade-cases-selftest
 
-grade-cases-compare:
-	mkdir -p $(GRADE_CASES_OUT)
-	python3 scripts/compare_cases.py --revisions $(GRADE_CASES_REVISIONS) tests/cases $(GRADE_CASES) \
-	  > $(GRADE_CASES_OUT)/compare.log 2>&1 \
-	  || { grep '^FAIL' $(GRADE_CASES_OUT)/compare.log; exit 1; }
-	tail -n 1 $(GRADE_CASES_OUT)/compare.log
+# A part's folder against tests/cases into OUT/NAME.log, or with a self-test
+# folder each planted fault in its own copy of the part's folder, which must
+# fail the comparison: $(call cases_compare,OUT,FOLDER,REVISIONS,NAME[,SELFTEST])
+define cases_compare
+mkdir -p $(1)
+python3 scripts/compare_cases.py --revisions $(3) $(if $(5),--self-test $(5)) tests/cases $(2) \
+  > $(1)/$(4).log 2>&1 || { grep '^FAIL' $(1)/$(4).log; exit 1; }
+tail -n 1 $(1)/$(4).log
+endef
 
-# each planted fault in its own copy of the grade's folder must fail the comparison
+grade-cases-compare:
+	$(call cases_compare,$(GRADE_CASES_OUT),$(GRADE_CASES),$(GRADE_CASES_REVISIONS),compare)
+
 grade-cases-selftest:
-	mkdir -p $(GRADE_CASES_OUT)
-	python3 scripts/compare_cases.py --revisions $(GRADE_CASES_REVISIONS) --self-test $(GRADE_CASES_OUT)/selftest \
-	  tests/cases $(GRADE_CASES) \
-	  > $(GRADE_CASES_OUT)/selftest.log 2>&1 || { grep '^FAIL' $(GRADE_CASES_OUT)/selftest.log; exit 1; }
-	tail -n 1 $(GRADE_CASES_OUT)/selftest.log
+	$(call cases_compare,$(GRADE_CASES_OUT),$(GRADE_CASES),$(GRADE_CASES_REVISIONS),selftest,$(GRADE_CASES_OUT)/selftest)

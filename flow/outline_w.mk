@@ -21,18 +21,10 @@ W_CASES := tests/cases_w
 W_CASES_OUT := $(W_FUNCTION)/compare_cases
 
 w-cases-compare:
-	mkdir -p $(W_CASES_OUT)
-	python3 scripts/compare_cases.py --revisions $(W_REVISIONS) tests/cases $(W_CASES) \
-	  > $(W_CASES_OUT)/compare.log 2>&1 \
-	  || { grep '^FAIL' $(W_CASES_OUT)/compare.log; exit 1; }
-	tail -n 1 $(W_CASES_OUT)/compare.log
+	$(call cases_compare,$(W_CASES_OUT),$(W_CASES),$(W_REVISIONS),compare)
 
 w-cases-selftest:
-	mkdir -p $(W_CASES_OUT)
-	python3 scripts/compare_cases.py --revisions $(W_REVISIONS) --self-test $(W_CASES_OUT)/selftest \
-	  tests/cases $(W_CASES) \
-	  > $(W_CASES_OUT)/selftest.log 2>&1 || { grep '^FAIL' $(W_CASES_OUT)/selftest.log; exit 1; }
-	tail -n 1 $(W_CASES_OUT)/selftest.log
+	$(call cases_compare,$(W_CASES_OUT),$(W_CASES),$(W_REVISIONS),selftest,$(W_CASES_OUT)/selftest)
 
 # unit proofs
 

@@ -16,9 +16,9 @@ UNIT_CTRL_SOURCES := $(UNIT_CELLS) $(call grade_rtl,rtl/mceq_sync.sv rtl/mceq_re
 
 .PHONY: unit-tests unit-tests-selftest
 
-# A part's own units that the shared RTL has no file for (outline W's
-# butterfly corner), unless the list above already names them.
-UNIT_CARRIER_SOURCES += $(filter-out $(UNIT_CARRIER_SOURCES),$(GRADE_ONLY_RTL))
+# a part's own units that the shared RTL has no file for (outline W's
+# butterfly corner)
+UNIT_CARRIER_SOURCES += $(GRADE_ONLY_RTL)
 
 # Runs one test and passes on its last line: $(call unit_test,FOLDER,TOP,FILES)
 define unit_test

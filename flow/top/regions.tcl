@@ -1,47 +1,6 @@
 # Placement regions of mceq_top's own logic, found by query on the database
 
-# Only registers and kept gates carry their module's name. A band therefore
-# takes its registers by name and the logic that feeds them by its wires,
-# back to the nearest register, port or partition pin. Logic that feeds
-# both bands stays free. Without the logic, the placer left the monitor's
-# adders in the spine, which then had no room for the soft-symbol buses.
-proc matching {patterns} {
-  global block
-  set found {}
-  foreach inst [$block getInsts] {
-    set plain [string map {\\ ""} [$inst getName]]
-    foreach pattern $patterns {
-      if {[string match $pattern $plain]} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
-}
-
-proc fanin_logic {registers} {
-  set seen [dict create]
-  set front $registers
-  while {[llength $front]} {
-    set next {}
-    foreach inst $front {
-      foreach term [$inst getITerms] {
-        if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
-        foreach source [[$term getNet] getITerms] {
-          if {![$source isOutputSignal]} continue
-          set driver [$source getInst]
-          set master [$driver getMaster]
-          if {[$master isSequential] || [$master isBlock] || [dict exists $seen $driver]} continue
-          dict set seen $driver 1
-          lappend next $driver
-        }
-      }
-    }
-    set front $next
-  }
-  return [dict keys $seen]
-}
+source flow/common/regions.tcl
 
 # The exchange has no registers, so its valid gates are found as the
 # drivers of the partitions' neighbour valid pins.
@@ -59,21 +18,6 @@ proc drivers {pins} {
     }
   }
   return [lsort -unique $found]
-}
-
-proc region {name box insts} {
-  global block
-  if {![llength $insts]} {
-    error "regions: $name would hold no instance"
-  }
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $insts {
-    $group addInst $inst
-  }
-  puts "regions: $name holds [llength $insts] instances"
 }
 
 # What a gate reads, back to the nearest registers and partition pins
@@ -122,6 +66,11 @@ set south_high [[dict get $edges SW] yMin]
 set centre_box [list [[dict get $edges NW] xMax] [[dict get $edges SW] yMax] \
   [[dict get $edges NE] xMin] [[dict get $edges NW] yMin]]
 
+# Only registers and kept gates carry their module's name. A band therefore
+# takes its registers by name and the logic that feeds them by its wires,
+# back to the nearest register, port or partition pin. Logic that feeds
+# both bands stays free. Without the logic, the placer left the monitor's
+# adders in the spine, which then had no room for the soft-symbol buses.
 # members: registers by name, their logic by wires, shared logic left out
 set centre [drivers $centre_pins]
 set north [matching $north_band_cells]

@@ -52,7 +52,8 @@ $(TOP)/2_2_pins.odb: $(TOP)/pin_placement.tcl flow/top/pins.tcl
 $(TOP)/2_3_pdn.odb: $(TOP)/2_2_pins.odb flow/top/pdn.tcl
 	$(call layout,$(TOP),top,pdn,2_3_pdn)
 
-$(TOP)/2_4_scan.odb: $(TOP)/2_3_pdn.odb flow/top/scan_swap.tcl flow/top/regions.tcl flow/common/scan.tcl
+$(TOP)/2_4_scan.odb: $(TOP)/2_3_pdn.odb flow/top/scan_swap.tcl flow/top/regions.tcl flow/common/regions.tcl \
+  flow/common/scan.tcl
 	$(call layout,$(TOP),top,scan_swap,2_4_scan)
 
 $(TOP)/3_1_gplace.odb: $(TOP)/2_4_scan.odb flow/top/gplace.tcl flow/common/spares.tcl
