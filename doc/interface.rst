@@ -53,14 +53,15 @@ cycle in which its block would be at stage 5, and a word presented on
 outputs to the other's ``adjw_*`` inputs and the reverse.
 
 ``soft_data`` of a carrier holds its last valid word while the output station's
-valid is 0 and the carrier's output is open, and is 0 while it is closed. During
-the few cycles in which a core reset masks ``soft_valid`` before it acts, the
-station may still load a word. Decision data
+valid is 0 and the carrier's output is open, and is 0 from the second cycle in
+which it is closed. During the few cycles in which a core reset masks
+``soft_valid`` before it acts, the station may still load a word. Decision data
 on the adjacent outputs is meaningful only with its valid. The output valids
 (``soft_valid``, ``adjw_dec_out_valid``, ``adje_dec_out_valid``) fall as soon as
 ``core_rst_n`` falls, and ``ring_out_valid`` as soon as ``ring_rst_n`` falls.
 They stay low until the reset ends, and the core outputs until the 16-cycle
-hold beyond it has passed.
+hold beyond it has passed. ``ring_out_sop`` and ``ring_out_data`` are free
+until the ring reset acts and clears the line.
 
 Partition ports
 ---------------
@@ -162,8 +163,9 @@ address             name    access  reset                      fields
 ==================  ======  ======  =========================  ===============================================
 
 A carrier address outside this map reads 0 and ignores a write, with the OK
-status. The carrier controller answers the error status for a carrier that is
-OFF or in DRAIN.
+status. A write to ``STATUS`` or ``INFO`` is ignored with the OK status. The
+carrier controller answers the error status for a carrier that is OFF or in
+DRAIN.
 
 Ring packets
 ------------
@@ -210,13 +212,19 @@ While the core is in reset, every request of this node completes in the cycle
 after it is made, with the error status. A request in service when the core goes
 down is given up in that ring cycle with the timeout status, and the timeout
 wins over an acknowledge that arrives in the same cycle. A read answered with
-the error status carries 0 in bytes 3 to 6. A node in ring reset forwards
+the error status carries 0 in bytes 3 to 6, and a read that completes with the
+timeout status leaves its data bytes as they came. A node in ring reset forwards
 nothing (``ring_out_valid`` low, and the line cleared to zeros), and after the
 reset it forwards every byte but serves no packet until the next ``sop``.
-Bytes with ``valid`` low pass the line unchanged. The node can hold four
-packets for itself in its line at once, which back-to-back traffic never
-exceeds; a fifth passes unchanged with its status byte as sent. A read cut short
-is still sent to the bridge and its answer is dropped.
+Bytes with ``valid`` low pass the line unchanged. The node has four places
+for packets for itself in its line. A packet takes a place in the cycle in
+which its request is ready (a read after byte 2, a write after byte 7), and
+frees it once that request has completed and the packet's bytes have left the
+node; a packet cut short before it is ready takes no place. A packet that
+becomes ready while all four places are taken is not performed and passes
+unchanged, with its status byte as sent. Back-to-back traffic never takes more
+than four places. A read cut short after it is ready is still sent to the
+bridge and its answer is dropped.
 
 Bridge timing
 ~~~~~~~~~~~~~
@@ -264,4 +272,6 @@ a ring reset in mid-packet                             the line is cleared; afte
                                                        the bridge had sent completes or not at all
 two packets for this node back to back                 both are served, in order, with their own results
 a write to ``CARRIER_EN`` during RESET or DRAIN        acts once that state ends
+a write to ``STEP`` in the cycle of an LMS update      the update uses the step as it stood in that cycle;
+                                                       later updates use the new one
 =====================================================  =====================================================

@@ -283,18 +283,13 @@ specification first.
 #. ``LINK_EN`` qualifies an exchange valid in the cycle in which the decision
    word leaves its flop, and an adjacent input in the cycle in which it is
    presented.
-#. An LMS update uses ``STEP`` as it stands in the cycle at whose end the
-   update is written. The pointer also advances for an update that a
-   configuration write overrides, and after a stop it keeps the value that
-   follows the last update written. Setting ``adapt_en`` while it is set
-   changes nothing (no run does it).
+#. The tap pointer advances for an update that a configuration write
+   overrides as well, and after a stop it keeps the value that follows the
+   last update written. Setting ``adapt_en`` while it is set changes nothing
+   (no run does it).
 #. ``STATUS`` shows phase 1 from the cycle after ``adapt_en`` is set until
    cycle A - 1, the ten cycles of the last decision rows included, and phase 2
    from A to A + 258.
-#. ``MON_POWER`` shows the snapshot of the window before until the fourth
-   cycle after a window ends.
-#. A write to ``STATUS`` or ``INFO`` is ignored with the OK status, since the
-   partition's configuration port has no error answer.
 #. The core half drops a request when it is in reset at the edge that ends
    cycle c0, where it would take the request, or at one of the two edges
    before. A ring reset's first edge at the core half lies a multiple of ten
