@@ -162,10 +162,9 @@ address             name    access  reset                      fields
                                                                takes the live bits' width from each half
 ==================  ======  ======  =========================  ===============================================
 
-A carrier address outside this map reads 0 and ignores a write, with the OK
-status. A write to ``STATUS`` or ``INFO`` is ignored with the OK status. The
-carrier controller answers the error status for a carrier that is OFF or in
-DRAIN.
+A carrier address outside this map reads 0, and a write to it or to ``STATUS``
+or ``INFO`` is ignored, with the OK status. The carrier controller answers the
+error status for a carrier that is OFF or in DRAIN.
 
 Ring packets
 ------------
@@ -191,9 +190,9 @@ a read and byte 7 of either:
 
 * With the header presented in ring cycle t0, a read is ready in cycle
   t0 + 3, after byte 2. If it has completed in or before cycle t0 + 18, the
-  cycle before byte 3 leaves, bytes 3 to 6 carry the read data and byte 7 its
-  status; otherwise the data bytes leave as they came and byte 7 is the timeout
-  status.
+  cycle before byte 3 leaves, with a status other than timeout, bytes 3 to 6
+  carry the read data and byte 7 its status; otherwise the data bytes leave as
+  they came and byte 7 is the timeout status.
 * A write is ready in cycle t0 + 8, after byte 7, so a write cut short is never
   performed. If it has completed in or before cycle t0 + 22, byte 7 carries its
   status; otherwise the timeout status.
@@ -212,8 +211,7 @@ While the core is in reset, every request of this node completes in the cycle
 after it is made, with the error status. A request in service when the core goes
 down is given up in that ring cycle with the timeout status, and the timeout
 wins over an acknowledge that arrives in the same cycle. A read answered with
-the error status carries 0 in bytes 3 to 6, and a read that completes with the
-timeout status leaves its data bytes as they came. A node in ring reset forwards
+the error status carries 0 in bytes 3 to 6. A node in ring reset forwards
 nothing (``ring_out_valid`` low, and the line cleared to zeros), and after the
 reset it forwards every byte but serves no packet until the next ``sop``.
 Bytes with ``valid`` low pass the line unchanged. The node has four places
