@@ -221,8 +221,8 @@ packet cut short before it is ready takes no place. With the packet's header
 in cycle t0 and its request completed in cycle d, its place is free again from
 the later of cycles d + 2 and t0 + 24, also for a read cut short whose bytes
 have left earlier; if the next packet that takes a place has its header in a
-cycle t1 before t0 + 7, cycle t1 + 17 stands in place of t0 + 24. A packet
-that becomes ready while all four places are taken is not performed and passes
+cycle t1 before t0 + 7, cycle t1 + 17 replaces t0 + 24. A packet that
+becomes ready while all four places are taken is not performed and passes
 unchanged, with its status byte as sent. Back-to-back traffic never takes more
 than four places. A read cut short after it is ready is still sent to the
 bridge and its answer is dropped.
