@@ -189,8 +189,8 @@ a write. The node changes only such packets, and in those only bytes 3 to 6 of
 a read and byte 7 of either:
 
 * With the header presented in ring cycle t0, a read is ready in cycle
-  t0 + 3, after byte 2. If it has completed in or before cycle t0 + 18, the
-  cycle before byte 3 leaves, with a status other than timeout, bytes 3 to 6
+  t0 + 3, after byte 2. If it has completed with a status other than timeout
+  in or before cycle t0 + 18, the cycle before byte 3 leaves, bytes 3 to 6
   carry the read data and byte 7 its status; otherwise the data bytes leave as
   they came and byte 7 is the timeout status.
 * A write is ready in cycle t0 + 8, after byte 7, so a write cut short is never

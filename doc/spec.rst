@@ -395,9 +395,8 @@ window's cycles is then snapshot into ``MON_POWER``, saturated to 31 bits, with
 bit 31 set where it saturated, and the sum restarts at 0. A snapshot can be
 read from the fourth cycle after its window ends, and the previous snapshot
 until then. The error of a part always lies in -32 to +31, so it is the part's
-low six bits less 32. The window length
-is taken from ``MON_CTRL`` in each cycle as written, limited to 4 .. 20 when
-used.
+low six bits less 32. The window length is taken from ``MON_CTRL`` in each
+cycle as written, limited to 4 .. 20 when used.
 
 Carrier controller
 ~~~~~~~~~~~~~~~~~~
