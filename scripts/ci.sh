@@ -34,6 +34,9 @@ signoff_step() {
 step bench_top signoff_step signoff/mceq_top.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_top
 step bench_carrier signoff_step signoff/mceq_carrier.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_carrier
 
+# the sign-off summary's listed misses, on planted faults
+step summary_selftest make signoff-summary-selftest
+
 # the bench with its bound checks, and each check on the change it catches
 step bench_checks make bench-checks
 

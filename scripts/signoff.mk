@@ -47,7 +47,7 @@ SIGNOFF_SCRIPTS := utilization spares revision-ties cell-mix latency scan-shift-
   reset-xcheck-netlist flat-timing clock-table idle-power power-breakdown $(if $(POWER_COMPARED),power-compare,footprint) \
   equivalence-final bench-checks
 
-.PHONY: signoff signoff-2.0 signoff-grade signoff-judge signoff-levels signoff-scripts scripts-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
+.PHONY: signoff signoff-2.0 signoff-grade signoff-judge signoff-levels signoff-scripts scripts-selftest signoff-summary-selftest $(addprefix script-,$(SIGNOFF_SCRIPTS)) \
   signoff-simulator signoff-always
 
 signoff-always:
@@ -96,12 +96,14 @@ signoff-grade:
 	  || { tail -20 $(REPORTS)/build.log; echo "signoff: building the levels failed: $(SIGNOFF_BUILD)" >&2; exit 1; }
 	$(SIGNOFF_MAKE) signoff-judge
 
-# the sign-off of both built levels and the scripts, with the summary
+# the sign-off of both built levels and the scripts, with the summary; it
+# passes with 0 failed, where a step that fails only as a listed miss of
+# scripts/listed_misses.toml counts as that miss, not as a failure
 signoff-judge:
 	mkdir -p $(REPORTS)
 	-$(SIGNOFF_MAKE) -k signoff-levels
 	-$(SIGNOFF_MAKE) -k signoff-scripts
-	python3 scripts/signoff_summary.py $(REPORTS) $(SIGNOFF_STEPS) > $(SIGNOFF_SUMMARY)
+	python3 scripts/signoff_summary.py --grade '$(GRADE)' $(REPORTS) $(SIGNOFF_STEPS) > $(SIGNOFF_SUMMARY)
 	cat $(SIGNOFF_SUMMARY)
 	tail -n 1 $(SIGNOFF_SUMMARY) | grep -q ' 0 failed$$'
 
@@ -264,6 +266,11 @@ script-footprint:
 	$(call signoff_step,footprint_carrier,$(call footprint_compare,mceq_carrier))
 	$(call signoff_step,footprint_top,$(call footprint_compare,mceq_top))
 	$(if $(filter w,$(GRADE)),$(call signoff_step,slot,python3 scripts/check_slot.py $(TOP_DIR)/final.def $(PARTITION_ABSTRACT)))
+
+# The summary's listed misses: the listed case must count as a listed miss
+# and each case with a planted fault as a failure.
+signoff-summary-selftest:
+	python3 scripts/signoff_summary_selftest.py $(BUILD)/signoff_summary_selftest
 
 # Each script must fail on a copy of a real input with one fault planted.
 # A step passes here when its script fails with the expected FAIL line.
