@@ -208,10 +208,12 @@ release-judge: release-levels
 
 release-signoff-grade:
 	mkdir -p $(RELEASE)
-	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(RELEASE)/build$(GRADE_SUFFIX).log 2>&1 \
+	@echo "signoff: building release 2.0's levels, log in $(RELEASE)/build$(GRADE_SUFFIX).log"
+	@$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(RELEASE)/build$(GRADE_SUFFIX).log 2>&1 \
 	  || { tail -20 $(RELEASE)/build$(GRADE_SUFFIX).log; echo "signoff: building release 2.0's levels failed" >&2; exit 1; }
 	$(SIGNOFF_MAKE) release-levels
-	$(SIGNOFF_MAKE) release-selftest > $(RELEASE)/selftest$(GRADE_SUFFIX).log 2>&1 \
+	@echo "signoff: the ECO script's self-test, log in $(RELEASE)/selftest$(GRADE_SUFFIX).log"
+	@$(SIGNOFF_MAKE) release-selftest > $(RELEASE)/selftest$(GRADE_SUFFIX).log 2>&1 \
 	  || { tail -20 $(RELEASE)/selftest$(GRADE_SUFFIX).log; echo "signoff: the ECO script's self-test failed" >&2; exit 1; }
 	$(SIGNOFF_MAKE) release-judge
 

@@ -52,11 +52,13 @@ SIGNOFF_SCRIPTS := utilization spares revision-ties cell-mix latency scan-shift-
 
 signoff-always:
 
-# Runs one step into $(REPORTS)/NAME.log and notes PASS or FAIL in NAME.result:
-# $(call signoff_step,NAME,COMMAND)
+# Runs one step into $(REPORTS)/NAME.log and notes PASS or FAIL in NAME.result,
+# which it prints: $(call signoff_step,NAME,COMMAND). The command is not
+# echoed, so that the output names a failure only where one happened;
+# make -n shows it.
 define signoff_step
 mkdir -p $(REPORTS)
-if ( $(2) ) > $(REPORTS)/$(1).log 2>&1; then \
+@if ( $(2) ) > $(REPORTS)/$(1).log 2>&1; then \
   echo "PASS  $(1)" > $(REPORTS)/$(1).result; \
 else \
   echo "FAIL  $(1): exit $$?, see $(REPORTS)/$(1).log" > $(REPORTS)/$(1).result; \
@@ -92,7 +94,8 @@ signoff-2.0:
 signoff-grade:
 	rm -rf $(REPORTS)
 	mkdir -p $(REPORTS)
-	$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(REPORTS)/build.log 2>&1 \
+	@echo "signoff: building the levels: $(SIGNOFF_BUILD), log in $(REPORTS)/build.log"
+	@$(SIGNOFF_MAKE) $(SIGNOFF_BUILD) > $(REPORTS)/build.log 2>&1 \
 	  || { tail -20 $(REPORTS)/build.log; echo "signoff: building the levels failed: $(SIGNOFF_BUILD)" >&2; exit 1; }
 	$(SIGNOFF_MAKE) signoff-judge
 
@@ -105,7 +108,7 @@ signoff-judge:
 	-$(SIGNOFF_MAKE) -k signoff-scripts
 	python3 scripts/signoff_summary.py --grade '$(GRADE)' $(REPORTS) $(SIGNOFF_STEPS) > $(SIGNOFF_SUMMARY)
 	cat $(SIGNOFF_SUMMARY)
-	tail -n 1 $(SIGNOFF_SUMMARY) | grep -q ' 0 failed$$'
+	@tail -n 1 $(SIGNOFF_SUMMARY) | grep -q ' 0 failed$$'
 
 # A level passes only with the verdict PASS: OPEN leaves pending misses.
 # The top's run reads the partition's, so the partition goes first.
