@@ -212,7 +212,7 @@ def main(verdict):
         if not good:
             verdict.check(f"chain {chain}", False, f"{length} flops on {clock}, {checked} bits checked, "
                           f"{mismatches} mismatches")
-    verdict.figure(f"scan_chains_failing_{args.level}", failed)
+    verdict.figure(f"scan_chains_not_flushed_{args.level}", failed)
     verdict.check(f"every chain of the {args.level} flushed", failed == 0,
                   f"{len(chains) - failed} of {len(chains)} chains, {cycles} shift cycles each")
 
