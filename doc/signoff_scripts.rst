@@ -21,6 +21,27 @@ step failed, after all of them have run. A level counts as passed only with
 the verdict ``SIGNOFF PASS``, since ``SIGNOFF OPEN`` still has misses on the
 pending list.
 
+A target that a released level misses is listed in
+``scripts/listed_misses.toml`` with its grade, step, check, figure, the
+largest figure accepted and the reason. The summary marks such a step
+``MISS`` and counts it apart, with the failed check line, its figure and
+its target, only when the step ran to its own verdict, every check that
+failed is listed for the grade, and each listed figure is at most the
+accepted one; any other failure of the step fails the target as before.
+The summary's last line counts passed steps, listed misses and failures,
+and ``make signoff`` passes with 0 failed. One miss is listed: the 1.0 GHz
+grade's full-load standard-cell power, 110.4 mW against release 1.2's
+target of 104.4 mW (*Corvina-MCEQ releases*, Release 1.2). The check and
+its target stay in the power breakdown, which still ends ``FAIL
+power_breakdown`` on that grade. ``make signoff-summary-selftest`` runs the
+summary on a listed miss, a met target and five planted faults (the figure
+above the accepted one, a second failed check, a step stopped on an error,
+no figure, another grade) and passes only where each planted fault fails;
+CI runs it.
+
+The steps run without echoing their commands, so that the output names a
+failure only where one happened; ``make -n`` prints them.
+
 The scripts that time or simulate the block flat read each level's netlist
 and its parasitics, which ``scripts/level_parasitics.tcl`` extracts from the
 level's final database into ``build/scripts/flat/``. The gate-level runs use
