@@ -27,7 +27,10 @@ FLAT_INPUTS = PARTITION_NETLIST=$(FLAT)/mceq_carrier.v TOP_NETLIST=$(FLAT)/mceq_
 # With RUN set (make signoff RUN=r08), the insertion table and the flat
 # timing excerpt are written into runs/ under that run's name.
 RUN ?=
-RUN_COMMIT := $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- . ':!runs' || echo ' with uncommitted changes')
+# A copy outside a git work tree, such as the release's sources, gets its
+# commit from the caller's RUN_COMMIT, and git is not asked there.
+RUN_COMMIT := $(if $(shell git rev-parse --is-inside-work-tree 2>/dev/null),$(shell git rev-parse --short HEAD)$(shell \
+  git diff --quiet HEAD -- . ':!runs' || echo ' with uncommitted changes'),no commit (not in a git work tree))
 RUN_NOTE = make signoff$(if $(RUN), (run $(RUN)),) on commit $(RUN_COMMIT)
 RUN_RECORDS = $(if $(RUN),runs/$(RUN)_$(if $(GRADE),$(GRADE)_),$(REPORTS)/)
 INSERTION_TABLE ?= $(RUN_RECORDS)insertion_table.rst
