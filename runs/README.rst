@@ -70,4 +70,6 @@ r31    release 2.1.1, fresh clone,  7020c51   GDS, sign-off,  +25.9   0       +5
        both grades, --release                 release         +5.7            +6.0
 r32    outline W at its freeze,     4a4d614   GDS, sign-off   +12.5   0       +6.7    0         0      13,771 partition,
        both levels SIGNOFF PASS                                                                        67,614 top
+r33    make signoff, fresh clone,   a3f4b00   GDS, sign-off   +25.9   0       +5.8    0         0      unchanged
+       listed power miss, exit 0                              +5.7            +6.0
 =====  ===========================  ========  ==============  ======  ======  ======  ========  =====  ===================
