@@ -5,10 +5,12 @@ A fresh clone of commit a3f4b00 ran ``make signoff`` at the default eight
 threads, as a clean checkout runs it, with no other option: 90 minutes,
 exit status 0. ``.ci/run`` passed on a second fresh clone of the same
 commit (40 of 40 steps, 48 minutes at six threads beside the run). The
-commits since 7020c51 (run r31) change how the summary counts the 1.0 GHz
+commits 03b3c53 to a3f4b00 change how the summary counts the 1.0 GHz
 grade's power miss, what make echoes, the run's commit outside a git work
 tree and the name of the scan shift figure; none changes how a level is
-built or what a step checks. A first run on 542339d, before the last of these, gave the same
+built or what a step checks. Those between 7020c51 (run r31) and them are
+outline W's work, documents and the shared procedures of bee8014, which the
+README lists. A first run on 542339d, before a3f4b00, gave the same
 summaries and the same files below.
 
 Summaries
