@@ -104,7 +104,7 @@ signoff-grade:
 
 # the sign-off of both built levels and the scripts, with the summary; it
 # passes with 0 failed, where a step that fails only as a listed miss of
-# scripts/listed_misses.toml counts as that miss, not as a failure
+# signoff/pending counts as that miss, not as a failure
 signoff-judge:
 	mkdir -p $(REPORTS)
 	-$(SIGNOFF_MAKE) -k signoff-levels
@@ -273,8 +273,9 @@ script-footprint:
 	$(call signoff_step,footprint_top,$(call footprint_compare,mceq_top))
 	$(if $(filter w,$(GRADE)),$(call signoff_step,slot,python3 scripts/check_slot.py $(TOP_DIR)/final.def $(PARTITION_ABSTRACT)))
 
-# The summary's listed misses: the listed case must count as a listed miss
-# and each case with a planted fault as a failure.
+# The summary's listed misses, read from pending lists in signoff/pending's
+# form: the listed case must count as a listed miss and each case with a
+# planted fault as a failure.
 signoff-summary-selftest:
 	python3 scripts/signoff_summary_selftest.py $(BUILD)/signoff_summary_selftest
 

@@ -2,29 +2,59 @@
 """Summary of a make signoff run, with each step's result and figures.
 
 A step that failed counts as a listed miss, not as a failure, only where
-scripts/listed_misses.toml lists it for the grade and its log shows that the
-step ran to its own verdict, that every failed check is listed, and that
-each listed figure is at most its accepted value. The last line counts
-passed steps, listed misses and failures; make signoff passes only with
-0 failed."""
+signoff/pending lists it for the grade and its log shows that the step ran to
+its own verdict, that every failed check is listed, that each check's
+target is the listed target and that its figure is at most the listed one. The
+last line counts passed steps, listed misses and failures; make signoff
+passes only with 0 failed."""
 
 import argparse
 import os
 import re
-import tomllib
+
+# GRADE as make gets it, and the grade's name in a pending row
+GRADE_NAMES = {"": "1.0 GHz grade", "sg2": "speed grade 2", "w": "outline W"}
+
+# A pending row whose key is a step of the summary lists a miss of that step:
+#   STEP  GRADE NAME, RELEASES: CHECK FIGURE UNIT against ...target of TARGET UNIT, CAUSE
+ROW_FORM = re.compile(r"(?P<grade>[^,:]+), (?P<scope>[^:]+): (?P<check>.+?) (?P<figure>\d+(?:\.\d+)?) (?P<unit>\S+) "
+                      r"against (?:.*? )?target of (?P<target>\d+(?:\.\d+)?) (?P=unit), (?P<cause>.+)")
 
 
-def read_misses(path, grade):
-    """The listed misses of the grade, by step and check label."""
-    with open(path, "rb") as handle:
-        entries = tomllib.load(handle).get("miss", [])
+def read_misses(path, grade, steps):
+    """The grade's listed misses from the pending list, by step and check
+    label. Rows whose keys hold a colon are the sign-off command's, and rows
+    whose keys are no step of this summary are left alone too."""
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise SystemExit(f"signoff_summary: the pending list can't be read: {error}")
     misses = {}
-    for entry in entries:
-        for key in ("grade", "step", "check", "figure", "accepted", "reason"):
-            if key not in entry:
-                raise SystemExit(f"signoff_summary: {path}: a listed miss has no {key}")
-        if entry["grade"] == grade:
-            misses.setdefault(entry["step"], {})[entry["check"]] = entry
+    for number, line in enumerate(text.splitlines(), 1):
+        if not line.strip():
+            continue
+        row = re.fullmatch(r"(\S+)\s+(\S.*)", line)
+        if row is None:
+            raise SystemExit(f"signoff_summary: {path}:{number}: a row without a reason: '{line}'")
+        key, reason = row.groups()
+        if ":" in key or key not in steps:
+            continue
+        entry = ROW_FORM.fullmatch(reason)
+        if entry is None:
+            raise SystemExit(f"signoff_summary: {path}:{number}: the row of step {key} is not in the form "
+                             "'GRADE, RELEASES: CHECK FIGURE UNIT against ... target of TARGET UNIT, CAUSE'")
+        if entry["grade"] not in GRADE_NAMES.values():
+            raise SystemExit(f"signoff_summary: {path}:{number}: '{entry['grade']}' is none of the grades "
+                             f"{', '.join(GRADE_NAMES.values())}")
+        if entry["grade"] != GRADE_NAMES[grade]:
+            continue
+        if entry["check"] in misses.get(key, {}):
+            raise SystemExit(f"signoff_summary: {path}:{number}: the check '{entry['check']}' of step {key} "
+                             "is listed twice for the grade")
+        misses.setdefault(key, {})[entry["check"]] = {"figure": float(entry["figure"]), "text": entry["figure"],
+                                                     "unit": entry["unit"], "target": entry["target"],
+                                                     "reason": reason}
     return misses
 
 
@@ -47,17 +77,20 @@ def judge_miss(step, text, listed):
         if check is None:
             return f"the failed check '{line}' is not listed", []
         entry = listed[check]
-        figures = re.findall(rf"^FIGURE {re.escape(entry['figure'])} (\S+)$", text, re.M)
-        if not figures:
-            return f"the log has no figure {entry['figure']} for the listed check '{check}'", []
+        unit = re.escape(entry["unit"])
+        stated = re.fullmatch(rf"{re.escape(check)}: (\S+) {unit}, target (\S+) {unit}", line)
+        if stated is None:
+            return f"the failed check '{line}' gives no figure and target in {entry['unit']}", []
+        figure, target = stated.groups()
         try:
-            figure = float(figures[-1])
+            value, target_value = float(figure), float(target)
         except ValueError:
-            return f"the figure {entry['figure']} reads '{figures[-1]}', not a number", []
-        if figure > entry["accepted"]:
-            return f"{entry['figure']} is {figures[-1]}, above the listed miss's accepted {entry['accepted']}", []
-        lines.append(f"listed miss: {check}, {entry['figure']} {figures[-1]}, accepted up to {entry['accepted']}: "
-                     f"{entry['reason']}")
+            return f"the failed check '{line}' gives its figure or target not as a number", []
+        if target_value != float(entry["target"]):
+            return f"the check's target is {target} {entry['unit']}, not the listed {entry['target']}", []
+        if value > entry["figure"]:
+            return f"the check's figure {figure} {entry['unit']} is above the listed {entry['text']}", []
+        lines.append(f"listed miss, signoff/pending row {step}: {entry['reason']}")
     return None, lines
 
 
@@ -66,10 +99,13 @@ def main():
     parser.add_argument("reports", help="the grade's reports folder")
     parser.add_argument("steps", nargs="+", help="the steps in the order to list them")
     parser.add_argument("--grade", default="", help="GRADE as make gets it, empty for the 1.0 GHz grade")
-    parser.add_argument("--misses", default=os.path.join(os.path.dirname(__file__), "listed_misses.toml"),
-                        help="the listed misses")
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir,
+                                                          "signoff", "pending"),
+                        help="the pending list (default: signoff/pending)")
     args = parser.parse_args()
-    misses = read_misses(args.misses, args.grade)
+    if args.grade not in GRADE_NAMES:
+        raise SystemExit(f"signoff_summary: '{args.grade}' is none of the grades {', '.join(GRADE_NAMES)}")
+    misses = read_misses(args.pending, args.grade, args.steps)
     passed = failed = listed = 0
     print("Corvina-MCEQ sign-off")
     print()
@@ -88,6 +124,8 @@ def main():
         extra = []
         if result.startswith("PASS"):
             passed += 1
+            if step in misses:
+                extra = ["passes, so its signoff/pending row for the grade is out of date"]
         elif step in misses and text is not None and result.startswith(f"FAIL  {step}: exit 1,"):
             why, extra = judge_miss(step, text, misses[step])
             if why is None:
