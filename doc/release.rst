@@ -9,10 +9,11 @@ with every one of the project's own sign-off scripts passing, and on which
 ``signoff run --release`` passed at both levels with nothing open. Release
 1.2 is the exception that its notes state: one own step, the power
 breakdown, fails on the release's own power target, which it misses, and
-the releases since keep that miss. ``make signoff`` counts it as a listed
-miss with its figure (``scripts/listed_misses.toml``, *Sign-off scripts*,
-Running) and passes with it; any other failure of the step, or a figure
-above 110.4 mW, fails it.
+the releases since keep that miss, so the 1.0 GHz grade is not signed off.
+The miss stands in ``signoff/pending`` with its figure; ``make signoff``
+counts it as a listed miss (*Sign-off scripts*, Running) and passes with
+it, and any other failure of the step, or a figure above 110.4 mW, fails
+it.
 
 =======  ========  ===  ===================================================
 release  commit    run  what it adds

@@ -21,22 +21,28 @@ step failed, after all of them have run. A level counts as passed only with
 the verdict ``SIGNOFF PASS``, since ``SIGNOFF OPEN`` still has misses on the
 pending list.
 
-A target that a released level misses is listed in
-``scripts/listed_misses.toml`` with its grade, step, check, figure, the
-largest figure accepted and the reason. The summary marks such a step
-``MISS`` and counts it apart, with the failed check line, its figure and
-its target, only when the step ran to its own verdict, every check that
-failed is listed for the grade, and each listed figure is at most the
-accepted one; any other failure of the step fails the target as before.
-The summary's last line counts passed steps, listed misses and failures,
-and ``make signoff`` passes with 0 failed. One miss is listed: the 1.0 GHz
-grade's full-load standard-cell power, 110.4 mW against release 1.2's
-target of 104.4 mW (*Corvina-MCEQ releases*, Release 1.2). The check and
-its target stay in the power breakdown, which still ends ``FAIL
-power_breakdown`` on that grade. ``make signoff-summary-selftest`` runs the
-summary on a listed miss, a met target and five planted faults (the figure
-above the accepted one, a second failed check, a step stopped on an error,
-no figure, another grade) and passes only where each planted fault fails;
+A target that a released level misses stands in ``signoff/pending``, in a
+row whose key is the step's name, which the sign-off command leaves to the
+project, and whose reason reads *grade, releases: check figure unit against
+... target of target unit, cause*. The summary marks such a step ``MISS``
+and counts it apart, with the pending row, the failed check line, its
+figure and its target, only when the row names the grade, the step ran to
+its own verdict, every check that failed has a row, the check's target is
+the row's, and its figure is at most the row's; any other failure of the
+step fails the target as before, and so does a pending list that can't be
+read or a step's row that is not in that form. A step that passes while a
+row of its grade stands is printed with the row marked out of date. The
+summary's last line counts passed steps, listed misses and failures, and
+``make signoff`` passes with 0 failed. One miss is listed: the 1.0 GHz grade's full-load
+standard-cell power, 110.4 mW against release 1.2's target of 104.4 mW
+(*Corvina-MCEQ releases*, Release 1.2), so that grade is not signed off.
+The check and its target stay in the power breakdown, which still ends
+``FAIL power_breakdown`` on that grade. ``make signoff-summary-selftest``
+runs the summary on a listed miss and a met target, each with a pending
+list in that form, and on nine planted faults (the figure above the row's,
+another target, a second failed check, a step stopped on an error, a check
+line without its figure, another grade, no row for the step, a row not in
+the form, no pending list), and passes only where each planted fault fails;
 CI runs it.
 
 The steps run without echoing their commands, so that the output names a
